@@ -75,17 +75,18 @@ Every operator computes, for each tile, ``out[j] = sum over i of C[j][i] x
 in[i]`` for ``j`` and ``i`` from 0 to 24, and writes ``round(out[j])``. The
 eight tiles work on eight targets at once. The following table gives the
 operands and coefficients. ``t`` is the tile number (0 to 7), with octant
-bits ``(t[0], t[1], t[2])`` for (x, y, z).
+bits ``(t[0], t[1], t[2])`` for (x, y, z), and an octant ``k`` has its bits
+in the same order.
 
-========  ================================  ===============================  ==================================  ==========  ===========
-Operator  Target of tile t                  in[i]                            C[j][i]                             bc_sign     op_flip
-========  ================================  ===============================  ==================================  ==========  ===========
-M2L       child t of the parent             source multipole (section 2.1)   class coefficient from the store    offset      t
-M2M       parent t                          child in octant k, brick 8t + k  m(alpha(j) - alpha(i)) of d         k           0
-L2L       child t of the parent             parent local, brick address 0    m(alpha(i) - alpha(j)) of d         0           t
-P2M       leaf cell t                       charge of particle i of cell t   m(alpha(j)) of position of particle i  0         0
-L2P       leaf cell t                       local of cell t, brick address t  m(alpha(i) - e_pass) of particle j  0          0
-========  ================================  ===============================  ==================================  ==========  ===========
+========  ====================  ==========================================  =====================================  =======  =======
+Operator  Target of tile t      in[i]                                       C[j][i]                                bc_sign  op_flip
+========  ====================  ==========================================  =====================================  =======  =======
+M2L       child t of a parent   source multipole (section 2.2)              class coefficient from the store       offset   t
+M2M       parent t              child in octant k, brick address 8t + k     m(alpha(j) - alpha(i)) of d            k        0
+L2L       child t of a parent   parent local, brick address 0               m(alpha(i) - alpha(j)) of d            0        t
+P2M       leaf cell t           charge of particle i of cell t              m(alpha(j)) of particle i's position   0        0
+L2P       leaf cell t           local of cell t, brick address t            m(alpha(i) - e_pass) of particle j     0        0
+========  ====================  ==========================================  =====================================  =======  =======
 
 A coefficient whose multi-index difference has a negative element is zero.
 For L2P with pass 0 (potential) the index is ``alpha(i)``; passes 1, 2 and 3
@@ -193,7 +194,7 @@ out_valid            1      out
 out_last             1      out     last beat of a transfer
 out_ready            1      in
 scan_en              1      in      scan shift enable, 0 in functional mode
-scan_in              32     in      chain inputs: 0 to 15 tile chains, 16 to 29 clk, 30 and 31 aclk
+scan_in              32     in      chain inputs: 2t and 2t + 1 tile t, 16 to 29 clk, 30 and 31 aclk
 scan_out             32     out     chain outputs, as scan_in
 ===================  =====  ======  =====================================================
 
@@ -208,9 +209,12 @@ data may arrive in either order or together, and the response follows
 once both have been taken. A read returns data in the cycle after its
 address is taken. A write that gets SLVERR changes nothing. A read of an
 unmapped address returns 0 with SLVERR, and a write to one or to a read-only
-register gets SLVERR. While ``axil_aresetn`` is low, ``axil_awready``,
-``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are
-low.
+register gets SLVERR, and so does a read of PUSH (data 0). Each reset input
+is registered twice in its own clock before it acts, so a domain is in reset
+from the second rising edge after its reset input falls until the second
+rising edge after it rises. While the aclk domain is in reset,
+``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
+``axil_rvalid`` are low.
 
 4.1 Register map
 ----------------
@@ -220,8 +224,8 @@ The registers are listed by byte address.
 =======  ==========  ====  ==========  =============================================================
 Offset   Name        Acc   Reset       Content
 =======  ==========  ====  ==========  =============================================================
-0x00     ID          RO    0x464D0500  bits 31:8 0x464D05, bits 7:0 LANES
-0x04     STATUS      RW1C  0x00000002  bit 0 BUSY (RO), bit 1 CORE_RESET, bit 2 SATURATED,
+0x00     ID          RO    0x464D0505  bits 31:8 0x464D05, bits 7:0 LANES (5)
+0x04     STATUS      RW1C  0x00000000  bit 0 BUSY (RO), bit 1 CORE_RESET, bit 2 SATURATED,
                                        bit 3 DONE, bit 4 FRAMING, bits 10:8 queue count (RO),
                                        bit 11 QUEUE_FULL (RO)
 0x08     IRQ_ENABLE  RW    0           bits 4:1 enable for CORE_RESET, SATURATED, DONE, FRAMING
@@ -242,9 +246,9 @@ Writing 1 to bits 4:1 of STATUS clears them; writing 0 leaves them. A
 SCALE register keeps only bits 5:0 and reads 0 above. DESC registers keep
 all 32 bits.
 
-STATUS bit 1 (CORE_RESET) is set while ``rst_n`` is low and stays set until
-firmware clears it. Its reset value is 1, so firmware clears it once after
-power-up. BUSY is 1 while the queue holds a descriptor, the sequencer runs
+STATUS bit 1 (CORE_RESET) is set while the core is in reset and stays set
+until firmware clears it. At power-up ``rst_n`` is released no earlier than
+``axil_aresetn``, so the bit is set, and firmware clears it once. BUSY is 1 while the queue holds a descriptor, the sequencer runs
 one, or output words wait for the output stream. SATURATED is set by any
 saturated result, DONE when a descriptor completes (section 5.2), FRAMING
 when an input transfer's ``in_last`` disagrees with the length the
@@ -286,7 +290,10 @@ register writes do not affect a descriptor that has started.
 A LOAD takes the next input transfer and writes it to the brick or to
 pdata. An M2L descriptor takes its 56 class transfers, one per class in the
 order of section 2.2. The other operators take no input. Input beats that
-arrive while no descriptor expects them wait (``in_ready`` low).
+arrive while no descriptor expects them wait (``in_ready`` low). The length
+of a transfer comes from the descriptor alone. ``in_last`` is only compared
+with it, and a mismatch sets FRAMING without changing which beats are
+taken. A LOAD with TARGET 2 or 3 takes no transfer and completes at once.
 
 ==========  ==================================  =================================================
 Transfer    Beats                               Beat content
@@ -299,7 +306,10 @@ class       ceil(W / 2), W words of section 6   word 2b in bits 127:0, word 2b +
 
 A tensor word ``w`` holds components ``5w`` to ``5w + 4``, component
 ``5w + c`` in bits ``24c + 23 : 24c``, bits 127:120 zero. A particle word
-holds x, y, z and the charge in bits 23:0, 47:24, 71:48 and 95:72. Tensor
+holds x, y, z and the charge in bits 23:0, 47:24, 71:48 and 95:72. Unused
+bits of input beats and words (the upper half of a last beat, bits 127:120
+of a tensor word, bits 127:96 of a particle word) are ignored, and unused
+bits of output words are zero. Tensor
 ``a`` of a brick LOAD goes to brick address ``ADDRESS + a``, and particle
 ``p`` of a pdata LOAD to pdata address ``ADDRESS + p``, both modulo 256. A
 LOAD with COUNT 0 takes no transfer and completes at once, and so does a
@@ -326,7 +336,8 @@ the class (output ``j``, step ``s``) is in word ``floor(n / K)`` at position
 ``n mod K``. Lane ``l`` of the step at position ``q`` has its coefficient in
 bits ``21 (LANES q + l) + 17 : 21 (LANES q + l)`` and its parity x, y, z in
 the three bits above. Lane ``l`` of step ``s`` multiplies element
-``i = LANES s + l``, and elements past 24 must be zero.
+``i = LANES s + l``. The operand of an element past 24 is zero, so its
+coefficient has no effect, and unused bits of a store word are ignored.
 
 =====  =====  ==  ===
 LANES  STEPS  K   W
@@ -368,14 +379,15 @@ Each domain has its own reset, synchronous to its clock, held for at least
 A reset of ``clk`` alone stops the sequencer and the tiles, empties the
 input and output streams and the outgoing buffers, drops any descriptor
 that was running and its output, and keeps the AXI4-Lite registers and the
-queue. While it lasts, ``in_ready`` and ``out_valid`` are low, a PUSH gets
-SLVERR, and CORE_RESET is set. After it, input beats are discarded until
+queue. While the clk domain is in reset (section 4), ``in_ready`` and
+``out_valid`` are low, a PUSH gets SLVERR, and CORE_RESET is set. After it, input beats are discarded until
 firmware clears CORE_RESET, and the queue is not served until then. Firmware
 clears CORE_RESET only once the fabric has ended or aborted any transfer
 that the reset cut.
 
 A reset of ``aclk`` alone returns the AXI4-Lite channels and registers to
-their reset values, empties the queue and sets CORE_RESET. A descriptor
+their reset values (CORE_RESET among them, which is then clear) and empties
+the queue. A descriptor
 that is running finishes with the copy the sequencer made, and its output
 transfer is sent. A completion that comes after the reset has ended is
 counted as usual, and one during the reset is not.

@@ -1,0 +1,128 @@
+.. ==========================================================================
+.. design_review.rst : faults found in the plan and what covers them
+.. ==========================================================================
+
+=======================
+Design review record
+=======================
+
+1 Method
+========
+
+The plan was reviewed before design work by readers who had no part in it
+and were given only the requirements and the plan. Each worked concrete
+cases through it and reported only faults that a failing case shows. A
+second reading of the plan and the requirements added cases C1 to C5. The
+plan was corrected before the RTL was written, and the specification
+(``doc/spec.rst``) and the interface (``doc/interface.rst``) carry the
+corrected rules.
+
+2 Findings
+==========
+
+The table lists each finding with its failing case, its severity, the fix
+and the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Child 000 with offset (-2,0,0) uses the stored class (2,0,0), and the x-dipole term came out with the wrong sign.
+     - high
+     - ``bc_sign`` carries the offset's signs, and each tile flips by ``bc_sign`` XOR ``op_flip``.
+     - bench ``m2l``: all 189 offsets and all eight octants against the reference model
+   * - R2
+     - Reading all three operator SRAMs every step left no port to refill them, and a batch took 141 to 158 cycles.
+     - high
+     - Only the SRAM that holds the current class is read, and the other two are filled meanwhile.
+     - bench ``workload``: figure ``m2l_cycles_per_batch`` over full sets with class refills
+   * - R3
+     - Registers behind a closed clock gate never saw the synchronous reset, so stale valid bits wrote stale sums.
+     - high
+     - Every clock gate is open while its domain is in reset, and resets last at least 8 cycles.
+     - bench ``core_reset``, and the four-state reset simulation (``make xcheck``)
+   * - R4
+     - With ``out_ready`` low the drain, fixed in time, found both outgoing SRAMs full and lost words.
+     - high
+     - No stall inside a translation. Output room is reserved before a descriptor starts (see C4).
+     - bench ``backpressure``
+   * - R5
+     - One-cycle pulses between clk and aclk were lost or doubled, since aclk samples alternate clk edges.
+     - medium
+     - Every crossing signal is a level, a toggle or a counter.
+     - bench ``phases`` (both aclk phases)
+   * - R6
+     - After a clk reset in mid-transfer, the rest of the cut transfer landed in the next descriptor's SRAMs.
+     - medium
+     - After a clk reset the sequencer waits for firmware, and input is discarded while CORE_RESET is set (see C2).
+     - bench ``core_reset``
+   * - R7
+     - At a change of level the overlapped drain used the next set's shift.
+     - medium
+     - The tile takes ``cfg_shift`` at each set's start and drains with that copy.
+     - bench ``levels``
+   * - R8
+     - The broadcast depth was counted from the read's issue and used all five allowed edges.
+     - medium
+     - Depth is counted from the SRAM's sampling edge, and the tile input register loads at edge 4.
+     - assertions in ``fme_coefficient_path`` for each of the eight tiles, active in every bench run
+   * - R9
+     - At 2 lanes a class took 325 words, more than one SRAM holds.
+     - medium
+     - floor(128 / (21 LANES)) steps per word, 109 to 175 words a class.
+     - ``make lanes2`` (model and bench at LANES 2)
+   * - R10
+     - Single feed points at 50 um gave 2.7% drop in the spine against the top's share.
+     - medium
+     - Each feed is a 16 um pad of points, and the budget is 0.4% tile and 2.6% top.
+     - sign-off ``ir`` at both levels
+   * - R11
+     - The outline did not hold its regions, and the SRAM fallback broke 2:1.
+     - medium
+     - Superseded by C1. The unrotated arrangement is the plan, about 468 x 234 um.
+     - floorplan check (``make check-floorplan``) and the placed layout
+   * - R12
+     - Cells tuned at synthesis overfilled the placed target.
+     - medium
+     - Cells are counted at placement, with synthesis targets of 26,000 a tile and 66,000 for the top.
+     - cell counts in ``runs/``
+   * - C1
+     - SRAMs turned by 90 degrees have fins across those of the logic, which a FinFET process cannot build. DRC and LVS on the abstract would not show it.
+     - high
+     - No macro is turned (only R0, R180, MX and MY). The spine SRAMs stand unrotated in one row of facing pairs, and the die is about 468 x 234 um.
+     - floorplan check (macro orientation)
+   * - C2
+     - After a clk reset with no transfer in flight, dropping beats up to the next ``in_last`` discarded the next whole transfer.
+     - high
+     - Input beats are discarded while CORE_RESET is set and accepted once firmware clears it.
+     - bench ``core_reset`` (a complete transfer right after the clear)
+   * - C3
+     - A reset of one domain alone left the toggles unequal, and the other domain saw a request nobody made.
+     - high
+     - Each receiver copies the sender's toggle without acting while either domain is in reset.
+     - benches ``axil_reset`` and ``core_reset``, after odd and even numbers of requests
+   * - C4
+     - L2L, L2L, then M2L with the output stalled. A room check at the end of a set missed the pending drain of the set before.
+     - high
+     - A descriptor's 40 output words are reserved before its first translation, and reserved words count as occupied in every later check.
+     - bench ``backpressure`` (L2L, L2L, M2L with the output stalled)
+   * - C5
+     - The top's IR analysis counted only the SRAMs, not the current of the eight tiles through the top's mesh.
+     - medium
+     - Each tile counts at the full-load power of its own run, and the mesh over the tile rows is sized for it.
+     - sign-off ``ir`` of ``fme_engine``, with the tile current from the tile's run
+
+3 Figures found in agreement
+============================
+
+The reviewers recomputed and accepted 125 cycles a translation at 5 lanes,
+56 classes and 189 offsets per child, 216 of 256 brick words for a
+6 x 6 x 6 brick, 105-bit operator words at 5 lanes, 42-bit products and
+sums of about 55 bits within 64, and 285 tile ports on an 80 um edge.

@@ -1,0 +1,708 @@
+.. ==========================================================================
+.. spec.rst : engine specification, floorplan and clocking
+.. ==========================================================================
+
+==========================================
+Zlinka-FME expansion engine specification
+==========================================
+
+The expansion engine ``fme_engine`` runs the five operators of the fast
+multipole method (P2M, M2M, M2L, L2L and L2P) at order 4 in the traceless
+Cartesian basis, in which every multipole and every local has 25
+components. It consists of one top level and one hardened partition,
+``fme_tile``, placed eight times. The top holds the twelve SRAMs, the
+sequencer, the monomial generator, the operand feeders and the coefficient
+path, and sends the same coefficients to all eight tiles, which serve
+eight targets at once.
+
+What is seen at the ports and registers is given in the *Zlinka-FME engine
+interface*, cited here by section title. ``LANES`` is the number of
+multiply lanes in a tile (5 in this release, 2 to 5 accepted) and
+``STEPS = ceil(25 / LANES)``.
+
+1 Design
+========
+
+Every operator computes ``out[j] = sum over i of C[j][i] x in[i]`` for
+``j`` and ``i`` from 0 to 24, as the interface section *Operators* defines.
+A tile computes one output ``j`` in ``STEPS`` consecutive cycles,
+multiplying ``LANES`` operand elements by ``LANES`` coefficients in each
+cycle, and adds the products into a 64-bit accumulator. A translation is
+the 25 outputs of one contraction and takes ``25 x STEPS`` cycles (125 at 5
+lanes). The sums of a target set stay in 25 local registers of 64 bits in
+the tile and are rounded to 24 bits as they are drained after the set's
+last translation.
+
+1.1 Operators on the tiles
+--------------------------
+
+The operators map onto the tiles and memories as follows. A shared
+coefficient reaches all eight tiles in the same cycle. A coefficient for
+one tile is broadcast with ``bc_valid`` set for that tile alone, while the
+other seven idle.
+
+========  ===============  =========  ===============  ============  ===========
+Operator  Coefficients     Broadcast  Operands from    Translations  Tiles busy
+========  ===============  =========  ===============  ============  ===========
+M2L       operator store   shared     brick            189           8
+M2M       generator        shared     brick            8             8
+L2L       generator        shared     brick            1             8
+P2M       generator        one tile   pdata (charges)  8             1 at a time
+L2P       generator        one tile   brick            8             1 at a time
+========  ===============  =========  ===============  ============  ===========
+
+A target set is the work that one descriptor gives one tile. For M2L, M2M
+and L2L it is every translation of the descriptor. For P2M and L2P each
+tile has a set of one translation, and the tiles run in turn from tile 0.
+Throughput is specified for M2L alone, and the particle operators run at
+one eighth of the contraction rate.
+
+1.2 Units
+---------
+
+The top contains the units below. Their places are given in section 8.
+
+=========================  ===================================================================
+Unit                       Function
+=========================  ===================================================================
+Control                    AXI4-Lite slave, registers, descriptor queue, interrupt (aclk)
+Sequencer                  takes descriptors, issues SRAM reads and one step command a cycle
+Input router               writes input transfers into the brick, pdata or operator store
+Monomial generator         powers of shift vectors and particle positions, coefficients
+Operator store read        reads the SRAM that holds the current class into the window
+Coefficient distribution   lane register and four column registers towards the tiles
+Operand feeders            per tile a double-buffered 25 x 24-bit staging register and
+                           the ``STEPS``:1 select of each lane
+Write-back collector       packs ``wb_`` words into outgoing SRAM words, reserves room
+Output stream              sends each descriptor's 20 output beats in descriptor order
+Reset pipe                 registers each raw reset twice in its own clock
+=========================  ===================================================================
+
+2 Number formats and arithmetic
+===============================
+
+The formats are those of the interface section *Number formats*. The
+engine applies no scale of its own other than the level shift at
+write-back. Firmware chooses the scales of the operands and of the stored
+coefficients, and the level shift that brings their product to the
+target's scale.
+
+A product of a 24-bit operand and an 18-bit coefficient needs 42 bits,
+including the negated coefficient ``-2^17``. The products of one beat add
+to at most 45 bits at 5 lanes. An M2L target set adds 4,725 products and
+needs at most 55 bits, so its sums stay well inside 64 bits, which are
+nevertheless defined modulo ``2^64``.
+
+2.1 Rounding and saturation
+---------------------------
+
+Each drained sum is shifted right by the level shift, rounded half to even
+and saturated to 24 bits, as the interface section *Write-back rounding*
+states. The tile does this in two pipeline stages (section 4.2). The first
+forms the arithmetic right shift of the 64-bit sum, its last dropped bit
+and the OR of the bits below it. The second adds one when the last dropped
+bit is 1 and either the lower bits or the kept value's lowest bit are 1,
+and replaces the result by the nearest limit when it lies outside
+``[-2^23, 2^23 - 1]``. A shift of 0 keeps the sum and only saturates it.
+
+A saturated result is sent as the limit with ``wb_sat`` set. The
+write-back collector turns each such word into a change of its saturation
+toggle, and the control unit sets the sticky flag STATUS.SATURATED, which
+only a firmware write clears.
+
+3 Operator schedule
+===================
+
+The schedule is shared with firmware. It fixes the order of the
+coefficients in the operator store and the order in which the tiles
+receive them.
+
+3.1 Steps and lanes
+-------------------
+
+The outputs of a translation are issued in the order ``j = 0`` to 24.
+Output ``j`` takes steps ``s = 0`` to ``STEPS - 1`` on consecutive cycles,
+with ``bc_first`` on step 0 and ``bc_last`` on the last step. In step
+``s``, lane ``l`` multiplies operand element ``i = LANES s + l``. Elements
+past 24 are zero on both sides, since the feeders drive a zero operand and
+the store or the generator a zero coefficient. The beats of one
+translation follow one another without a gap, and idle cycles between
+translations carry no ``bc_valid``.
+
+An operator store word holds ``K = floor(128 / (21 LANES))`` steps of 21
+bits a lane, in the layout and with the class sizes ``W`` of the interface
+section *Operator store*. The figures that follow from the layout are
+listed below.
+
+=====  =====  ===========  ============  =========  ==========  ==============
+LANES  STEPS  Cycles per   Lanes idle    Bits used  Classes in  M2L target set
+              translation  in last step  per word   one SRAM    cycles
+=====  =====  ===========  ============  =========  ==========  ==============
+5      5      125          0             105        2           23,625
+4      7      175          3             84         1           33,075
+3      9      225          2             126        2           42,525
+2      13     325          1             126        2           61,425
+=====  =====  ===========  ============  =========  ==========  ==============
+
+Bits of a word above those used, and step positions after the last step of
+a class, are never read as coefficients. The model writes them as zero.
+
+3.2 Sign flips
+--------------
+
+The store holds each M2L class once, with every element of the offset
+positive, and the generator forms the monomials of one shift vector for all
+eight tiles. A reflection of axis ``a`` multiplies a derivative tensor or
+monomial component by ``(-1)`` to the power of its index on that axis, so
+the coefficients of the eight octant-reflected targets differ only in
+sign. The rule is given in the interface section *Sign flips*. Per axis it
+takes the exclusive OR of the translation's offset sign (``bc_sign``), the
+same for all tiles, and the tile's own octant (``op_flip``).
+
+Each tile evaluates the rule per lane from its input registers. The 18-bit
+coefficient is recoded into nine radix-4 Booth digits, and a negation
+inverts the sign of every digit before the partial products are formed.
+The negation is exact for every coefficient, ``-2^17`` included, and adds
+no pipeline stage.
+
+3.3 M2L offset order
+--------------------
+
+A target set runs 189 translations over the offsets and in the class order
+of the interface section *M2L target sets*. Each class arrives as one input
+transfer, in the same order, before it is used. An element of magnitude 1
+or 2 has two signs and one of magnitude 0 or 3 has one, so a class holds 1,
+2, 4 or 8 offsets, as counted below.
+
+=================  =======  ============  =================
+Offsets per class  Classes  Translations  Cycles at 5 lanes
+=================  =======  ============  =================
+1                  7        7             875
+2                  21       42            5,250
+4                  21       84            10,500
+8                  7        56            7,000
+Total              56       189           23,625
+=================  =======  ============  =================
+
+For each translation the sequencer drives ``bc_sign`` with the signs of the
+offset, and the feeder of tile ``t`` loads the brick tensor at the tile's
+reflected source address. Each tile reads 189 distinct cells of the 216 in
+the brick.
+
+3.4 Monomial generator
+----------------------
+
+The generator computes the coefficients of M2M, L2L, P2M and L2P with the
+arithmetic of the interface section *Monomial generator*, bit for bit.
+``P(n, u)`` is ``u^n / n!`` in Q2.16 (the constants 32768, 21845 and 16384
+stand for 1/2, 1/3 and 1/4), so a monomial is ``v^beta / beta!``. Every
+element ``u`` lies in ``[-1, 1]``, so every rounded product fits 18 bits
+without saturation.
+
+The generator keeps a table of ``P(1)`` to ``P(4)`` for the three axes of
+25 vector slots. A fill path computes the powers of one vector a cycle and
+writes them into the slot that the sequencer names. Slot 0 holds the shift
+vector of M2M and L2L. For P2M and L2P, slot ``p`` holds the position of
+particle ``p`` of the current cell, read from pdata. The sequencer loads a
+slot only when no request in flight uses it.
+
+A request names the operator, the output ``j``, the step ``s`` and, for
+L2P, the pass. For each lane it forms ``beta`` for element
+``i = LANES s + l`` as the interface's operator table gives, and returns
+``m(beta)`` with the parity ``beta mod 2``, or zero when an element of
+``beta`` is negative or ``i`` is past 24. The four stages are the table
+read, the product of the x and y powers, the product with the z power, and
+the result register. A request presented in cycle ``c`` has its result
+held in cycle ``c + 4``, and results follow requests in order.
+
+4 Pipelines
+===========
+
+Edge ``n`` is a rising edge of ``clk``, and cycle ``n`` is the period that
+starts at edge ``n``, so a register loaded at edge ``n`` holds its value in
+cycle ``n``. A step command is counted from edge 0, at which the operator
+store SRAM samples its read address.
+
+4.1 Coefficient path
+--------------------
+
+The sequencer produces one step command a cycle, and the command reaches
+the tiles through the registers below. The coefficient is at the
+multiplier at edge 4 in every tile. Edge 5 is the latest allowed and is
+kept spare. A stage added for wire must replace another one, so the depth
+stays 4 and equal in all eight tiles.
+
+====  ======================================================  =====================
+Edge  Register loaded                                         Place
+====  ======================================================  =====================
+-3    step command S3, also the generator's request           west flange
+-2    step command S2                                         west flange
+-1    step command S1, driving the operator store address     spine centre
+0     operator store SRAM samples the address (the read)      spine, SRAM row
+1     window register (one SRAM word) and control copy        spine, central gap
+2     lane register, ``LANES x (18 + 3)`` bits and control    spine, central gap
+3     four distribution registers and the feeders' selects    spine, at each column
+4     tile input registers T0                                 each tile, at its edge
+====  ======================================================  =====================
+
+The window register captures the read data in the cycle after the read, as
+the SRAM requires. The lane register takes the coefficients and parities
+at the step's position in the window, or the generator's result held in
+cycle 1, with the control and one valid bit per tile. Distribution register
+``c`` is a copy of the lane register and drives the ``bc_`` ports of tiles
+``c`` and ``c + 4``. The feeders' lane select registers load the operands
+at the same edge, so coefficients and operands reach T0 together.
+
+4.2 Tile pipeline
+-----------------
+
+Each tile has a fixed pipeline from its input registers and never stalls.
+The table gives the edge at which each register is loaded for a beat read
+at edge 0.
+
+=====  ====  ==================================================================
+Stage  Edge  Register and function
+=====  ====  ==================================================================
+T0     4     input registers of the ports of the interface section *Tile ports*
+T1     5     Booth recoding with the sign flip, partial products per lane
+T2     6     partial products of each lane compressed to two rows
+T3     7     reduction over the lanes into the beat's sum of up to 45 bits,
+             and the seed register
+T4     8     accumulator, ``acc = (first ? seed : acc) + sum``
+L      9     local register ``j``, from the accumulator after the last step
+=====  ====  ==================================================================
+
+The accumulate loop is a 2:1 select and a 64-bit carry-propagate adder in
+one cycle, with no multicycle path. The seed register is loaded one cycle
+ahead with local register ``j``, selected by the index held in T2, or with
+zero from the beat with ``bc_start`` to the end of the set's first
+translation. The 25:1 read thus stays out of the loop. Output ``j`` of the
+next translation starts 24 outputs after output ``j`` ends, so the seed
+read always finds the local register written.
+
+The tile takes ``cfg_shift`` into its set shift register with the beat
+that has ``bc_start``, and copies the set shift into its drain shift
+register with the beat that has ``bc_end``. The drain runs through three
+stages, one local register a cycle in the order 0 to 24. They are the
+drain register (the 25:1 read), the shift with its rounding bits, and the
+rounded and saturated result in the ``wb_`` output registers.
+
+4.3 Drain before overwrite
+--------------------------
+
+The drain of a finished set overlaps the first translation of the next
+one, and reads each local register before that translation writes it. The
+edges below are counted from the read of the next set's first beat, with
+the finished set's last beat read one cycle earlier, the closest the sets
+can follow one another.
+
+=================================================  =================
+Event                                              Edge
+=================================================  =================
+last beat of the finished set read (``bc_end``)    -1
+local register 24 of the finished set loaded       8
+drain register loaded from local register ``j``    9 + j
+``wb_`` registers loaded with result ``j``         11 + j
+first beat of the next set read (``bc_start``)     0
+local register ``j`` loaded by the next set        (j + 1) STEPS + 8
+=================================================  =================
+
+The set's end is cycle 8, the first in which all 25 local registers hold
+the finished set's sums, and the drain reads local register ``j`` in cycle
+``8 + j``. The next set's output ``j`` has its last beat read at edge
+``(j + 1) STEPS - 1`` and reaches local register ``j`` after the pipeline
+depth of 9 edges, at the end of cycle ``(j + 1) STEPS + 7``. The read comes
+first for every ``j`` and every ``STEPS``, with a margin of
+``(j + 1)(STEPS - 1)`` cycles (4 at ``j = 0`` and 5 lanes). The drain uses
+the shift taken at the finished set's start, since the next set may be at
+another level. A set ends no sooner than ``25 x STEPS`` cycles after the
+one before, so two drains never overlap.
+
+4.4 Write-back and output
+-------------------------
+
+The write-back collector gathers each tile's ``wb_`` words in groups of
+five and writes them as word ``5t + g`` of the descriptor's job. With the
+eight tiles draining together, 8 words are written every 5 cycles,
+alternating between ``lout0`` and ``lout1``. The output stream reads one
+word from each of them for a beat, so it sends a beat a cycle from the
+``lout`` ring and one every two cycles from ``presult``. When the
+write-back and the stream meet on one SRAM, the write-back goes first.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has two clocks, both synchronous, and no asynchronous crossing.
+
+=====  ====================================  ==============  ===============
+Clock  Function                              Period (func)   Period (shift)
+=====  ====================================  ==============  ===============
+clk    core, tiles, streams                  666.667 ps      5.0 ns
+aclk   AXI4-Lite slave and its registers     1,333.333 ps    5.0 ns
+=====  ====================================  ==============  ===============
+
+``aclk`` is ``clk`` divided by 2 outside the block, with its rising edges
+on alternate rising edges of ``clk`` at the pins. The constraints declare
+it as a clock generated from ``clk`` by division by 2, so every path
+between the domains is timed as a synchronous path of one ``clk`` period,
+and the clock tree balances the two trees at their crossings. The
+AXI4-Lite ports are constrained on ``aclk``. Setup uncertainty is 20 ps and
+hold uncertainty 8 ps in every mode.
+
+Because ``aclk`` samples only alternate ``clk`` edges, no signal crosses
+between the domains as a one-cycle pulse. The crossings are listed below.
+
+================================================  ===========  =================
+Signal                                            Direction    Kind
+================================================  ===========  =================
+queue head (four descriptor words), queue valid   aclk to clk  held levels
+level shifts (16 x 6 bits), CORE_RESET            aclk to clk  levels
+descriptor taken                                  clk to aclk  toggle
+descriptor removed                                aclk to clk  toggle
+completions, translations issued                  clk to aclk  counts
+saturation, framing error                         clk to aclk  toggles
+busy                                              clk to aclk  level
+core in reset, AXI4-Lite in reset                 both ways    registered levels
+================================================  ===========  =================
+
+A receiver copies an incoming toggle or count without acting on it while
+either domain is in reset, so a reset of one domain raises no event in the
+other. Events of one kind never come closer than two ``clk`` cycles, and a
+count may advance by more than one between two ``aclk`` samples.
+
+5.2 Resets
+----------
+
+Each domain has its own reset, active low and synchronous to its clock,
+because the kit's scan flops have no asynchronous reset. What a reset of
+each domain alone does at the ports and registers is given in the
+interface section *Resets*. The reset pipe registers ``rst_n`` twice in
+``clk`` and ``axil_aresetn`` twice in ``aclk``. All other logic takes the
+registered resets, and the tiles take the core reset through one more
+register for each tile column. The units respond as follows.
+
+=================================  =================================  ==========================
+Unit                               Reset of clk alone                 Reset of aclk alone
+=================================  =================================  ==========================
+control registers and queue        kept, CORE_RESET set               reset, CORE_RESET clear
+sequencer, generator, feeders      reset, running descriptor dropped  run on with their copies
+tiles and coefficient path         reset                              run on
+input router                       reset                              runs on
+collector and output stream        reset, output dropped              run on, output sent
+=================================  =================================  ==========================
+
+After a reset of ``clk`` the input router discards beats until firmware
+clears CORE_RESET. A reset of ``aclk`` alone clears CORE_RESET, so a running
+LOAD or M2L takes the rest of its input and finishes. Every clock gate is open while its domain is in reset, by an OR of
+the reset into its enable, so that the registers behind a closed gate are
+reset too. A reset is held for at least 8 cycles of its own clock. The
+tile registers see it three cycles after the pin and the gates open one
+cycle after the registered reset asserts, so every register gets at least
+five cycles of reset with its clock running. The ``aclk`` domain sees a
+``clk`` reset on at least four of its own edges.
+
+5.3 Modes
+---------
+
+The block has two modes. In ``func``, ``scan_en`` is 0, ``clk`` runs at
+1.5 GHz and ``aclk`` at 750 MHz, and every gate follows its enable. In
+``shift``, ``scan_en`` is 1, both clocks run at 200 MHz and every gate is
+open through its test enable.
+
+5.4 Clock gating
+----------------
+
+The engine idles through most of a timestep, and its standard-cell power
+when enabled but idle is at most 15% of its full-load power on the
+sustained workload. The clock is gated at the points below. Every gate is
+the kit's ICG cell behind the wrapper ``fme_clock_gate``, with its test
+enable on ``scan_en`` and its enable ORed with the reset of its domain.
+
+====================  ===========  ============  =========================================
+Gate                  Count        Place         Enabled
+====================  ===========  ============  =========================================
+tile clock            8            clock root    from S1 of the first beat to drain's end
+operand feeder        8            feeder        while staging or selecting operands
+coefficient path      1            spine centre  while a step command is in S3 to edge 3
+input stream buffer   1            west flange   while a beat is offered or held
+output stream buffer  1            east flange   while output words wait
+local register        25 per tile  tile          on the last step of output ``j``
+====================  ===========  ============  =========================================
+
+The tile gates sit near the clock root, so the gated clock reaches each
+tile's port registers later than the spine registers that drive them. The
+clock tree balances the two, taking each tile's insertion delay from its
+timing view. A tile gate stays open through edge 36 in the numbering of
+section 4.3, the edge after the last ``wb_`` load, so that ``wb_valid``
+returns to zero.
+
+6 Memories
+==========
+
+All twelve SRAMs are the kit's ``fakeram_256x128``, with one read-write
+port, 256 words of 128 bits and no write mask, each behind the wrapper
+``fme_sram``. Read data is valid only in the cycle after a read and is
+unknown after a cycle without chip enable, so it is captured in a register
+at once. Words are always written whole.
+
+============================  ================  ==========================================
+Instances                     Role              Word content
+============================  ================  ==========================================
+``brick0`` to ``brick4``      cell tensors      tensor word ``b`` in ``brick<b>``
+``opstore0`` to ``opstore2``  M2L classes       ``K`` steps, one or two classes a SRAM
+``lout0``, ``lout1``          outgoing tensors  ring word ``w`` in ``lout<w mod 2>``
+``pdata``                     particle data     position and charge of one particle
+``presult``                   particle results  five results of one tile
+============================  ================  ==========================================
+
+The brick SRAMs hold one tensor at each address, 216 of them for the
+6 x 6 x 6 cells of an M2L target set. ``lout0`` and ``lout1`` form one ring
+of 512 words, with ring word ``w`` at address ``floor(w / 2)``, and
+``presult`` is a ring of 256 words. The input router writes the brick and
+pdata during LOAD descriptors and the operator store during M2L. Input
+writes and sequencer reads never meet on one SRAM, as the interface
+section *Ordering and conflicts* requires.
+
+7 Throughput
+============
+
+A translation takes ``25 x STEPS`` cycles (125 at 5 lanes) and finishes
+one target in every tile, so M2L completes eight translations every 125
+cycles at 1.5 GHz. The sequencer starts a translation only when the
+feeders hold its operands, the operator store holds its class and the
+collector holds room for the descriptor's output. Once started, a
+translation runs to its end without a stall.
+
+Within a target set each class is written into one of the two operator
+SRAMs that are not being read. The input router writes one word a cycle,
+taking an input beat every two cycles, and writes a class in ``W`` cycles.
+A class of one offset is read in ``25 x STEPS`` cycles, and ``W`` is at most
+that at every accepted ``LANES`` (109 of 325, 113 of 225, 175 of 175 and
+125 of 125). The next class is therefore written while the current one is
+read, and an M2L target set runs its 189 translations back to back after
+its first class, provided the input stream offers a class beat at least
+every other cycle.
+
+Between target sets the brick is loaded again (648 input beats, one a
+cycle) and the first class is written before the first translation. A
+target set at 5 lanes therefore takes about 24,400 cycles from the start of
+its LOAD to its last translation, of which 23,625 are translations.
+
+The collector reserves a descriptor's 40 output words before its first
+translation, in the ``lout`` ring or, for L2P, in ``presult``. Reserved
+words count as occupied in every later check until the stream has sent
+them, and a descriptor waits before its first translation until its ring
+has 40 free words. The ``lout`` ring holds 12 jobs and ``presult`` 6, so
+output back-pressure stops the sequencer between descriptors and never
+inside a translation or a drain.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The die is a rectangle of 2:1 with the tiles in two rows of four on either
+side of a central spine of SRAMs and feeders. Its dimensions are derived
+from the SRAM of 16.72 x 84 um and a tile of about 80 x 66 um.
+
+============  ==========  ===================================================
+Quantity      Value       Derivation
+============  ==========  ===================================================
+tile          80 x 66 um  placed cell area at 68%, about 1.2:1
+tile row      350 um      4 x 80 um and 3 channels of 10 um (at most 12 um)
+SRAM row      180 um      8 x 16.72 um, 4 pin channels of 8 um, 2 gaps of
+                          2 um and a central gap of 10.24 um
+spine height  90 um       84 um SRAM and 3 um above and below
+die height    234 um      6 + 66 + 90 + 66 + 6 um
+die width     468 um      2:1, leaving flanges of 53 um beside the rows
+============  ==========  ===================================================
+
+The regions are placed as follows, with the origin at the south-west
+corner of the die.
+
+==============  ==========  ==========  ===================================================
+Region          x (um)      y (um)      Content
+==============  ==========  ==========  ===================================================
+south tile row  59 to 409   6 to 72     ``u_tile0`` to ``u_tile3``, west to east
+spine           59 to 409   72 to 162   SRAM row, feeders, coefficient path, clock root
+north tile row  59 to 409   162 to 228  ``u_tile4`` to ``u_tile7``, west to east
+west flange     6 to 59     6 to 228    control, sequencer, generator, input router,
+                                        ``pdata``, ``presult``
+east flange     409 to 462  6 to 228    ``lout0``, ``lout1``, collector, output stream
+==============  ==========  ==========  ===================================================
+
+A margin of 6 um on every edge holds the port buffers. Tile column ``c``
+spans ``x = 59 + 90c`` to ``139 + 90c`` um and holds tiles ``c`` (south) and
+``c + 4`` (north). The south tiles are placed R0 with their ports on the
+north edge, and the north tiles are mirrored (MX) with their ports on the
+south edge, so every tile's ports face the spine. Channels between tiles
+hold no logic.
+
+8.2 SRAM placement
+------------------
+
+Every SRAM is placed R0, R180, MX or MY. A macro turned by 90 degrees is
+not allowed in this FinFET process, since the fins of every device run in
+one direction across the die. The SRAM's signal pins lie on M4 along one
+84 um edge (the west edge in R0), and its supply straps run east to west
+on M4.
+
+The eight spine SRAMs stand in one row of four facing pairs, from
+``x = 144`` to 324 um and ``y = 75`` to 159 um. In each pair the west SRAM
+is mirrored (MY) and the east one is R0, so their pin edges face an 8 um
+channel that holds their address, data and read capture registers. From
+west to east the pairs are ``brick0`` and ``brick1``, ``brick2`` and
+``opstore0``, ``opstore1`` and ``opstore2``, and ``brick3`` and ``brick4``.
+The central gap between the second and third pairs lies under the middle
+tile channel and holds the clock root, the tile clock gates, the window
+register and the lane register.
+
+The spine beside the SRAM row (``x = 59`` to 144 and 324 to 409 um) holds
+the operand feeders and the distribution registers of columns 0 and 3.
+The distribution registers of columns 1 and 2 stand in the pin channels
+of the second and third pairs, under their columns. The feeders of tiles
+1, 2, 5 and 6 stand at the inner ends of the spine beside the SRAM row,
+and their ``op_`` wires cross the SRAMs on M5 to M7, which the SRAMs leave
+free. ``pdata`` and ``presult`` are stacked in the west flange with their
+pins facing east (MY), and ``lout0`` and ``lout1`` in the east flange with
+their pins facing west (R0).
+
+8.3 Pins and clock entry
+------------------------
+
+``clk`` and ``rst_n`` enter at the middle of the north edge
+(``x = 234`` um). The AXI4-Lite ports and ``aclk`` are on the west edge,
+the input stream at the west end and the output stream at the east end of
+the south edge, and the test ports on the east edge. The clock runs down
+the middle channel of the north tile row to the root in the spine's
+central gap. The tiles route on M1 to M6 with all ports on their spine
+edge, and the top routes on M1 to M7, crossing the tiles on M7 only.
+
+9 Power grid and IR drop
+========================
+
+Both levels have M1 and M2 follow-pin rails along the rows and straps on
+M5 (north to south) and M6 (east to west). The tile's M6 straps are its
+power pins. The top adds a mesh on M8 and M9 and reaches each tile's M6
+pins by via stacks through M7. The SRAMs' M4 straps run east to west and
+are reached by the top's M5 straps, which cross them. The top is fed on a
+50 um pitch for each rail, each feed modelled as a 16 um pad, a group of
+points on the M9 straps under it that stands for the chip's bump.
+
+Static IR drop is at most 3% per rail in total. The drops of the tile and
+the top add, so the limit is shared as 0.4% for the tile and 2.6% for the
+top. Each SRAM is counted at 5 mW. The eight spine SRAMs put 40 mW into
+the 180 x 84 um of the SRAM row, about 2.6 W/mm2, and that region decides
+the top's drop. The top's analysis also carries the eight tiles' own
+current at their power pins, each tile counted at its full-load power from
+the tile's own power run on the sustained workload.
+
+10 Sizes and budgets
+====================
+
+10.1 Cells
+----------
+
+The required size of about 316,000 cells is counted as placed and is
+divided between the levels as follows.
+
+=====  ============  ================  =====================================
+Level  Placed cells  Synthesis target  Derivation
+=====  ============  ================  =====================================
+tile   30,000        26,000            placement, scan, clock tree and
+                                       repair add 8% to 24%
+top    76,000        66,000            the same growth
+block  316,000       -                 8 x 30,000 + 76,000
+=====  ============  ================  =====================================
+
+Cells are counted at the first synthesis and again at placement, and
+``LANES`` is set within 2 to 5 to come nearest the placed size. A shortfall
+at 5 lanes is reported and never made up with added logic. The tile
+outline is sized from its placed cell area at 68% utilization. Synthesis
+of one level stays below 110,000 cells.
+
+10.2 Timing budgets
+-------------------
+
+A register-to-register path has 646.7 ps in ``clk`` (666.7 ps less 20 ps
+of setup uncertainty) and 1,313.3 ps in ``aclk``. Every path between a top
+register and a tile register has one register at each end. The ports are
+budgeted as follows.
+
+======================  ==============  ================
+Ports                   External delay  Internal budget
+======================  ==============  ================
+tile ports, each way    330 ps          316.7 ps
+input stream            280 ps          366.7 ps
+output stream           300 ps          346.7 ps
+AXI4-Lite, each way     600 ps          713.3 ps
+other functional ports  280 / 300 ps    366.7 / 346.7 ps
+======================  ==============  ================
+
+The tile's own constraints carry 330 ps on every port. Of those, the top
+keeps about 310 ps for its clock-to-output and the spine wire, after 20 ps
+of skew between the spine registers and the tile's port registers. Setup
+holds at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at the slow
+and fast corners. Flat timing across both levels must show positive slack
+at every tile port in all eight instances. SLVT cells are at most 32% of
+each level, and LVT is unrestricted.
+
+11 Scan
+=======
+
+Every flop is a scan flop of the kit's ``SDFH`` family, with synchronous
+reset logic, and the chains are stitched by placement in each level. The
+top has 16 chains of at most 2,000 flops each, 14 in ``clk`` on
+``scan_in`` 16 to 29 and 2 in ``aclk`` on ``scan_in`` 30 and 31, so no
+chain mixes the clocks. Each tile has two chains of its own, and the top
+connects those of tile ``t`` to ``scan_in`` and ``scan_out`` bits ``2t``
+and ``2t + 1``. The chains shift in the ``shift`` mode of section 5.3. In
+the RTL the scan outputs are driven low.
+
+12 Verification
+===============
+
+The reference model ``model/fme_model.py`` is bit-exact to the interface
+and this specification. It executes descriptors on a memory image and
+produces the output beats as the interface section *Output transfers*
+packs them. ``model/make_case.py`` writes the testbench cases in
+``tests/cases/``, one file per operator at 5 and at 2 lanes. Each holds the
+level scales, the descriptors, the input beats with ``in_last``, the
+expected output beats and the expected STATUS, COMPLETED and BATCHES
+values. The M2L cases use the Taylor coefficients of ``1/r`` for the 56
+classes, scaled by a power of two for each class.
+
+The self-checking top-level testbench is written from this specification
+and the interface, and compares every output beat with the model. Its
+runs are listed below.
+
+==================  ===================================================================
+Run                 Checks
+==================  ===================================================================
+operators           every operator against the model at ``LANES`` 5 and 2, and M2L over
+                    all 189 offsets and all eight octants
+sustained workload  M2L target sets back to back and an idle window, giving the figure
+                    below and the activity for idle and full-load power
+levels              consecutive target sets at different levels, each drained at its
+                    own shift
+rounding            ties, negative values, shifts 0 and 63, saturation both ways, the
+                    sticky flag
+back-pressure       ``out_ready`` low through L2L and M2L sets until the sequencer
+                    waits for room, with no word lost
+resets              each reset alone in mid-traffic with gates closed, and an access in
+                    the first cycle after each reset ends
+crossings           every event between the domains at both phases of ``aclk``
+coefficient depth   the edge at which each tile's T0 loads a beat, 4 in all eight
+four-state reset    no control output unknown after reset
+scan shift          a pattern through every chain
+==================  ===================================================================
+
+The sustained workload prints ``FIGURE m2l_cycles_per_batch N``. ``N`` is
+the largest number of cycles between the ends of two consecutive
+translations of a target set, from its second translation to its last,
+over every target set of the run. A translation ends at the beat with
+``bc_last`` and ``bc_index`` 24 at tile 0. The limit is 125 at 5 lanes.

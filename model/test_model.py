@@ -1,0 +1,421 @@
+# ============================================================================
+# test_model.py : known values and cross-checks of the reference model
+# ============================================================================
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fme_model as model
+import make_case
+
+MINUS_ONE = -(1 << 23)
+NEAR_ONE = (1 << 23) - 1
+
+
+# ----------------------------------------------------------------------------
+# Component order
+# ----------------------------------------------------------------------------
+
+class ComponentOrder(unittest.TestCase):
+
+    def test_table(self):
+        expected = [
+            (0, 0, 0), (1, 0, 0), (0, 1, 0), (0, 0, 1), (2, 0, 0),
+            (1, 1, 0), (0, 2, 0), (1, 0, 1), (0, 1, 1), (3, 0, 0),
+            (2, 1, 0), (1, 2, 0), (0, 3, 0), (2, 0, 1), (1, 1, 1),
+            (0, 2, 1), (4, 0, 0), (3, 1, 0), (2, 2, 0), (1, 3, 0),
+            (0, 4, 0), (3, 0, 1), (2, 1, 1), (1, 2, 1), (0, 3, 1),
+        ]
+        self.assertEqual(list(model.ALPHA), expected)
+
+    def test_differences_are_components(self):
+        for alpha_j in model.ALPHA:
+            for alpha_i in model.ALPHA:
+                beta = model.difference(alpha_j, alpha_i)
+                if beta is not None:
+                    self.assertIn(beta, model.COMPONENT)
+            for unit in model.UNIT:
+                beta = model.difference(alpha_j, unit)
+                if beta is not None:
+                    self.assertIn(beta, model.COMPONENT)
+
+
+# ----------------------------------------------------------------------------
+# Write-back rounding
+# ----------------------------------------------------------------------------
+
+class Rounding(unittest.TestCase):
+
+    def check(self, value, shift, result, saturated=False):
+        self.assertEqual(model.round_result(value, shift), (result, saturated),
+                         "value %d shift %d" % (value, shift))
+
+    def test_ties_to_even(self):
+        self.check(5, 1, 2)
+        self.check(7, 1, 4)
+        self.check(1, 1, 0)
+        self.check(3, 1, 2)
+        self.check(0x28, 4, 2)
+        self.check(0x38, 4, 4)
+
+    def test_negative_values(self):
+        self.check(-5, 1, -2)
+        self.check(-7, 1, -4)
+        self.check(-1, 1, 0)
+        self.check(-3, 1, -2)
+        self.check(-5, 2, -1)
+        self.check(-6, 2, -2)
+        self.check(-7, 2, -2)
+        self.check(-9, 3, -1)
+
+    def test_away_from_ties(self):
+        self.check(9, 3, 1)
+        self.check(13, 3, 2)
+        self.check(11, 2, 3)
+
+    def test_shift_zero(self):
+        self.check(12345, 0, 12345)
+        self.check(-12345, 0, -12345)
+        self.check(NEAR_ONE, 0, NEAR_ONE)
+        self.check(MINUS_ONE, 0, MINUS_ONE)
+        self.check(1 << 23, 0, NEAR_ONE, True)
+        self.check(MINUS_ONE - 1, 0, MINUS_ONE, True)
+
+    def test_saturation_positive(self):
+        self.check(1 << 40, 10, NEAR_ONE, True)
+        self.check(2 * NEAR_ONE, 1, NEAR_ONE)
+        self.check(2 * NEAR_ONE + 1, 1, NEAR_ONE, True)
+        self.check((1 << 63) - 1, 63, 1)
+        self.check((1 << 63) - 1, 1, NEAR_ONE, True)
+
+    def test_saturation_negative(self):
+        self.check(-(1 << 40), 10, MINUS_ONE, True)
+        self.check(2 * MINUS_ONE - 1, 1, MINUS_ONE)
+        self.check(2 * MINUS_ONE - 2, 1, MINUS_ONE, True)
+        self.check(-(1 << 63), 63, -1)
+        self.check(-(1 << 63), 40, MINUS_ONE)
+        self.check(-(1 << 63), 39, MINUS_ONE, True)
+
+    def test_modulo_and_extremes(self):
+        self.check(1 << 62, 63, 0)
+        self.check(-(1 << 62), 63, 0)
+        self.check((1 << 64) - 3, 1, -2)
+        self.check(3 << 61, 63, 1)
+
+
+# ----------------------------------------------------------------------------
+# Monomial generator
+# ----------------------------------------------------------------------------
+
+class Monomials(unittest.TestCase):
+
+    def test_element_rounding(self):
+        self.assertEqual(model.to_q216(MINUS_ONE), -65536)
+        self.assertEqual(model.to_q216(NEAR_ONE), 65536)
+        self.assertEqual(model.to_q216(64), 1)
+        self.assertEqual(model.to_q216(63), 0)
+        self.assertEqual(model.to_q216(-64), 0)
+        self.assertEqual(model.to_q216(-65), -1)
+
+    def test_powers_at_minus_one(self):
+        self.assertEqual(model.powers(-65536), (65536, -65536, 32768, -10922, 2731))
+
+    def test_powers_near_one(self):
+        self.assertEqual(model.powers(65536), (65536, 65536, 32768, 10923, 2731))
+        self.assertEqual(model.powers(65535), (65536, 65535, 32768, 10923, 2731))
+
+    def test_monomials(self):
+        corner = model.vector_powers((MINUS_ONE, MINUS_ONE, MINUS_ONE))
+        self.assertEqual(model.monomial((0, 0, 0), corner), 65536)
+        self.assertEqual(model.monomial((1, 1, 1), corner), -65536)
+        self.assertEqual(model.monomial((4, 0, 0), corner), 2731)
+        self.assertEqual(model.monomial((0, 3, 1), corner), 10922)
+        self.assertEqual(model.monomial((2, 1, 1), corner), 32768)
+        near = model.vector_powers((NEAR_ONE, 0, NEAR_ONE))
+        self.assertEqual(model.monomial((3, 0, 1), near), 10923)
+        self.assertEqual(model.monomial((1, 1, 0), near), 0)
+
+    def test_identity_and_range(self):
+        for value in (-131072, -65536, -1, 0, 1, 12345, 131071):
+            self.assertEqual(model.multiply(model.ONE, value), value)
+        generator = random.Random(3)
+        samples = [MINUS_ONE, NEAR_ONE, 0] + [model.to_signed(generator.getrandbits(24), 24) for _ in range(200)]
+        for value in samples:
+            for power in model.powers(model.to_q216(value)):
+                self.assertTrue(-131072 <= power < 131072)
+
+
+# ----------------------------------------------------------------------------
+# Sign flips
+# ----------------------------------------------------------------------------
+
+class SignFlips(unittest.TestCase):
+
+    def test_rule(self):
+        self.assertFalse(model.flip_applies((1, 1, 1), 0, 0))
+        self.assertTrue(model.flip_applies((1, 0, 0), 1, 0))
+        self.assertTrue(model.flip_applies((1, 0, 0), 0, 1))
+        self.assertFalse(model.flip_applies((1, 0, 0), 1, 1))
+        self.assertFalse(model.flip_applies((0, 1, 1), 1, 6))
+        self.assertTrue(model.flip_applies((1, 1, 1), 7, 0))
+        self.assertFalse(model.flip_applies((1, 1, 0), 3, 0))
+
+    def test_negation_is_exact(self):
+        accumulator = [0] * model.COMPONENTS
+        coefficients = [[0] * model.COMPONENTS for _ in range(model.COMPONENTS)]
+        parities = [[(0, 0, 0)] * model.COMPONENTS for _ in range(model.COMPONENTS)]
+        coefficients[0][0] = -(1 << 17)
+        parities[0][0] = (1, 0, 0)
+        operand = [MINUS_ONE] + [0] * 24
+        model.contract(accumulator, coefficients, parities, operand, 1, 0)
+        self.assertEqual(accumulator[0], -(1 << 40))
+
+
+# ----------------------------------------------------------------------------
+# M2L target set
+# ----------------------------------------------------------------------------
+
+class TargetSet(unittest.TestCase):
+
+    def test_counts(self):
+        schedule = model.m2l_schedule()
+        self.assertEqual(len(model.M2L_CLASSES), 56)
+        self.assertEqual(len(schedule), 189)
+        offsets = [offset for _, offset in schedule]
+        self.assertEqual(len(set(offsets)), 189)
+        for offset in offsets:
+            self.assertTrue(all(-2 <= element <= 3 for element in offset))
+            self.assertTrue(max(abs(element) for element in offset) >= 2)
+
+    def test_order(self):
+        schedule = model.m2l_schedule()
+        self.assertEqual(model.M2L_CLASSES[:3], ((2, 0, 0), (3, 0, 0), (2, 1, 0)))
+        self.assertEqual(model.M2L_CLASSES[-1], (3, 3, 3))
+        self.assertEqual([offset for _, offset in schedule[:7]],
+                         [(2, 0, 0), (-2, 0, 0), (3, 0, 0),
+                          (2, 1, 0), (-2, 1, 0), (2, -1, 0), (-2, -1, 0)])
+        self.assertEqual(model.offset_sign((-2, 1, -1)), 5)
+
+    def test_sources_cover_the_brick(self):
+        for tile in range(model.TILES):
+            sources = {model.m2l_source(tile, offset) for _, offset in model.m2l_schedule()}
+            self.assertEqual(len(sources), 189)
+            self.assertTrue(max(sources) < 216)
+        self.assertEqual(model.m2l_source(0, (-2, 0, 0)), 0 + 6 * 2 + 36 * 2)
+        self.assertEqual(model.m2l_source(7, (-2, 0, 0)), 5 + 6 * 3 + 36 * 3)
+
+    def test_reflection_symmetry(self):
+        """Each tile against explicit reflected offsets and coefficients computed at them."""
+        generator = random.Random(11)
+        lanes = 5
+        engine = model.Engine(lanes)
+        for address in range(216):
+            engine.image.brick[address] = make_case.random_tensor(generator)
+        layout = model.Layout(lanes)
+        engine.image.classes = [make_case.class_words(vector, layout) for vector in model.M2L_CLASSES]
+        result = model.execute(model.descriptor(model.OP_M2L, level=2), engine.image, [0, 0, 20] + [0] * 13, lanes)
+
+        for tile in range(model.TILES):
+            octant = model.bits3(tile)
+            target = tuple(2 + bit for bit in octant)
+            sums = [0] * model.COMPONENTS
+            sources = 0
+            for bz in range(6):
+                for by in range(6):
+                    for bx in range(6):
+                        offset = (bx - target[0], by - target[1], bz - target[2])
+                        if max(abs(element) for element in offset) <= 1:
+                            continue
+                        sources += 1
+                        magnitude = tuple(abs(element) for element in offset)
+                        tensor = make_case.interaction_tensor(offset, make_case.class_exponent(magnitude))
+                        operand = engine.image.brick[model.brick_address((bx, by, bz))]
+                        for output in range(model.COMPONENTS):
+                            sums[output] += sum(tensor[output][i] * operand[i] for i in range(model.COMPONENTS))
+            self.assertEqual(sources, 189)
+            self.assertEqual(sums, result.sums[tile], "tile %d" % tile)
+            self.assertEqual([model.round_result(value, 20)[0] for value in sums], result.results[tile])
+
+    def test_flip_disagrees_without_sign(self):
+        """The same check fails when the offset sign is left out, as the rule requires."""
+        layout = model.Layout(5)
+        coefficients, parities = model.decode_class(make_case.class_words((2, 0, 0), layout), layout)
+        operand = [1 << 10] * model.COMPONENTS
+        with_sign = [0] * model.COMPONENTS
+        without_sign = [0] * model.COMPONENTS
+        model.contract(with_sign, coefficients, parities, operand, model.offset_sign((-2, 0, 0)), 0)
+        model.contract(without_sign, coefficients, parities, operand, 0, 0)
+        direct = make_case.interaction_tensor((-2, 0, 0), make_case.class_exponent((2, 0, 0)))
+        expected = [sum(direct[j][i] * operand[i] for i in range(25)) for j in range(25)]
+        self.assertEqual(with_sign, expected)
+        self.assertNotEqual(without_sign, expected)
+
+
+# ----------------------------------------------------------------------------
+# Operator store layout
+# ----------------------------------------------------------------------------
+
+class StoreLayout(unittest.TestCase):
+
+    def test_sizes(self):
+        expected = {2: (13, 3, 109), 3: (9, 2, 113), 4: (7, 1, 175), 5: (5, 1, 125)}
+        for lanes, (steps, per_word, words) in expected.items():
+            layout = model.Layout(lanes)
+            self.assertEqual((layout.steps, layout.steps_per_word, layout.class_words),
+                             (steps, per_word, words))
+            self.assertEqual(layout.cycles_per_translation, 25 * steps)
+            self.assertLessEqual(21 * lanes * per_word, 128)
+
+    def test_bit_positions(self):
+        self.assertEqual(model.Layout(5).place(3, 4, 2), (19, 42))
+        self.assertEqual(model.Layout(4).place(24, 6, 3), (174, 63))
+        self.assertEqual(model.Layout(3).place(0, 1, 0), (0, 63))
+        self.assertEqual(model.Layout(3).place(24, 8, 2), (112, 21 * 2))
+        self.assertEqual(model.Layout(2).place(0, 2, 1), (0, 21 * 5))
+        self.assertEqual(model.Layout(2).place(24, 12, 1), (108, 21 * 1))
+
+    def test_round_trip_and_fields(self):
+        generator = random.Random(5)
+        coefficients = [[model.to_signed(generator.getrandbits(18), 18) for _ in range(25)] for _ in range(25)]
+        parities = [[model.bits3(generator.getrandbits(3)) for _ in range(25)] for _ in range(25)]
+        for lanes in (2, 3, 4, 5):
+            layout = model.Layout(lanes)
+            words = model.encode_class(coefficients, parities, layout)
+            self.assertEqual(len(words), layout.class_words)
+            self.assertTrue(all(0 <= word < (1 << (21 * lanes * layout.steps_per_word)) for word in words))
+            self.assertEqual(model.decode_class(words, layout), (coefficients, parities))
+            word, low = layout.place(7, 1, 1)
+            element = layout.element(1, 1)
+            packed = model.field(words[word], low, 21)
+            self.assertEqual(model.to_signed(packed & 0x3FFFF, 18), coefficients[7][element])
+            self.assertEqual(model.bits3(packed >> 18), parities[7][element])
+
+    def test_result_independent_of_lanes(self):
+        beats = {}
+        for lanes in (2, 3, 4, 5):
+            descriptors, inputs, level = make_case.build_case("m2l", lanes, 2)
+            engine = model.Engine(lanes)
+            engine.scales[level] = 24
+            self.assertEqual(engine.run(descriptors, inputs), [])
+            self.assertFalse(engine.framing)
+            beats[lanes] = engine.transfers[-1].beats
+        self.assertEqual(beats[2], beats[5])
+        self.assertEqual(beats[3], beats[5])
+        self.assertEqual(beats[4], beats[5])
+
+
+# ----------------------------------------------------------------------------
+# Streams and descriptors
+# ----------------------------------------------------------------------------
+
+class Streams(unittest.TestCase):
+
+    def test_output_packing(self):
+        results = [[(tile << 8) | component for component in range(25)] for tile in range(8)]
+        beats = model.output_beats(results)
+        self.assertEqual(len(beats), 20)
+        word = model.field(beats[3], 128, 128)
+        self.assertEqual(model.unpack_tensor_word(word), [(1 << 8) | component for component in range(10, 15)])
+        self.assertEqual(model.field(beats[0], 24 * 2, 24), 2)
+        self.assertEqual(model.field(beats[0], 120, 8), 0)
+
+    def test_load_and_framing(self):
+        generator = random.Random(9)
+        tensors = [make_case.random_tensor(generator) for _ in range(3)]
+        words, load = make_case.brick_load(tensors, 254)
+        engine = model.Engine(5)
+        engine.run([words], load)
+        self.assertFalse(engine.framing)
+        self.assertEqual(engine.image.brick[254], tensors[0])
+        self.assertEqual(engine.image.brick[0], tensors[2])
+        early = [(data, index == 4) for index, (data, _) in enumerate(load)]
+        engine = model.Engine(5)
+        engine.run([words], early)
+        self.assertTrue(engine.framing)
+
+    def test_particles(self):
+        particles = [(MINUS_ONE, NEAR_ONE, -1, 77), (1, 2, 3, -4), (5, 6, 7, 8)]
+        words, load = make_case.pdata_load(particles, 10)
+        self.assertEqual(len(load), 2)
+        engine = model.Engine(5)
+        engine.run([words], load)
+        self.assertEqual(engine.image.pdata[10:13], particles)
+
+    def test_descriptor_fields(self):
+        words = model.descriptor(model.OP_L2P, level=9, target=3)
+        parsed = model.Descriptor(words)
+        self.assertEqual((parsed.op, parsed.level, parsed.target), (model.OP_L2P, 9, 3))
+        words = model.descriptor(model.OP_M2M, vector=(-1, MINUS_ONE, NEAR_ONE))
+        self.assertEqual(model.Descriptor(words).vector, (-1, MINUS_ONE, NEAR_ONE))
+        words = model.descriptor(model.OP_LOAD, address=200, count=256)
+        self.assertEqual((model.Descriptor(words).address, model.Descriptor(words).count), (200, 256))
+
+
+# ----------------------------------------------------------------------------
+# Generated operators
+# ----------------------------------------------------------------------------
+
+class GeneratedOperators(unittest.TestCase):
+
+    def test_single_term(self):
+        """L2L of a unit local with one nonzero component gives the shifted monomials."""
+        image = model.MemoryImage()
+        image.brick[0] = [0] * 25
+        image.brick[0][model.COMPONENT[(1, 0, 1)]] = 1
+        vector = (1 << 21, -(1 << 22), 3 << 20)
+        result = model.execute(model.descriptor(model.OP_L2L, vector=vector), image, [0] * 16, 5)
+        table = model.vector_powers(vector)
+        for tile in range(8):
+            flips = model.bits3(tile)
+            for output, alpha in enumerate(model.ALPHA):
+                beta = model.difference((1, 0, 1), alpha)
+                expected = 0
+                if beta is not None:
+                    expected = model.monomial(beta, table)
+                    if (beta[0] & flips[0]) ^ (beta[2] & flips[2]):
+                        expected = -expected
+                self.assertEqual(result.sums[tile][output], expected)
+
+    def test_l2p_pass(self):
+        image = model.MemoryImage()
+        image.brick[2] = [1] * 25
+        image.pdata[50] = (1 << 22, 0, 0, 0)
+        potential = model.execute(model.descriptor(model.OP_L2P, target=0), image, [0] * 16, 5)
+        gradient = model.execute(model.descriptor(model.OP_L2P, target=1), image, [0] * 16, 5)
+        self.assertEqual(potential.sums[2][0], 65536 + 32768 + 8192 + 1365 + 171)
+        self.assertEqual(gradient.sums[2][0], 65536 + 32768 + 8192 + 1365)
+
+    def test_m2m_octant_sign(self):
+        image = model.MemoryImage()
+        image.brick[8 * 3 + 5] = [0, 1] + [0] * 23
+        vector = (1 << 22, 1 << 21, 1 << 20)
+        result = model.execute(model.descriptor(model.OP_M2M, vector=vector), image, [0] * 16, 5)
+        table = model.vector_powers(vector)
+        self.assertEqual(result.sums[3][model.COMPONENT[(2, 0, 0)]], -model.monomial((1, 0, 0), table))
+        self.assertEqual(result.sums[3][model.COMPONENT[(1, 1, 0)]], model.monomial((0, 1, 0), table))
+        self.assertEqual(result.sums[3][0], 0)
+
+
+# ----------------------------------------------------------------------------
+# Committed cases
+# ----------------------------------------------------------------------------
+
+class CommittedCases(unittest.TestCase):
+
+    def test_cases_are_current(self):
+        for name, lanes in make_case.committed_cases():
+            path = os.path.join(make_case.CASE_DIRECTORY, make_case.case_file_name(name, lanes))
+            self.assertTrue(os.path.isfile(path), "missing %s" % path)
+            with open(path) as handle:
+                committed = handle.read()
+            self.assertLess(len(committed), make_case.SIZE_LIMIT)
+            self.assertEqual(committed, make_case.render_case(name, lanes, make_case.DEFAULT_SEED),
+                             "%s differs from its generator" % path)
+
+
+if __name__ == "__main__":
+    unittest.main()
