@@ -1,0 +1,24 @@
+# ============================================================================
+# tools.mk : tool commands of the flow
+# ============================================================================
+
+SYNTH        := gatesyn
+PNR          := laypnr
+SIMULATOR    := poppy
+EQUIVALENCE  := eqcheck
+
+# Synthesis runs a script of its own, and every layout stage an OpenROAD script
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN    := $(SYNTH) $(SYNTH_SCRIPT)
+PNR_RUN      := $(PNR) -no_splash -exit
+
+# The versions enter each stage's stamp, so a new tool redoes its stages
+TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) -version; }
+
+# Installed programs that every build and check of this project needs
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIMULATOR) $(EQUIVALENCE) signoff openroad verilator yosys; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present"
