@@ -1,0 +1,93 @@
+# ============================================================================
+# fme_engine.shift.sdc : engine top level, scan shift mode
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester shifts every chain at 200 MHz, with both clocks on one edge
+create_clock -name clk  -period 5000 [get_ports clk]
+create_clock -name aclk -period 5000 [get_ports aclk]
+set_clock_uncertainty -setup 20 [get_clocks {clk aclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk aclk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift holds scan_en high, so every flop loads its scan input and every
+# clock gate is open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so its own delays take 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets on clk
+# ----------------------------------------------------------------------------
+# Every port has 1 ns outside the block each way in shift mode
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Core reset
+set_input_delay  {*}$core -max 1000 [get_ports rst_n]
+set_input_delay  {*}$core -min 0    [get_ports rst_n]
+
+# Input stream, from the fabric router beside the block
+set_input_delay  {*}$core -max 1000 [get_ports {in_data* in_valid in_last}]
+set_input_delay  {*}$core -min 0    [get_ports {in_data* in_valid in_last}]
+set_output_delay {*}$core -max 1000 [get_ports in_ready]
+set_output_delay {*}$core -min 0    [get_ports in_ready]
+
+# Output stream
+set_input_delay  {*}$core -max 1000 [get_ports out_ready]
+set_input_delay  {*}$core -min 0    [get_ports out_ready]
+set_output_delay {*}$core -max 1000 [get_ports {out_data* out_valid out_last}]
+set_output_delay {*}$core -min 0    [get_ports {out_data* out_valid out_last}]
+
+# Scan chains 0 to 15 run through the tiles and 16 to 29 hold the top's clk
+# flops. Chains 30 and 31 hold the aclk flops and are timed on aclk below.
+set core_scan_in  [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 30} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max 1000 $core_scan_in
+set_input_delay  {*}$core -min 0    $core_scan_in
+set_output_delay {*}$core -max 1000 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
+
+# ----------------------------------------------------------------------------
+# Port budgets on aclk
+# ----------------------------------------------------------------------------
+set control [at_mean_arrival aclk]
+
+# AXI4-Lite slave, its reset and interrupt
+set axil_inputs  [get_ports -filter "direction == input" axil_*]
+set axil_outputs [get_ports -filter "direction == output" axil_*]
+set_input_delay  {*}$control -max 1000 $axil_inputs
+set_input_delay  {*}$control -min 0    $axil_inputs
+set_output_delay {*}$control -max 1000 $axil_outputs
+set_output_delay {*}$control -min 0    $axil_outputs
+
+# Scan chains of the aclk flops
+set_input_delay  {*}$control -max 1000 [get_ports {scan_in[30] scan_in[31]}]
+set_input_delay  {*}$control -min 0    [get_ports {scan_in[30] scan_in[31]}]
+set_output_delay {*}$control -max 1000 [get_ports {scan_out[30] scan_out[31]}]
+set_output_delay {*}$control -min 0    [get_ports {scan_out[30] scan_out[31]}]

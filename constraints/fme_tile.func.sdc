@@ -1,0 +1,67 @@
+# ============================================================================
+# fme_tile.func.sdc : contraction tile, functional mode
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+# clk arrives gated from the tile's clock gate in the top, at the core rate
+create_clock -name clk -period 666.667 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan shift is off in functional mode, so the scan muxes and the clock gates'
+# test enable hold their functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets on clk
+# ----------------------------------------------------------------------------
+# The top keeps one register at each end of every path across the tile's
+# edge, and 330 ps of each cycle are spent outside the tile.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Registered reset
+set_input_delay  {*}$outside -max 330 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+
+# Coefficient broadcast
+set_input_delay  {*}$outside -max 330 [get_ports bc_*]
+set_input_delay  {*}$outside -min 0   [get_ports bc_*]
+
+# Operand lanes and reflection flags
+set_input_delay  {*}$outside -max 330 [get_ports op_*]
+set_input_delay  {*}$outside -min 0   [get_ports op_*]
+
+# Write-back shift
+set_input_delay  {*}$outside -max 330 [get_ports cfg_*]
+set_input_delay  {*}$outside -min 0   [get_ports cfg_*]
+
+# Write-back
+set_output_delay {*}$outside -max 330 [get_ports wb_*]
+set_output_delay {*}$outside -min 0   [get_ports wb_*]
+
+# Scan chains
+set_input_delay  {*}$outside -max 330 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 330 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0   [get_ports scan_out*]

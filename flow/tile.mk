@@ -1,0 +1,111 @@
+# ============================================================================
+# tile.mk : contraction tile, synthesis through hand-off views
+# ============================================================================
+
+TILE_DESIGN   := fme_tile
+TILE_BUILD    := build/tile
+TILE_THREADS  := 4
+TILE_SDC      := constraints/$(TILE_DESIGN).func.sdc
+
+TILE_RTL := \
+  rtl/fme_pkg.sv \
+  rtl/fme_clock_gate.sv \
+  rtl/fme_carry_save_adder.sv \
+  rtl/fme_lane_multiplier.sv \
+  rtl/fme_reduction_tree.sv \
+  rtl/fme_accumulator.sv \
+  rtl/fme_local_registers.sv \
+  rtl/fme_writeback.sv \
+  rtl/fme_tile.sv
+
+TILE_NETLIST   := $(TILE_BUILD)/synth/$(TILE_DESIGN).v
+TILE_FLOORPLAN := $(TILE_BUILD)/floorplan/$(TILE_DESIGN).odb
+TILE_PLACED    := $(TILE_BUILD)/place/$(TILE_DESIGN).odb
+TILE_PICTURE   := $(TILE_BUILD)/place/$(TILE_DESIGN).png
+TILE_VIEW_DIR  := $(TILE_BUILD)/views
+TILE_VIEWS     := $(TILE_VIEW_DIR)/$(TILE_DESIGN).lef \
+                  $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/$(TILE_DESIGN).$(corner).lib)
+
+TILE_COMMON := flow/common/kit.tcl flow/common/libraries.tcl flow/common/reports.tcl flow/tile/settings.tcl
+TILE_ENV    := BUILD_DIR=$(TILE_BUILD) THREADS=$(TILE_THREADS)
+
+# Each stage restarts from the saved result of the stage before, and is redone
+# only when the content of an input changes, whatever the files' dates. Its
+# stamp holds the inputs' SHA-256 sums and the tool versions, and is rewritten
+# only when these differ from the last run.
+define tile_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(TOOL_VERSIONS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: tile tile-synth tile-floorplan tile-place tile-abstract tile-clean
+
+tile: tile-place
+
+tile-synth:     $(TILE_NETLIST)
+tile-floorplan: $(TILE_FLOORPLAN)
+tile-place:     $(TILE_PLACED) $(TILE_PICTURE)
+tile-abstract:  $(TILE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+TILE_SYNTH_INPUTS := $(SYNTH_SCRIPT) flow/common/kit.tcl flow/common/reports.tcl $(TILE_RTL) $(TILE_SDC)
+
+$(TILE_BUILD)/synth/inputs.sha256: FORCE
+	$(call tile_stamp,$(TILE_SYNTH_INPUTS))
+
+$(TILE_NETLIST): $(TILE_BUILD)/synth/inputs.sha256
+	rm -f $@
+	$(SYNTH_RUN) $(TILE_DESIGN) $(@D) $(TILE_SDC) $(TILE_THREADS) $(TILE_RTL) > $(@D)/synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan, ports, taps, power grid and scan flops
+# ----------------------------------------------------------------------------
+TILE_FLOORPLAN_INPUTS := flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl \
+  $(TILE_COMMON) $(TILE_SDC) $(TILE_NETLIST)
+
+$(TILE_BUILD)/floorplan/inputs.sha256: $(TILE_NETLIST) FORCE
+	$(call tile_stamp,$(TILE_FLOORPLAN_INPUTS))
+
+$(TILE_FLOORPLAN): $(TILE_BUILD)/floorplan/inputs.sha256
+	rm -f $@
+	$(TILE_ENV) $(PNR_RUN) flow/tile/floorplan.tcl > $(@D)/floorplan.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+TILE_PLACE_INPUTS := flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_FLOORPLAN)
+
+$(TILE_BUILD)/place/inputs.sha256: $(TILE_FLOORPLAN) FORCE
+	$(call tile_stamp,$(TILE_PLACE_INPUTS))
+
+$(TILE_PLACED): $(TILE_BUILD)/place/inputs.sha256
+	rm -f $@
+	$(TILE_ENV) $(PNR_RUN) flow/tile/place.tcl > $(@D)/place.log 2>&1
+
+# The picture is drawn by OpenROAD from the DEF
+$(TILE_BUILD)/place/picture.sha256: $(TILE_PLACED) FORCE
+	$(call tile_stamp,flow/common/picture.tcl flow/common/kit.tcl $(TILE_BUILD)/place/$(TILE_DESIGN).def)
+
+$(TILE_PICTURE): $(TILE_BUILD)/place/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/place/$(TILE_DESIGN).def PICTURE=$@ \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views for the top: abstract and one timing view a corner
+# ----------------------------------------------------------------------------
+TILE_VIEW_INPUTS := flow/tile/abstract.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_PLACED)
+
+$(TILE_VIEW_DIR)/inputs.sha256: $(TILE_PLACED) FORCE
+	$(call tile_stamp,$(TILE_VIEW_INPUTS))
+
+$(TILE_VIEW_DIR)/$(TILE_DESIGN).%.lib: $(TILE_VIEW_DIR)/inputs.sha256
+	rm -f $@
+	$(TILE_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/tile/abstract.tcl > $(@D)/abstract.$*.log 2>&1
+
+$(TILE_VIEW_DIR)/$(TILE_DESIGN).lef: $(TILE_VIEW_DIR)/$(TILE_DESIGN).SS.lib
+
+tile-clean:
+	rm -rf $(TILE_BUILD)

@@ -1,0 +1,42 @@
+# ============================================================================
+# abstract.tcl : tile abstract and timing view of one corner
+# ============================================================================
+
+source flow/common/kit.tcl
+source flow/tile/settings.tcl
+set build  $::env(BUILD_DIR)
+set corner $::env(VIEW_CORNER)
+set_thread_count $::env(THREADS)
+
+read_db $build/place/$design.odb
+
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output and hide hold misses at the top.
+foreach lib [kit_libs $corner] {
+  read_liberty $lib
+}
+read_liberty [kit_driver_lib $corner]
+source $kit_rc
+
+# The top drives the tile's pins from its own cells, so the view is written
+# from the constraints without the port driver, which would otherwise be
+# counted into every arc of the view.
+set views $build/views
+file mkdir $views
+set source [open constraints/$design.func.sdc]
+set constraints [open $views/$design.views.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+read_sdc $views/$design.views.sdc
+set_wire_rc -clock -layer $place_clock_layer
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
