@@ -22,3 +22,6 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools present"
+
+# Four-state simulation of a bench: add -f FILE_LIST, --seed N and plusargs
+SIM_RUN := $(SIMULATOR) sim --top
