@@ -11,3 +11,62 @@ include flow/tile.mk
 include flow/engine.mk
 
 FORCE:
+
+# ============================================================================
+# Verification
+# ============================================================================
+VERIFY_BUILD  := build/verify
+SIGNOFF_JOBS  := 8
+SIGNOFF_BUILD := build/signoff-ci
+
+.PHONY: model-test bench xcheck lanes2 bench-fails signoff-function early ci
+
+# Reference model self-tests
+model-test:
+	python3 -m unittest discover -s model
+
+# Every bench run in the four-state simulator. A bench check compares with
+# case equality, so an unknown value on a checked output fails the run.
+bench xcheck:
+	SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh designs/fme_engine.json $(VERIFY_BUILD)/bench
+
+# The bench at two lanes, with the package rebuilt at LANES = 2
+lanes2:
+	@mkdir -p $(VERIFY_BUILD)/lanes2
+	sed 's/localparam int LANES = 5;/localparam int LANES = 2;/' rtl/fme_pkg.sv > $(VERIFY_BUILD)/lanes2/fme_pkg.sv
+	grep -q 'localparam int LANES = 2;' $(VERIFY_BUILD)/lanes2/fme_pkg.sv
+	python3 -m unittest discover -s model -k Layout -k lanes
+	SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh designs/fme_engine.json $(VERIFY_BUILD)/lanes2 \
+	  $(VERIFY_BUILD)/lanes2/fme_pkg.sv
+
+# The bench script must fail on a run that fails
+bench-fails:
+	@mkdir -p $(VERIFY_BUILD)/fails
+	python3 -c "import json; d = json.load(open('designs/fme_engine.json')); \
+	  d['bench']['plusargs'] = ['+test=no_such_run']; \
+	  json.dump(d, open('$(VERIFY_BUILD)/fails/design.json', 'w'))"
+	if SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh $(VERIFY_BUILD)/fails/design.json \
+	  $(VERIFY_BUILD)/fails/bench > $(VERIFY_BUILD)/fails/bench.log 2>&1; then \
+	  echo "bench script passed a failing run"; exit 1; fi
+	grep -q '^FAIL  test=no_such_run' $(VERIFY_BUILD)/fails/bench.log
+	@echo "bench script fails on a failing run, as it must"
+
+# Sign-off checks that need only the sources, each level in a folder of its own
+signoff-function:
+	signoff run signoff/fme_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_BUILD)/tile-function
+	signoff run signoff/fme_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_BUILD)/engine-function
+
+# Constraints and taps of each placed level
+early: $(TILE_PLACED) $(ENGINE_PLACED)
+	signoff run signoff/fme_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_BUILD)/place/$(TILE_DESIGN).def \
+	  --out $(SIGNOFF_BUILD)/tile-early
+	signoff run signoff/fme_engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).def \
+	  --out $(SIGNOFF_BUILD)/engine-early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci: model-test bench-fails bench lanes2 signoff-function tile-place engine-place floorplan-checks \
+    check-floorplan-fails early

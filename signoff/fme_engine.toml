@@ -1,0 +1,43 @@
+# ============================================================================
+# fme_engine.toml : sign-off configuration of the engine top level
+# ============================================================================
+
+include = "signoff/fme_engine.limits.toml"
+design  = "designs/fme_engine.json"
+
+[files]
+synth = "build/engine/synth/fme_engine.v"
+def   = "build/engine/final/fme_engine.def"
+gds   = "build/engine/final/fme_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fme_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fme_engine.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fme_tile"
+lef  = "build/tile/views/fme_tile.lef"
+gds  = "build/tile/final/fme_tile.gds"
+lib  = { slow = "build/tile/views/fme_tile.SS.lib", typical = "build/tile/views/fme_tile.TT.lib", fast = "build/tile/views/fme_tile.FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"

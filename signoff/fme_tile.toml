@@ -1,0 +1,52 @@
+# ============================================================================
+# fme_tile.toml : sign-off configuration of the contraction tile
+# ============================================================================
+
+include = "signoff/fme_tile.limits.toml"
+design  = "designs/fme_tile.json"
+
+[files]
+synth = "build/tile/synth/fme_tile.v"
+def   = "build/tile/final/fme_tile.def"
+gds   = "build/tile/final/fme_tile.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fme_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fme_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top keeps a register at each end of every path across the tile's edge
+# and leaves the tile 330 ps of external delay each way.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
