@@ -77,7 +77,8 @@
   "spec": "doc/spec.rst",
   "model": "model/fme_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fme_tile"
   ],
   "platform": "asap7",
   "flow": {
