@@ -68,6 +68,7 @@ module fme_input_router
   logic [1:0]        kept;
   logic              ready_after_accept;
   logic              ready_after_idle;
+  logic              ready_register;
   logic              accept;
   logic              head_valid;
   logic [255:0]      head_data;
@@ -102,6 +103,8 @@ module fme_input_router
   // Beat buffer
   // ==========================================================================
 
+  // The port falls with the registered reset, a cycle before the register
+  assign in_ready = ready_register && rst_n;
   assign accept = in_valid && in_ready;
   assign fill_next = fill + 2'(accept) - 2'(pop);
 
@@ -134,13 +137,13 @@ module fme_input_router
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      ready_register <= 1'b0;
       fill <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       accept_remaining <= '0;
     end else begin
-      in_ready <= accept ? ready_after_accept : ready_after_idle;
+      ready_register <= accept ? ready_after_accept : ready_after_idle;
       fill <= fill_next;
       write_pointer <= write_pointer ^ accept;
       read_pointer <= read_pointer ^ pop;
@@ -207,7 +210,7 @@ module fme_input_router
           pdata_next = 1'b1;
           select_high = half;
           pop = half || item_remaining == 9'd1;
-          expected_last = item_remaining <= 9'd2;
+          expected_last = item_remaining == 9'd1;
           finish = item_remaining == 9'd1;
         end
         ROUTE_CLASS: begin

@@ -164,6 +164,10 @@ module fme_output_stream (
   // ==========================================================================
 
   logic output_clock;
+  logic valid_register;
+
+  // The port falls with the registered reset, a cycle before the register
+  assign out_valid = valid_register && rst_n;
 
   assign move = hold_valid && (!out_valid || out_ready);
 
@@ -183,15 +187,15 @@ module fme_output_stream (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      valid_register <= 1'b0;
       out_last  <= 1'b0;
       job_sent  <= 1'b0;
     end else begin
       if (move) begin
-        out_valid <= 1'b1;
+        valid_register <= 1'b1;
         out_last  <= hold_last;
       end else if (out_ready) begin
-        out_valid <= 1'b0;
+        valid_register <= 1'b0;
       end
       job_sent <= departure && out_last;
     end
