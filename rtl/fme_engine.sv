@@ -51,6 +51,7 @@ module fme_engine
 
   // Resets
   logic                                  core_rst_n;
+  logic                                  port_rst_n;
   logic                                  axil_rst_n;
   logic [3:0]                            column_rst_n;
 
@@ -205,6 +206,14 @@ module fme_engine
     .clk         (clk),
     .reset_in_n  (rst_n),
     .reset_out_n (core_rst_n)
+  );
+
+  // A copy for the stream ports alone, which must fall on the same edge as
+  // the core reset but cannot wait for its buffer tree
+  fme_reset_pipe u_port_reset (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (port_rst_n)
   );
 
   fme_reset_pipe u_axil_reset (
@@ -366,6 +375,7 @@ module fme_engine
   fme_input_router u_input_router (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .in_data         (in_data),
     .in_valid        (in_valid),
@@ -891,6 +901,7 @@ module fme_engine
   fme_output_stream u_output_stream (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .out_data          (out_data),
     .out_valid         (out_valid),

@@ -7,6 +7,7 @@ module fme_input_router
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // Input stream
@@ -103,8 +104,9 @@ module fme_input_router
   // Beat buffer
   // ==========================================================================
 
-  // The port falls with the registered reset, a cycle before the register
-  assign in_ready = ready_register && rst_n;
+  // The port falls with its own copy of the registered reset, a cycle
+  // before the register
+  assign in_ready = ready_register && port_rst_n;
   assign accept = in_valid && in_ready;
   assign fill_next = fill + 2'(accept) - 2'(pop);
 

@@ -5,6 +5,7 @@
 module fme_output_stream (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
 
   // Output stream
@@ -166,8 +167,9 @@ module fme_output_stream (
   logic output_clock;
   logic valid_register;
 
-  // The port falls with the registered reset, a cycle before the register
-  assign out_valid = valid_register && rst_n;
+  // The port falls with its own copy of the registered reset, a cycle
+  // before the register
+  assign out_valid = valid_register && port_rst_n;
 
   assign move = hold_valid && (!out_valid || out_ready);
 
