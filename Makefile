@@ -53,9 +53,9 @@ bench-fails:
 
 # Sign-off checks that need only the sources, each level in a folder of its own
 signoff-function:
-	signoff run signoff/fme_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/fme_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_BUILD)/tile-function
-	signoff run signoff/fme_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/fme_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_BUILD)/engine-function
 
 # Constraints and taps of each placed level

@@ -246,9 +246,14 @@ Writing 1 to bits 4:1 of STATUS clears them; writing 0 leaves them. A
 SCALE register keeps only bits 5:0 and reads 0 above. DESC registers keep
 all 32 bits.
 
-STATUS bit 1 (CORE_RESET) is set while the core is in reset and stays set
-until firmware clears it. At power-up ``rst_n`` is released no earlier than
-``axil_aresetn``, so the bit is set, and firmware clears it once. BUSY is 1 while the queue holds a descriptor, the sequencer runs
+STATUS bit 1 (CORE_RESET) is set while the core is in reset and the AXI4-Lite
+registers are not, and it stays set until firmware clears it. A reset of
+``aclk`` clears it. At power-up both resets are released on one ``aclk`` edge,
+and the core leaves reset before the registers do, so the bit reads 0. If
+``rst_n`` is held longer, the bit is set. Firmware writes 1 to it once after
+power-up, which leaves it clear in either case.
+
+BUSY is 1 while the queue holds a descriptor, the sequencer runs
 one, or output words wait for the output stream. SATURATED is set by any
 saturated result, DONE when a descriptor completes (section 5.2), FRAMING
 when an input transfer's ``in_last`` disagrees with the length the
