@@ -22,11 +22,18 @@ TILE_NETLIST   := $(TILE_BUILD)/synth/$(TILE_DESIGN).v
 TILE_FLOORPLAN := $(TILE_BUILD)/floorplan/$(TILE_DESIGN).odb
 TILE_PLACED    := $(TILE_BUILD)/place/$(TILE_DESIGN).odb
 TILE_PICTURE   := $(TILE_BUILD)/place/$(TILE_DESIGN).png
+TILE_CTS       := $(TILE_BUILD)/cts/$(TILE_DESIGN).odb
+TILE_ROUTED    := $(TILE_BUILD)/route/$(TILE_DESIGN).odb
+TILE_FINAL     := $(TILE_BUILD)/final/$(TILE_DESIGN).odb
+TILE_GDS       := $(TILE_BUILD)/final/$(TILE_DESIGN).gds
+TILE_LAYOUT    := $(TILE_BUILD)/final/$(TILE_DESIGN).png
 TILE_VIEW_DIR  := $(TILE_BUILD)/views
 TILE_VIEWS     := $(TILE_VIEW_DIR)/$(TILE_DESIGN).lef \
                   $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/$(TILE_DESIGN).$(corner).lib)
 
 TILE_COMMON := flow/common/kit.tcl flow/common/libraries.tcl flow/common/reports.tcl flow/tile/settings.tcl
+TILE_TIMED  := flow/tile/scenes.tcl flow/tile/stage_reports.tcl flow/common/port_clock.tcl \
+               constraints/$(TILE_DESIGN).shift.sdc
 TILE_ENV    := BUILD_DIR=$(TILE_BUILD) THREADS=$(TILE_THREADS)
 
 # Each stage restarts from the saved result of the stage before, and is redone
@@ -39,13 +46,16 @@ define tile_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-abstract tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clean
 
-tile: tile-place
+tile: tile-final tile-abstract
 
 tile-synth:     $(TILE_NETLIST)
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-place:     $(TILE_PLACED) $(TILE_PICTURE)
+tile-cts:       $(TILE_CTS)
+tile-route:     $(TILE_ROUTED)
+tile-final:     $(TILE_FINAL) $(TILE_GDS) $(TILE_LAYOUT)
 tile-abstract:  $(TILE_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -76,7 +86,7 @@ $(TILE_FLOORPLAN): $(TILE_BUILD)/floorplan/inputs.sha256
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-TILE_PLACE_INPUTS := flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_FLOORPLAN)
+TILE_PLACE_INPUTS := flow/tile/place.tcl flow/common/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_FLOORPLAN)
 
 $(TILE_BUILD)/place/inputs.sha256: $(TILE_FLOORPLAN) FORCE
 	$(call tile_stamp,$(TILE_PLACE_INPUTS))
@@ -94,11 +104,71 @@ $(TILE_PICTURE): $(TILE_BUILD)/place/picture.sha256
 	  openroad -no_splash -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+TILE_CTS_INPUTS := flow/tile/cts.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_PLACED)
+
+$(TILE_BUILD)/cts/inputs.sha256: $(TILE_PLACED) FORCE
+	$(call tile_stamp,$(TILE_CTS_INPUTS))
+
+$(TILE_CTS): $(TILE_BUILD)/cts/inputs.sha256
+	rm -f $@
+	$(TILE_ENV) $(PNR_RUN) flow/tile/cts.tcl > $(@D)/cts.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+TILE_ROUTE_INPUTS := flow/tile/route.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_CTS)
+
+$(TILE_BUILD)/route/inputs.sha256: $(TILE_CTS) FORCE
+	$(call tile_stamp,$(TILE_ROUTE_INPUTS))
+
+$(TILE_ROUTED): $(TILE_BUILD)/route/inputs.sha256
+	rm -f $@
+	$(TILE_ENV) $(PNR_RUN) flow/tile/route.tcl > $(@D)/route.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+TILE_FINAL_INPUTS := flow/tile/final.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_ROUTED)
+
+$(TILE_BUILD)/final/inputs.sha256: $(TILE_ROUTED) FORCE
+	$(call tile_stamp,$(TILE_FINAL_INPUTS))
+
+$(TILE_FINAL): $(TILE_BUILD)/final/inputs.sha256
+	rm -f $@
+	$(TILE_ENV) $(PNR_RUN) flow/tile/final.tcl > $(@D)/final.log 2>&1
+
+# The DEF is streamed with the kit's cell layouts, each LEF by its full path
+TILE_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_KIT_LEF := $(TILE_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L SL,$(TILE_KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_KIT_GDS := $(foreach vt,L SL,$(TILE_KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/final/gds.sha256: $(TILE_FINAL) FORCE
+	$(call tile_stamp,flow/common/gds_merge.py $(TILE_BUILD)/final/$(TILE_DESIGN).def)
+
+$(TILE_GDS): $(TILE_BUILD)/final/gds.sha256
+	rm -f $@
+	klayout -zz -r flow/common/gds_merge.py \
+	  -rd def_in=$(TILE_BUILD)/final/$(TILE_DESIGN).def -rd gds_out=$@ \
+	  -rd tech=$(TILE_KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(TILE_KIT_LEF)" -rd cell_gds="$(TILE_KIT_GDS)" \
+	  > $(@D)/gds.log 2>&1
+
+# Routed picture, drawn by OpenROAD from the DEF
+$(TILE_BUILD)/final/picture.sha256: $(TILE_FINAL) FORCE
+	$(call tile_stamp,flow/common/picture.tcl flow/common/kit.tcl $(TILE_BUILD)/final/$(TILE_DESIGN).def)
+
+$(TILE_LAYOUT): $(TILE_BUILD)/final/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_BUILD)/final/$(TILE_DESIGN).def PICTURE=$@ \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Hand-off views for the top: abstract and one timing view a corner
 # ----------------------------------------------------------------------------
-TILE_VIEW_INPUTS := flow/tile/abstract.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_PLACED)
+TILE_VIEW_INPUTS := flow/tile/abstract.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_FINAL)
 
-$(TILE_VIEW_DIR)/inputs.sha256: $(TILE_PLACED) FORCE
+$(TILE_VIEW_DIR)/inputs.sha256: $(TILE_FINAL) FORCE
 	$(call tile_stamp,$(TILE_VIEW_INPUTS))
 
 $(TILE_VIEW_DIR)/$(TILE_DESIGN).%.lib: $(TILE_VIEW_DIR)/inputs.sha256

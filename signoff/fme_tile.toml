@@ -22,6 +22,14 @@ name = "shift"
 sdc  = ["constraints/fme_tile.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The tile's activity comes from the engine's bench, which holds the top's
+# SRAMs. The tile itself holds no macro.
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # The top keeps a register at each end of every path across the tile's edge

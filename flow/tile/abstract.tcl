@@ -8,7 +8,7 @@ set build  $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
 
-read_db $build/place/$design.odb
+read_db $build/final/$design.odb
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output and hide hold misses at the top.
@@ -20,21 +20,24 @@ source $kit_rc
 
 # The top drives the tile's pins from its own cells, so the view is written
 # from the constraints without the port driver, which would otherwise be
-# counted into every arc of the view.
+# counted into every arc of the view. scan_en is left free, so that the view
+# keeps the scan arcs and the top sets the mode at its own port.
 set views $build/views
 file mkdir $views
 set source [open constraints/$design.func.sdc]
-set constraints [open $views/$design.views.sdc w]
+set constraints [open $views/$design.$corner.sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_case_analysis *" $line]} {
     puts $constraints $line
   }
 }
 close $source
 close $constraints
-read_sdc $views/$design.views.sdc
-set_wire_rc -clock -layer $place_clock_layer
-estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_sdc $views/$design.$corner.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/final/$design.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
 if {$corner eq "SS"} {

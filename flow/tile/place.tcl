@@ -21,6 +21,29 @@ set_wire_rc -clock -layer $place_clock_layer
 # Placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
+
+# Scan chains follow the placed flops
+source flow/common/scan_stitch.tcl
+
+# An input that meets logic, such as the reset gating of the broadcast
+# control, gets a buffer at the port, so the top drives one known pin load.
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk scan_en}} {
+    continue
+  }
+  set logic 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    if {![regexp {^(SDF|DFF|BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    regsub -all {[^A-Za-z0-9]+} $name _ label
+    insert_buffer -buffer_cell $place_port_buffer -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer_$label -net_name port_net_$label
+  }
+}
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, yet it needs its buffer tree

@@ -58,3 +58,49 @@ set pdn_m6_offset    0.513
 # Target density of global placement, a little above the utilization
 set place_density      0.72
 set place_clock_layer  M5
+
+# Buffer between an input port and the logic it meets
+set place_port_buffer  BUFx2_ASAP7_75t_L
+
+# Scan chains walk strips of eight rows, each chain in its own band of x
+set scan_strip_height  2.16
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# LVT buffers only, like the flops. The skew bound, in ps, sits well inside
+# the port registers' allowance of 30 ps around the mean arrival.
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size   24
+set cts_max_skew       15
+set cts_ndr            half
+
+# Repair margins in ps. Flat timing across the levels read hold inside a
+# block some 5 ps worse than the block alone, so hold keeps 8 ps in hand.
+set cts_setup_margin   5
+set cts_hold_margin    8
+
+# Hold delay cells, barred elsewhere with the other fractional drives
+set repair_hold_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity held back on each layer for the detailed router
+set route_layer_adjustments {M2-M3 0.3 M4-M6 0.2}
+
+# No routed wire on M1, whose patches beside a cell's own contacts break
+# the deck's rule that a contact is exactly as wide as its M1
+set route_bottom_layer      M2
+set route_top_layer         M6
+
+set route_setup_margin      3
+set route_hold_margin       8
+set route_rcx_rules         $kit_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each threshold has its own fillers, so that implants stay continuous
+set final_fill_cells   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
