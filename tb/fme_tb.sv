@@ -2389,7 +2389,66 @@ module fme_tb;
         op_shift(OP_M2M, 2, stim32(), stim32(), stim32());
         wait_idle(20000);
         check_state("LOAD right after a core reset");
+
+        // ---- Core resets swept through a translation, its drain and its output
+        if (phase == 0) begin
+          core_reset_sweep(OP_L2L, 0, 30, 1);
+        end else begin
+          load_random_particles(0, 200, 12);
+          core_reset_sweep(OP_L2P, 5, 30, 131);
+        end
       end
+    endtask
+
+    // Cycles from the PUSH of a descriptor on an idle engine to its first output beat
+    task automatic output_latency(input int op, output int latency);
+      longint start;
+      longint beats;
+      beats = out_beats_total;
+      push(new_descriptor(op, 2, 1, 0, 0, stim32(), stim32(), stim32()));
+      start = cycle;
+      while (out_beats_total == beats)
+        @(posedge clk);
+      latency = int'(cycle - start);
+      wait_idle(20000);
+    endtask
+
+    // A core reset a given number of cycles after a PUSH; the descriptor is dropped, or has completed
+    task automatic core_reset_at(input int op, input int offset);
+      int kept;
+      int dropped;
+      logic [31:0] status;
+      push(new_descriptor(op, 2, offset % 4, 0, 0, stim32(), stim32(), stim32()));
+      wait_clk(offset);
+      @(posedge clk);
+      drive_core_reset(1'b0);
+      wait_clk(RESET_LATENCY + 1);
+      out_beat = 0;
+      wait_clk(8);
+      queue_count(kept);
+      @(posedge aclk);
+      drive_core_reset(1'b1);
+      core_reset_bookkeeping(kept, 1'b0, dropped);
+      resync_batches(dropped, $sformatf("core reset %0d cycles after a PUSH", offset));
+      reg_expect(REG_COMPLETED, 32'(exp_completed), 32'h0000_FFFF,
+                 $sformatf("COMPLETED after a core reset %0d cycles after a PUSH", offset));
+      read_status(status);
+      if (status[ST_CORE_RESET] !== 1'b1 || status[10:8] !== 3'(kept))
+        fail($sformatf("STATUS %h after a core reset %0d cycles after a PUSH, with %0d queued", status, offset, kept));
+      clear_status(32'h0000_0002);
+    endtask
+
+    // Core resets at each offset through one descriptor. The next descriptor's output is checked
+    // against the model, so a flag that a reset left behind shows there.
+    task automatic core_reset_sweep(input int op, input int first, input int last, input int step);
+      int latency;
+      output_latency(op, latency);
+      note($sformatf("%s: first output beat %0d cycles after its PUSH", op_name(op), latency));
+      for (int offset = first; offset <= latency + last; offset += step)
+        core_reset_at(op, offset);
+      push(new_descriptor(op, 2, 0, 0, 0, stim32(), stim32(), stim32()));
+      wait_idle(20000);
+      check_state($sformatf("%s after core resets at every offset", op_name(op)));
     endtask
 
     // Counters unchanged and no output while CORE_RESET holds the sequencer
