@@ -10,7 +10,8 @@ EQUIVALENCE  := eqcheck
 # Synthesis runs a script of its own, and every layout stage an OpenROAD script
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN    := $(SYNTH) $(SYNTH_SCRIPT)
-PNR_RUN      := $(PNR) -no_splash -exit
+PNR_HOOKS    := tools/layout_hooks.tcl
+PNR_RUN      := env LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR) -no_splash -exit
 
 # The versions enter each stage's stamp, so a new tool redoes its stages
 TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) -version; }
