@@ -31,7 +31,7 @@ TILE_VIEW_DIR  := $(TILE_BUILD)/views
 TILE_VIEWS     := $(TILE_VIEW_DIR)/$(TILE_DESIGN).lef \
                   $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/$(TILE_DESIGN).$(corner).lib)
 
-TILE_COMMON := flow/common/kit.tcl flow/common/libraries.tcl flow/common/reports.tcl flow/tile/settings.tcl
+TILE_COMMON := $(PNR_HOOKS) flow/common/kit.tcl flow/common/libraries.tcl flow/common/reports.tcl flow/tile/settings.tcl
 TILE_TIMED  := flow/tile/scenes.tcl flow/tile/stage_reports.tcl flow/common/port_clock.tcl \
                constraints/$(TILE_DESIGN).shift.sdc
 TILE_ENV    := BUILD_DIR=$(TILE_BUILD) THREADS=$(TILE_THREADS)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/common/reports.tcl
 source flow/common/port_clock.tcl
 source flow/tile/stage_reports.tcl
@@ -40,7 +41,7 @@ report_port_clock $build/cts/$design.tree_ports.rpt {SS TT FF}
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design -case_ports
+layout_repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 
 # Every port input needs some 30 to 45 ps of hold delay, since its minimum

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/tile/settings.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
@@ -42,7 +43,7 @@ set rows  [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 initialize_floorplan -site $kit_site -rows $rows -sites $sites -core_space $floorplan_margin
 source $kit_tracks
-align_tracks
+layout_align_tracks
 set_routing_layers -signal $floorplan_signal_layers -clock $floorplan_clock_layers
 
 puts [format "Outline: cells %.1f um2, scan growth %.1f um2, core %d rows x %d sites (%.2f x %.2f um)" \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/common/reports.tcl
 source flow/tile/settings.tcl
 set build $::env(BUILD_DIR)
@@ -47,7 +48,7 @@ foreach port [all_inputs] {
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, yet it needs its buffer tree
-repair_design -case_ports
+layout_repair_design
 detailed_placement
 check_placement
 estimate_parasitics -placement

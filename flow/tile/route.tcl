@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/common/reports.tcl
 source flow/common/port_clock.tcl
 source flow/tile/stage_reports.tcl
@@ -32,7 +33,7 @@ estimate_parasitics -global_routing
 
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
-repair_design -case_ports
+layout_repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

@@ -1,0 +1,147 @@
+# ============================================================================
+# engine.mk : engine top level, synthesis through placement
+# ============================================================================
+
+ENGINE_DESIGN   := fme_engine
+ENGINE_BUILD    := build/engine
+ENGINE_THREADS  := 4
+ENGINE_CPUS     ?= 8-11
+ENGINE_SDC      := constraints/$(ENGINE_DESIGN).func.sdc
+
+# Every RTL file but those of the tile alone, the package first
+ENGINE_RTL := rtl/fme_pkg.sv rtl/fme_clock_gate.sv \
+  $(filter-out $(TILE_RTL),$(sort $(wildcard rtl/*.sv)))
+
+ENGINE_NETLIST   := $(ENGINE_BUILD)/synth/$(ENGINE_DESIGN).v
+ENGINE_FLOORPLAN := $(ENGINE_BUILD)/floorplan/$(ENGINE_DESIGN).odb
+ENGINE_PLACED    := $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).odb
+ENGINE_PICTURE   := $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).png
+
+# Macro views: the tile's from its flow, the SRAM's from the kit
+ENGINE_TILE_LEF  := $(TILE_VIEW_DIR)/$(TILE_DESIGN).lef
+ENGINE_TILE_LIB  := $(TILE_VIEW_DIR)/$(TILE_DESIGN).SS.lib
+ENGINE_SRAM_LEF  := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+ENGINE_SRAM_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+ENGINE_LEFS      := $(ENGINE_SRAM_LEF) $(ENGINE_TILE_LEF)
+
+ENGINE_COMMON := $(PNR_HOOKS) flow/common/kit.tcl flow/common/libraries.tcl flow/common/reports.tcl \
+  flow/engine/settings.tcl
+ENGINE_RUN    := taskset -c $(ENGINE_CPUS)
+ENGINE_ENV    := BUILD_DIR=$(ENGINE_BUILD) THREADS=$(ENGINE_THREADS) ENGINE_SDC=$(ENGINE_SDC) \
+  TILE_LEF=$(ENGINE_TILE_LEF) TILE_LIB=$(ENGINE_TILE_LIB)
+
+# Each stage restarts from the saved result of the stage before, and is redone
+# only when the content of an input changes. Its stamp holds the inputs'
+# SHA-256 sums and the tool versions, and is rewritten only when these differ.
+define engine_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(TOOL_VERSIONS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: engine engine-synth engine-floorplan engine-place engine-check engine-clean
+
+engine: engine-place engine-check
+
+engine-synth:     $(ENGINE_NETLIST)
+engine-floorplan: $(ENGINE_FLOORPLAN)
+engine-place:     $(ENGINE_PLACED) $(ENGINE_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The SRAMs and the tile enter by their slow-corner views, and the tile stays
+# a black box.
+ENGINE_SYNTH_INPUTS := $(SYNTH_SCRIPT) flow/common/kit.tcl flow/common/reports.tcl \
+  $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SRAM_LIB) $(ENGINE_TILE_LIB)
+
+$(ENGINE_BUILD)/synth/inputs.sha256: $(ENGINE_TILE_LIB) FORCE
+	$(call engine_stamp,$(ENGINE_SYNTH_INPUTS))
+
+$(ENGINE_NETLIST): $(ENGINE_BUILD)/synth/inputs.sha256
+	rm -f $@
+	SYNTH_MACRO_LIBS="$(ENGINE_SRAM_LIB) $(ENGINE_TILE_LIB)" SYNTH_BLACKBOXES=$(TILE_DESIGN) \
+	  $(ENGINE_RUN) $(SYNTH_RUN) $(ENGINE_DESIGN) $(@D) $(ENGINE_SDC) $(ENGINE_THREADS) \
+	  $(ENGINE_RTL) > $(@D)/synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, pins, power grid and scan flops
+# ----------------------------------------------------------------------------
+ENGINE_FLOORPLAN_INPUTS := flow/engine/floorplan.tcl flow/engine/pdn.tcl flow/common/scan_swap.tcl \
+  $(ENGINE_COMMON) $(ENGINE_SDC) $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB)
+
+$(ENGINE_BUILD)/floorplan/inputs.sha256: $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) FORCE
+	$(call engine_stamp,$(ENGINE_FLOORPLAN_INPUTS))
+
+$(ENGINE_FLOORPLAN): $(ENGINE_BUILD)/floorplan/inputs.sha256
+	rm -f $@
+	$(ENGINE_ENV) $(ENGINE_RUN) $(PNR_RUN) flow/engine/floorplan.tcl > $(@D)/floorplan.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+ENGINE_PLACE_INPUTS := flow/engine/place.tcl $(ENGINE_COMMON) $(ENGINE_SDC) \
+  $(ENGINE_FLOORPLAN) $(ENGINE_TILE_LIB)
+
+$(ENGINE_BUILD)/place/inputs.sha256: $(ENGINE_FLOORPLAN) FORCE
+	$(call engine_stamp,$(ENGINE_PLACE_INPUTS))
+
+$(ENGINE_PLACED): $(ENGINE_BUILD)/place/inputs.sha256
+	rm -f $@
+	$(ENGINE_ENV) $(ENGINE_RUN) $(PNR_RUN) flow/engine/place.tcl > $(@D)/place.log 2>&1
+
+# The picture is drawn by OpenROAD from the DEF
+$(ENGINE_BUILD)/place/picture.sha256: $(ENGINE_PLACED) FORCE
+	$(call engine_stamp,flow/engine/picture.tcl flow/common/kit.tcl $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).def)
+
+$(ENGINE_PICTURE): $(ENGINE_BUILD)/place/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/place/$(ENGINE_DESIGN).def PICTURE=$@ \
+	  PICTURE_LEFS="$(ENGINE_LEFS)" $(ENGINE_RUN) openroad -no_splash -exit flow/engine/picture.tcl \
+	  > $(@D)/picture.log 2>&1
+
+engine-clean:
+	rm -rf $(ENGINE_BUILD)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of both levels
+# ----------------------------------------------------------------------------
+# $(call floorplan_check,LEVEL,DEF,MACRO_LEFS,SETTINGS,LOG) runs the check
+# into its log. The targets print its verdict lines and return its status.
+ENGINE_CHECKS := $(ENGINE_BUILD)/checks
+
+floorplan_check = $(ENGINE_RUN) env CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
+  CHECK_SETTINGS=$(4) openroad -no_splash -exit flow/check_floorplan.tcl > $(5) 2>&1
+floorplan_verdict = grep -E '^(PASS|FAIL|[0-9]+ passed)' $(1)
+
+.PHONY: floorplan-checks tile-check check-floorplan-fails
+
+floorplan-checks: tile-check engine-check
+
+engine-check: $(ENGINE_PLACED)
+	@mkdir -p $(ENGINE_CHECKS)
+	@$(call floorplan_check,engine,$(ENGINE_BUILD)/place/$(ENGINE_DESIGN).def,$(ENGINE_LEFS),flow/engine/settings.tcl,$(ENGINE_CHECKS)/engine.log); \
+	  status=$$?; $(call floorplan_verdict,$(ENGINE_CHECKS)/engine.log); exit $$status
+
+tile-check: $(TILE_PLACED)
+	@mkdir -p $(ENGINE_CHECKS)
+	@$(call floorplan_check,tile,$(TILE_BUILD)/place/$(TILE_DESIGN).def,,flow/tile/settings.tcl,$(ENGINE_CHECKS)/tile.log); \
+	  status=$$?; $(call floorplan_verdict,$(ENGINE_CHECKS)/tile.log); exit $$status
+
+# The check must fail on a copy of the placed top with opstore1 turned by 90
+# degrees (R90 is W in a DEF): this target succeeds only if the check exits
+# non-zero and names that SRAM's orientation.
+ENGINE_TURNED_DEF := $(ENGINE_CHECKS)/turned.def
+
+check-floorplan-fails: $(ENGINE_PLACED)
+	@mkdir -p $(ENGINE_CHECKS)
+	sed -E '/^ *- opstore1\.u_ram fakeram_256x128 /s/\) (N|S|FN|FS) ;/) W ;/' \
+	  $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).def > $(ENGINE_TURNED_DEF)
+	@grep -q '^ *- opstore1\.u_ram fakeram_256x128 .*) W ;' $(ENGINE_TURNED_DEF) || \
+	  { echo "check-floorplan-fails: opstore1 is not turned in the copy"; exit 1; }
+	@if $(call floorplan_check,engine,$(ENGINE_TURNED_DEF),$(ENGINE_LEFS),flow/engine/settings.tcl,$(ENGINE_CHECKS)/turned.log); then \
+	  $(call floorplan_verdict,$(ENGINE_CHECKS)/turned.log); \
+	  echo "check-floorplan-fails: the check passed a turned SRAM"; exit 1; fi
+	@$(call floorplan_verdict,$(ENGINE_CHECKS)/turned.log); \
+	  grep -q '^FAIL macro orientations: .*opstore1\.u_ram R90' $(ENGINE_CHECKS)/turned.log || \
+	  { echo "check-floorplan-fails: the orientation fault of opstore1 is missing"; exit 1; }
+	@echo "check-floorplan-fails: the check failed on the turned SRAM, as it must"

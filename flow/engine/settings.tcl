@@ -1,0 +1,137 @@
+# ============================================================================
+# settings.tcl : engine layout settings by stage
+# ============================================================================
+# Lengths in um. The outline and the macro positions follow from these values
+# and from the sizes of the tile and SRAM masters, read from their views.
+
+set design               fme_engine
+set engine_tile_master   fme_tile
+set engine_sram_master   fakeram_256x128
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Height: margin, south tile row, spine, north tile row, margin.
+# The spine is the SRAM row (84) with a band of rows on either side that
+# holds the operand feeders under each tile. A feeder is about 560 um2 with
+# its scan flops, which is 14 um of rows across a 63.5 um tile at 63%, so a
+# band is 16 um with the SRAM's halo. With the tile at 63.50 x 53.73 um:
+#   height  6 + 53.73 + (16 + 84 + 16) + 53.73 + 6  = 235.5 um
+#   width   2 x height                               = 471 um
+#   flanges (471 - 2 x 6 - 284) / 2                  = 87.5 um
+# where the tile row is 4 x 63.5 um with three channels of 10 um. The north
+# row then moves up to the next line of the tiles' supply pins (floorplan.tcl),
+# by 1.5 um with this tile, which gives a die of 474.3 x 237.1 um.
+set engine_margin           6.0
+set engine_aspect           2.0
+set engine_spine_band      16.0
+
+# Plain channel between tiles, at most 12 by the specification
+set engine_tile_channel    10.0
+
+# Core inset from the die: one macro grid step and two rows
+set engine_core_inset_x     0.432
+set engine_core_inset_y     0.54
+
+# Macro grid: 0.432 is a multiple of the M5 track pitch (0.048) and of the
+# site width (0.054), so the tiles' M5 pins stay on the top's M5 tracks.
+# 2.16 is a multiple of the M4 track pitch (0.048) and of the row height
+# (0.27), so the SRAMs' M4 pins stay on M4 tracks.
+set engine_macro_grid_x     0.432
+set engine_macro_grid_y     2.16
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Spine row, west to east, as four facing pairs: the west SRAM of a pair is
+# mirrored (MY) and the east one is R0, so both pin edges face the pair's
+# channel. The operator store takes the middle, where the coefficient path
+# starts.
+set engine_spine_pairs {
+  {brick0   brick1}
+  {brick2   opstore0}
+  {opstore1 opstore2}
+  {brick3   brick4}
+}
+
+# A pin channel holds 16 um of tapped rows between the two halos. The backs
+# of neighbouring pairs stand 2 um apart, but for the central channel under
+# the middle tile channel, which holds the clock root and the tile gates.
+set engine_pin_channel     20.0
+set engine_pair_gap         2.0
+set engine_centre_channel  20.0
+
+# Flange SRAMs stacked about the die's mid-height, pins towards the tiles:
+# pdata over presult at the west (MY), lout0 over lout1 at the east (R0).
+# Each stands clear of the outer edge by the margin, 14 um of rows for the
+# port buffers and its halo.
+set engine_west_stack      {pdata presult}
+set engine_east_stack      {lout0 lout1}
+set engine_flange_inset    22.0
+set engine_flange_gap      10.0
+
+# ----------------------------------------------------------------------------
+# Keep-outs and taps
+# ----------------------------------------------------------------------------
+# Rows are cut this far around every macro, which keeps cells clear of the
+# macro edges and leaves the SRAM and tile pins free tracks.
+set engine_macro_halo       2.0
+
+# Row pieces narrower than this are dropped, since the kit's tapcell leaves
+# them without a tap. This also empties the channels between tiles.
+set engine_row_min_width   14.0
+set engine_tap_distance    25.0
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+set engine_pin_hor_layers  {M4 M6}
+set engine_pin_ver_layers  {M5 M7}
+
+# clk and rst_n sit this far either side of the centre of the north edge
+set engine_clock_pin_offset 1.0
+
+# The tiles route on M1-M6, so over them the top has M7 alone
+set engine_min_layer        M2
+set engine_max_layer        M7
+set engine_min_clock_layer  M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Rails and M5/M6 straps as in the tile. The M6 offset follows from the
+# south tile row (floorplan.tcl), so the top's M6 pairs and the tiles' lie on
+# the same lines.
+set engine_rail_width       0.018
+set engine_m5_width         0.12
+set engine_m5_spacing       0.072
+set engine_m5_pitch         5.4
+set engine_m5_offset        0.3
+set engine_m6_width         0.288
+set engine_m6_spacing       0.096
+set engine_m6_pitch         5.4
+
+# M8/M9 mesh of 1.6 um straps. M9 pairs every 8 um put two straps of each
+# rail under every 16 um bump pad. M8 straps lie between the M6 pairs, one
+# every second gap, so each M9 to M6 via stack over a tile stays free.
+set engine_mesh_width       1.6
+set engine_m9_pitch         8.0
+set engine_m9_offset        2.0
+
+# V6 needs a cut pitch of at least 0.078 for its spacing rule and V8 0.114
+# for the M8/M9 wires, so the stacks from M6 to M9 take the larger.
+set engine_cut_pitch        0.114
+
+# Bump pads: 16 um squares, each rail on a 50 um pitch, the two rails offset
+# by half a pitch both ways. The supply pins of the top are the pieces of M9
+# straps under the pads, so the drop analysis feeds the mesh there alone.
+set engine_pad_size        16.0
+set engine_pad_pitch       50.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The top is placed at low utilization in a die set by its macros, so the
+# density keeps each unit compact rather than spread over the die.
+set engine_place_density    0.60
+set engine_place_clock_layer M5
