@@ -356,13 +356,17 @@ module fme_coefficient_path
 
   // The store samples a read at edge 0 and the beat must be in the column
   // register from edge 3, so the tile input register takes it at edge 4.
+  // The checks start four edges after reset, since the reset empties the
+  // pipeline whatever the read ports held during it.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_depth
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      bc_valid[tile] == $past(read_tiles[tile], 4));
+      {$past(rst_n, 4), $past(rst_n, 3), $past(rst_n, 2), $past(rst_n, 1)} === 4'b1111 |->
+        bc_valid[tile] == $past(read_tiles[tile], 4));
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(read_tiles[tile] && !read_generator, 4) |->
+      {$past(rst_n, 4), $past(rst_n, 3), $past(rst_n, 2), $past(rst_n, 1)} === 4'b1111 &&
+        $past(read_tiles[tile] && !read_generator, 4) |->
         {bc_parity[tile % 4], bc_coef[tile % 4]} ==
           $past(word_lanes(slot_word(opstore_data, sample_slot), sample_position), 3));
 
