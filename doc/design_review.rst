@@ -86,7 +86,7 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
    * - R11
      - The outline did not hold its regions, and the SRAM fallback broke 2:1.
      - medium
-     - Superseded by C1. The unrotated arrangement is the plan, about 468 x 234 um.
+     - Superseded by C1. The unrotated arrangement is the plan, and the placed die is 474.34 x 237.06 um.
      - floorplan check (``make check-floorplan``) and the placed layout
    * - R12
      - Cells tuned at synthesis overfilled the placed target.
@@ -96,7 +96,7 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
    * - C1
      - SRAMs turned by 90 degrees have fins across those of the logic, which a FinFET process cannot build. DRC and LVS on the abstract would not show it.
      - high
-     - No macro is turned (only R0, R180, MX and MY). The spine SRAMs stand unrotated in one row of facing pairs, and the die is about 468 x 234 um.
+     - No macro is turned (only R0, R180, MX and MY). The spine SRAMs stand unrotated in one row of facing pairs, and the placed die is 474.34 x 237.06 um.
      - floorplan check (macro orientation)
    * - C2
      - After a clk reset with no transfer in flight, dropping beats up to the next ``in_last`` discarded the next whole transfer.

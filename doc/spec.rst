@@ -507,40 +507,49 @@ inside a translation or a drain.
 
 The die is a rectangle of 2:1 with the tiles in two rows of four on either
 side of a central spine of SRAMs and feeders. Its dimensions are derived
-from the SRAM of 16.72 x 84 um and a tile of about 80 x 66 um.
+from the SRAM of 16.72 x 84 um and the placed tile of 63.50 x 53.73 um.
+The plan's tile of about 80 x 66 um assumed 30,000 cells, and the tile at
+five lanes holds fewer (section 10.1), so the outline follows the tile's
+own abstract.
 
-============  ==========  ===================================================
-Quantity      Value       Derivation
-============  ==========  ===================================================
-tile          80 x 66 um  placed cell area at 68%, about 1.2:1
-tile row      350 um      4 x 80 um and 3 channels of 10 um (at most 12 um)
-SRAM row      180 um      8 x 16.72 um, 4 pin channels of 8 um, 2 gaps of
-                          2 um and a central gap of 10.24 um
-spine height  90 um       84 um SRAM and 3 um above and below
-die height    234 um      6 + 66 + 90 + 66 + 6 um
-die width     468 um      2:1, leaving flanges of 53 um beside the rows
-============  ==========  ===================================================
+============  ===============  ==============================================
+Quantity      Value            Derivation
+============  ===============  ==============================================
+tile          63.50 x 53.73 um placed cell area at 68%, about 1.2:1
+tile row      284.3 um         4 x 63.50 um and 3 channels of 9.94 um
+SRAM row      237.5 um         8 x 16.72 um, 3 pin channels of 20 um, a
+                               central channel of 20 um and 2 gaps of
+                               1.86 um between pairs
+spine height  116 um           84 um SRAM and a band of 16 um above and
+                               below for each tile's feeder
+die height    237.06 um        6 + 53.73 + 116 + 53.73 + 6 um, with the north
+                               row moved up 1.5 um onto the tiles' M6 supply
+                               pin lines
+die width     474.34 um        2:1, leaving flanges of 89 um beside the rows
+============  ===============  ==============================================
 
 The regions are placed as follows, with the origin at the south-west
 corner of the die.
 
-==============  ==========  ==========  ===================================================
-Region          x (um)      y (um)      Content
-==============  ==========  ==========  ===================================================
-south tile row  59 to 409   6 to 72     ``u_tile0`` to ``u_tile3``, west to east
-spine           59 to 409   72 to 162   SRAM row, feeders, coefficient path, clock root
-north tile row  59 to 409   162 to 228  ``u_tile4`` to ``u_tile7``, west to east
-west flange     6 to 59     6 to 228    control, sequencer, generator, input router,
-                                        ``pdata``, ``presult``
-east flange     409 to 462  6 to 228    ``lout0``, ``lout1``, collector, output stream
-==============  ==========  ==========  ===================================================
+==============  ==============  ==============  ==========================================
+Region          x (um)          y (um)          Content
+==============  ==============  ==============  ==========================================
+south tile row  95.5 to 379.3   6 to 59.7       ``u_tile0`` to ``u_tile3``, west to east
+spine           95.5 to 379.3   59.7 to 177.2   SRAM row, feeders, coefficient path,
+                                                clock root
+north tile row  95.5 to 379.3   177.2 to 231.0  ``u_tile4`` to ``u_tile7``, west to east
+west flange     6 to 95.5       6 to 231.0      control, sequencer, generator, input
+                                                router, ``pdata``, ``presult``
+east flange     379.3 to 468.3  6 to 231.0      ``lout0``, ``lout1``, collector, output
+                                                stream
+==============  ==============  ==============  ==========================================
 
 A margin of 6 um on every edge holds the port buffers. Tile column ``c``
-spans ``x = 59 + 90c`` to ``139 + 90c`` um and holds tiles ``c`` (south) and
-``c + 4`` (north). The south tiles are placed R0 with their ports on the
-north edge, and the north tiles are mirrored (MX) with their ports on the
-south edge, so every tile's ports face the spine. Channels between tiles
-hold no logic.
+spans ``x = 95.47 + 73.44c`` to ``158.98 + 73.44c`` um and holds tiles ``c``
+(south) and ``c + 4`` (north). The south tiles are placed R0 with their
+ports on the north edge, and the north tiles are mirrored (MX) with their
+ports on the south edge, so every tile's ports face the spine. Channels
+between tiles hold no logic.
 
 8.2 SRAM placement
 ------------------
@@ -552,16 +561,17 @@ one direction across the die. The SRAM's signal pins lie on M4 along one
 on M4.
 
 The eight spine SRAMs stand in one row of four facing pairs, from
-``x = 144`` to 324 um and ``y = 75`` to 159 um. In each pair the west SRAM
-is mirrored (MY) and the east one is R0, so their pin edges face an 8 um
-channel that holds their address, data and read capture registers. From
-west to east the pairs are ``brick0`` and ``brick1``, ``brick2`` and
-``opstore0``, ``opstore1`` and ``opstore2``, and ``brick3`` and ``brick4``.
-The central gap between the second and third pairs lies under the middle
-tile channel and holds the clock root, the tile clock gates, the window
+``x = 118.37`` to 355.84 um and ``y = 75.6`` to 159.6 um. In each pair the
+west SRAM is mirrored (MY) and the east one is R0, so their pin edges face
+a 20 um channel that holds their address, data and read capture
+registers. From west to east the pairs are ``brick0`` and ``brick1``,
+``brick2`` and ``opstore0``, ``opstore1`` and ``opstore2``, and ``brick3``
+and ``brick4``. Neighbouring pairs stand back to back 1.86 um apart.
+The central channel between the second and third pairs, 20 um wide, lies
+under the middle tile channel and holds the clock root, the tile clock gates, the window
 register and the lane register.
 
-The spine beside the SRAM row (``x = 59`` to 144 and 324 to 409 um) holds
+The spine beside the SRAM row (``x = 95.5`` to 118.4 and 355.8 to 379.3 um) holds
 the operand feeders and the distribution registers of columns 0 and 3.
 The distribution registers of columns 1 and 2 stand in the pin channels
 of the second and third pairs, under their columns. The feeders of tiles
@@ -575,7 +585,7 @@ their pins facing west (R0).
 ------------------------
 
 ``clk`` and ``rst_n`` enter at the middle of the north edge
-(``x = 234`` um). The AXI4-Lite ports and ``aclk`` are on the west edge,
+(``x = 237`` um). The AXI4-Lite ports and ``aclk`` are on the west edge,
 the input stream at the west end and the output stream at the east end of
 the south edge, and the test ports on the east edge. The clock runs down
 the middle channel of the north tile row to the root in the spine's
@@ -596,7 +606,7 @@ points on the M9 straps under it that stands for the chip's bump.
 Static IR drop is at most 3% per rail in total. The drops of the tile and
 the top add, so the limit is shared as 0.4% for the tile and 2.6% for the
 top. Each SRAM is counted at 5 mW. The eight spine SRAMs put 40 mW into
-the 180 x 84 um of the SRAM row, about 2.6 W/mm2, and that region decides
+the 237.5 x 84 um of the SRAM row, about 2.0 W/mm2, and that region decides
 the top's drop. The top's analysis also carries the eight tiles' own
 current at their power pins, each tile counted at its full-load power from
 the tile's own power run on the sustained workload.
