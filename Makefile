@@ -70,3 +70,21 @@ early: $(TILE_PLACED) $(ENGINE_PLACED)
 # ============================================================================
 ci: model-test bench-fails bench lanes2 signoff-function tile-place engine-place floorplan-checks \
     check-floorplan-fails early
+
+# ============================================================================
+# Run records
+# ============================================================================
+# Small copies of the layout pictures for runs/, made from the built ones
+RECORD_PICTURES := runs/pictures/fme_tile.place.png runs/pictures/fme_tile.final.png \
+                   runs/pictures/fme_engine.place.png
+
+.PHONY: record-pictures
+record-pictures: $(RECORD_PICTURES)
+
+runs/pictures/fme_tile.%.png: $(TILE_BUILD)/%/$(TILE_DESIGN).png
+	@mkdir -p $(@D)
+	convert $< -resize 600x -colors 32 PNG8:$@
+
+runs/pictures/fme_engine.%.png: $(ENGINE_BUILD)/%/$(ENGINE_DESIGN).png
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -colors 32 PNG8:$@

@@ -1,0 +1,39 @@
+.. ==========================================================================
+.. README.rst : table of the deciding runs of both levels
+.. ==========================================================================
+
+===========
+Run records
+===========
+
+Each run that decided something has a record in this folder. Times are in
+ps at the slow corner (SS) unless a record says otherwise, setup with
+ideal clocks before the clock tree and propagated after it. Hold is at
+the fast corner (FF) after the clock tree. Area is standard-cell area.
+Cells count every instance but fill, taps included. The pictures in
+``pictures/`` are made from the built ones by ``make record-pictures``.
+
+The table lists the runs in order.
+
+===  ==========  ===========  =========  ========  ======  ========  =====  ===========  ======
+Run  Level       Stage        Setup WNS  TNS       Hold    Overflow  DRC    Area (um2)   Cells
+===  ==========  ===========  =========  ========  ======  ========  =====  ===========  ======
+01   fme_tile    synthesis    (est.)     -         -       -         -      -            10,354
+01   fme_tile    placement    +5.7       0         -9.9 *  -         -      2,132.7      11,577
+02   fme_engine  synthesis    -14 est.   -         -       -         -      -            58,799
+03   fme_engine  placement    -35.3      -1,152.2  +13.9 * -         -      12,753.8     79,618
+04   fme_tile    clock tree   +21.8      0         +8.0    -         -      2,283.7      13,364
+04   fme_tile    final        +24.2      0         +6.6    0         0      2,303.0      13,698
+04   fme_tile    sign-off     +27.3      0         +6.1    0         0      2,283.5      13,698
+===  ==========  ===========  =========  ========  ======  ========  =====  ===========  ======
+
+Hold marked * is at SS before the clock tree. The sign-off row takes the
+sign-off's own extraction, and the flow's rows the router's.
+
+The records are:
+
+- ``01-tile-first-pass.rst``: tile synthesis and placement, and LANES
+- ``02-engine-synthesis.rst``: first synthesis of the top at full size
+- ``03-engine-placement.rst``: top floorplan and placement
+- ``04-tile-signoff.rst``: tile clock tree, routing, GDS and sign-off
+- ``05-bench-mutants.rst``: bench, coverage and mutants of both levels
