@@ -512,21 +512,22 @@ The plan's tile of about 80 x 66 um assumed 30,000 cells, and the tile at
 five lanes holds fewer (section 10.1), so the outline follows the tile's
 own abstract.
 
-============  ===============  ==============================================
-Quantity      Value            Derivation
-============  ===============  ==============================================
-tile          63.50 x 53.73 um placed cell area at 68%, about 1.2:1
-tile row      284.3 um         4 x 63.50 um and 3 channels of 9.94 um
-SRAM row      237.5 um         8 x 16.72 um, 3 pin channels of 20 um, a
-                               central channel of 20 um and 2 gaps of
-                               1.86 um between pairs
-spine height  116 um           84 um SRAM and a band of 16 um above and
-                               below for each tile's feeder
-die height    237.06 um        6 + 53.73 + 116 + 53.73 + 6 um, with the north
-                               row moved up 1.5 um onto the tiles' M6 supply
-                               pin lines
-die width     474.34 um        2:1, leaving flanges of 89 um beside the rows
-============  ===============  ==============================================
+================  ==========  ==================================================
+Quantity          Value       Derivation
+================  ==========  ==================================================
+tile              63.50 x     placed cell area at 68%, about 1.2:1
+                  53.73 um
+tile row          284.3 um    4 x 63.50 um and 3 channels of 9.94 um
+SRAM row          237.5 um    8 x 16.72 um, 3 pin channels of 20 um, a central
+                              channel of 20 um and 2 gaps of 1.86 um between
+                              pairs
+spine height      116 um      84 um SRAM and a band of 16 um above and below
+                              for each tile's feeder
+die height        237.06 um   6 + 53.73 + 116 + 53.73 + 6 um, with the north row
+                              moved up 1.5 um onto the tiles' M6 supply pin
+                              lines
+die width         474.34 um   2:1, leaving flanges of 89 um beside the rows
+================  ==========  ==================================================
 
 The regions are placed as follows, with the origin at the south-west
 corner of the die.

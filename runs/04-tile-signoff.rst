@@ -2,9 +2,9 @@
 .. 04-tile-signoff.rst : tile clock tree, routing, GDS and sign-off
 .. ==========================================================================
 
-==============================================
+===============================================
 Run 04: tile from placement to GDS and sign-off
-==============================================
+===============================================
 
 The tile was taken through scan stitching, clock tree, repair, routing,
 fill, GDS and its timing views with ``make tile`` on commit 07d3b9b, with

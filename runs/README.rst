@@ -15,17 +15,17 @@ Cells count every instance but fill, taps included. The pictures in
 
 The table lists the runs in order.
 
-===  ==========  ===========  =========  ========  ======  ========  =====  ===========  ======
-Run  Level       Stage        Setup WNS  TNS       Hold    Overflow  DRC    Area (um2)   Cells
-===  ==========  ===========  =========  ========  ======  ========  =====  ===========  ======
-01   fme_tile    synthesis    (est.)     -         -       -         -      -            10,354
-01   fme_tile    placement    +5.7       0         -9.9 *  -         -      2,132.7      11,577
-02   fme_engine  synthesis    -14 est.   -         -       -         -      -            58,799
-03   fme_engine  placement    -35.3      -1,152.2  +13.9 * -         -      12,753.8     79,618
-04   fme_tile    clock tree   +21.8      0         +8.0    -         -      2,283.7      13,364
-04   fme_tile    final        +24.2      0         +6.6    0         0      2,303.0      13,698
-04   fme_tile    sign-off     +27.3      0         +6.1    0         0      2,283.5      13,698
-===  ==========  ===========  =========  ========  ======  ========  =====  ===========  ======
+===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
+Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    Area (um2)   Cells
+===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
+01   fme_tile    synthesis    -          -         -          -         -      -            10,354
+01   fme_tile    placement    +5.7       0         -9.9 *     -         -      2,132.7      11,577
+02   fme_engine  synthesis    -14 est.   -         -          -         -      -            58,799
+03   fme_engine  placement    -35.3      -1,152.2  +13.9 *    -         -      12,753.8     79,618
+04   fme_tile    clock tree   +21.8      0         +8.0       -         -      2,283.7      13,364
+04   fme_tile    final        +24.2      0         +6.6       0         0      2,303.0      13,698
+04   fme_tile    sign-off     +27.3      0         +6.1       0         0      2,283.5      13,698
+===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. The sign-off row takes the
 sign-off's own extraction, and the flow's rows the router's.
