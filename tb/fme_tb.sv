@@ -216,9 +216,9 @@ module fme_tb;
   bit     s_out_valid      = 1'b0;
   bit     s_out_ready      = 1'b0;
   bit     s_out_last       = 1'b0;
-  logic [255:0] s_out_data;
+  logic [255:0] s_out_data       = '0;
   bit     out_was_stalled  = 1'b0;
-  logic [255:0] out_stalled_data;
+  logic [255:0] out_stalled_data = '0;
   bit     out_stalled_last = 1'b0;
 
   // Expected counters and flags
@@ -228,9 +228,14 @@ module fme_tb;
   bit     exp_done      = 1'b0;
   int     scale_shadow [16];
 
-  // Reset observation
-  int     core_low_samples = 0;
-  int     axil_low_samples = 0;
+  // Reset pipes of both domains, as the design registers its reset inputs
+  bit [RESET_LATENCY-1:0] core_reset_stages = '1;
+  bit [RESET_LATENCY-1:0] axil_reset_stages = '1;
+  bit     core_in_reset    = 1'b0;
+  bit     axil_in_reset    = 1'b0;
+  bit     core_reset_acted = 1'b0;
+  bit     axil_reset_acted = 1'b0;
+  bit     s_core_in_reset  = 1'b0;
 
   // ==========================================================================
   // Failure and messages
@@ -263,39 +268,48 @@ module fme_tb;
   end
 
   // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+  // The design's state and outputs are undefined until a domain's reset has acted for the first
+  // time, so nothing at the ports is judged before that. Both reset inputs are driven with
+  // nonblocking assignments, so these processes read the values that the design's registers take.
+
+  always @(posedge clk) begin
+    core_reset_stages = {core_reset_stages[RESET_LATENCY-2:0], rst_n};
+    core_in_reset = !core_reset_stages[RESET_LATENCY-1];
+    if (core_in_reset)
+      core_reset_acted = 1'b1;
+  end
+
+  always @(posedge aclk) begin
+    axil_reset_stages = {axil_reset_stages[RESET_LATENCY-2:0], axil_aresetn};
+    axil_in_reset = !axil_reset_stages[RESET_LATENCY-1];
+    if (axil_in_reset)
+      axil_reset_acted = 1'b1;
+  end
+
+  // ==========================================================================
   // Port sampling
   // ==========================================================================
   // Every input is driven just after a rising edge and every output is read at the falling edge before
   // the next one, so the values read are those the design and the bench see at that rising edge.
 
   always @(negedge clk) begin
-    s_in_fire = in_valid && (in_ready === 1'b1);
-    s_out_valid = (out_valid === 1'b1);
+    s_in_fire = core_reset_acted && in_valid && (in_ready === 1'b1);
+    s_out_valid = core_reset_acted && (out_valid === 1'b1);
     s_out_ready = out_ready;
     s_out_last = (out_last === 1'b1);
     s_out_data = out_data;
+    s_core_in_reset = core_in_reset;
 
-    // Core reset at the ports
-    if (rst_n === 1'b0)
-      core_low_samples = core_low_samples + 1;
-    else
-      core_low_samples = 0;
-    if (core_low_samples > RESET_LATENCY && (in_ready !== 1'b0 || out_valid !== 1'b0))
-      fail($sformatf("in_ready %b, out_valid %b in cycle %0d after rst_n fell, with the core in reset (interface 4 and 8)",
-                     in_ready, out_valid, core_low_samples));
-
-    // AXI4-Lite reset at the ports, sampled before each aclk edge
-    if (aclk === 1'b0) begin
-      if (axil_aresetn === 1'b0)
-        axil_low_samples = axil_low_samples + 1;
-      else
-        axil_low_samples = 0;
-      if (axil_low_samples > RESET_LATENCY
-          && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0
-              || axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
-        fail($sformatf("AXI4-Lite ready or valid high while axil_aresetn is low (interface 4): aw %b w %b ar %b b %b r %b",
-                       axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
-    end
+    // Ports of a domain in reset
+    if (core_in_reset && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("in_ready %b, out_valid %b with the core in reset (interface 4 and 8)", in_ready, out_valid));
+    if (axil_in_reset
+        && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0
+            || axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0))
+      fail($sformatf("AXI4-Lite ready or valid high with the aclk domain in reset (interface 4): aw %b w %b ar %b b %b r %b",
+                     axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid));
 
     // Control outputs known once both resets have acted
     if (checks_armed) begin
@@ -346,7 +360,7 @@ module fme_tb;
 
   always @(posedge clk) begin
     // Valid and data hold while a beat waits
-    if (out_was_stalled && core_low_samples == 0 && rst_n === 1'b1) begin
+    if (out_was_stalled && !s_core_in_reset) begin
       if (!s_out_valid)
         fail("out_valid fell before its beat was taken");
       else if (s_out_data !== out_stalled_data || s_out_last !== out_stalled_last)
@@ -734,8 +748,9 @@ module fme_tb;
   int          answer_write_edge;
   int          answer_read_edge;
 
+  // Accesses wait for the first reset of aclk to act
   always begin : axi_server
-    wait (request_count != done_count);
+    wait (request_count != done_count && axil_reset_acted);
     case (request_kind)
       REQUEST_WRITE: do_write(request_address, request_data, request_strobe, request_delay[0], request_delay[1],
                               request_delay[2], request_aligned, answer_response);
@@ -1235,6 +1250,10 @@ module fme_tb;
       for (int a = 0; a < 256; a++) begin
         brick_known[a] = 1'b0;
         pdata_known[a] = 1'b0;
+        for (int c = 0; c < component_count; c++)
+          brick_mem[a][c] = 0;
+        for (int c = 0; c < 4; c++)
+          pdata_mem[a][c] = 0;
       end
     endtask
 
@@ -1622,6 +1641,7 @@ module fme_tb;
       m2l(1, 64'h2222, 0);
 
       // Every translation of both target sets, with full load from the first to the last
+      load_start = $realtime;
       sample_batches(2 * OFFSETS);
       foreach (batch_values[i])
         if (batch_values[i] == 0)
