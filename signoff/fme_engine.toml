@@ -32,6 +32,8 @@ name = "fme_tile"
 lef  = "build/tile/views/fme_tile.lef"
 gds  = "build/tile/final/fme_tile.gds"
 lib  = { slow = "build/tile/views/fme_tile.SS.lib", typical = "build/tile/views/fme_tile.TT.lib", fast = "build/tile/views/fme_tile.FF.lib" }
+# The top's gate-level runs take each tile as its own final netlist
+model = ["build/tile/final/fme_tile.v"]
 
 # ----------------------------------------------------------------------------
 # Scan
