@@ -2654,17 +2654,18 @@ module fme_tb;
     if (stim32() == stim32() || drive32() == drive32())
       fail("bench: a random generator does not advance");
     note($sformatf("seed %0d, clk period %0.4f ns, aclk phase %0d, LANES %0d", seed, period_ns, aclk_phase, LANES));
+    // Watchdog limits are set at five lanes and grow with the steps a translation takes
     case (test_name)
-      "workload":     begin watchdog_cycles = 150000; tests.test_workload(); end
-      "m2l":          begin watchdog_cycles = 150000; tests.test_m2l(); end
-      "operators":    begin watchdog_cycles = 100000; tests.test_operators(); end
-      "rounding":     begin watchdog_cycles = 100000; tests.test_rounding(); end
-      "backpressure": begin watchdog_cycles = 150000; tests.test_backpressure(); end
-      "levels":       begin watchdog_cycles = 100000; tests.test_levels(); end
-      "phases":       begin watchdog_cycles = 100000; tests.test_phases(); end
-      "core_reset":   begin watchdog_cycles = 150000; tests.test_core_reset(); end
-      "axil_reset":   begin watchdog_cycles = 100000; tests.test_axil_reset(); end
-      "registers":    begin watchdog_cycles = 100000; tests.test_registers(); end
+      "workload":     begin watchdog_cycles = 150000 * STEPS / 5; tests.test_workload(); end
+      "m2l":          begin watchdog_cycles = 150000 * STEPS / 5; tests.test_m2l(); end
+      "operators":    begin watchdog_cycles = 100000 * STEPS / 5; tests.test_operators(); end
+      "rounding":     begin watchdog_cycles = 100000 * STEPS / 5; tests.test_rounding(); end
+      "backpressure": begin watchdog_cycles = 150000 * STEPS / 5; tests.test_backpressure(); end
+      "levels":       begin watchdog_cycles = 100000 * STEPS / 5; tests.test_levels(); end
+      "phases":       begin watchdog_cycles = 100000 * STEPS / 5; tests.test_phases(); end
+      "core_reset":   begin watchdog_cycles = 150000 * STEPS / 5; tests.test_core_reset(); end
+      "axil_reset":   begin watchdog_cycles = 100000 * STEPS / 5; tests.test_axil_reset(); end
+      "registers":    begin watchdog_cycles = 100000 * STEPS / 5; tests.test_registers(); end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d cycles, %0d input beats, %0d output transfers", cycle, in_beats_taken, out_transfers));
