@@ -44,18 +44,24 @@ Sign-off
 ========
 
 ``signoff run signoff/fme_tile.toml --record`` (whole run, 4 cores, about
-11 minutes) gave 25 passed groups and one failure. Its figures are in
-``runs/signoff.csv``. The lines that matter are::
+12 minutes) on commit f8ea261 gave the verdict below, and its figures
+are in ``runs/signoff.csv``::
 
-  PASS  slack        30 of 30 items passed
-  PASS  routing      5 of 5 items passed
-  PASS  drc          3 of 3 items passed
-  PASS  lvs          7 of 7 items passed
-  PASS  equiv        5 of 5 items passed
-  PASS  ir           2 of 2 items passed
-  PASS  mutants      2 of 2 items passed
-  FAIL  gatesim      ...
-  setup_slack_ns=0.027307 hold_slack_ns=0.00608 power_mw=10.869
+  PASS  slack        30 of 30 items passed, 79 s
+  PASS  equiv        5 of 5 items passed, 168 s
+  PASS  routing      5 of 5 items passed, 193 s
+  PASS  ir           2 of 2 items passed, 483 s
+  PASS  gatesim      22 of 22 items passed, 656 s
+  PASS  drc          3 of 3 items passed, 699 s
+  PASS  mutants      2 of 2 items passed, 729 s
+  SIGNOFF PASS fme_tile: 26 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults, record
+
+The kit has no LVS deck and no antenna rules. The sign-off's ``lvs`` traced
+the GDS's metal and vias to the cells' pins without extracting devices,
+and its ``drc`` ran the flow's deck on 36 of the die's 42 windows (a second
+draw with ``--seed 2`` was clean as well). The shift mode was not searched
+for crossings, since it only shifts the chains.
 
 The main figures are listed below.
 
@@ -79,12 +85,12 @@ placement now buffers every input that meets logic. One M1 spacing marker
 (V0.M1.AUX.3) came from an M1 wire beside a cell's own contact, so the
 tile now routes from M2.
 
-The failure of ``gatesim`` came from the testbench and an assertion, not
-the netlist. From a random start state the broadcast-depth assertions
-fired in the first four cycles after reset, and from all ones the bench
-judged ``out_last`` before the reset had acted. Commit 5abf804 starts the
-assertions four edges after reset. The bench is corrected in a later
-commit, and the sign-off is run again.
+A first whole run failed only ``gatesim``, on the testbench and an
+assertion rather than the netlist. From a random start state the
+broadcast-depth assertions fired in the first four cycles after reset,
+and from all ones the bench judged ``out_last`` before the reset had
+acted. Commit 5abf804 starts the assertions four edges after reset, and
+the bench now arms its port checks once each domain's reset has acted.
 
 The drop of 0.205% was measured at 10.9 mW. At 42 mW, the flow's earlier
 estimate at SS with all inputs toggling, it would be about 0.8%, and the
