@@ -6,6 +6,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
+# Kit and flow platform, where the machine does not set them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 include flow/tile.mk
 include flow/engine.mk
