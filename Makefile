@@ -56,8 +56,10 @@ bench-fails:
 	grep -q '^FAIL  test=no_such_run' $(VERIFY_BUILD)/fails/bench.log
 	@echo "bench script fails on a failing run, as it must"
 
-# Sign-off checks that need only the sources, each level in a folder of its own
-signoff-function:
+# Sign-off checks that need only the sources, each level in a folder of its own.
+# The top's configuration names the tile's final netlist as its gate model,
+# which must exist even for these checks.
+signoff-function: $(TILE_FINAL)
 	signoff run signoff/fme_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_BUILD)/tile-function
 	signoff run signoff/fme_engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
@@ -73,7 +75,7 @@ early: $(TILE_PLACED) $(ENGINE_PLACED)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: model-test bench-fails bench lanes2 signoff-function tile-place engine-place floorplan-checks \
+ci: model-test bench-fails bench lanes2 tile signoff-function engine-place floorplan-checks \
     check-floorplan-fails early
 
 # ============================================================================
