@@ -20,3 +20,25 @@ proc layout_align_tracks {} {
 proc layout_repair_design {args} {
   repair_design -case_ports {*}$args
 }
+
+# Repairs leave alone the nets that their neighbours could disturb: no limit
+# asks for those buffers, and over the tiles they crowd the one free layer.
+# Setup repair goes on to the ends within reach when the worst end stays
+# missed.
+proc layout_repair_settings {} {
+  set_signoff_parts -noise_cures 0
+  set_opt_config -close_reachable 1
+}
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+# Rounds of repair on extracted wires, each routed again and kept only if it
+# gains; late long nets first move to faster layers
+proc layout_repair_routed {rcx_rules setup_margin hold_margin route_args} {
+  repair_routed_timing \
+    -setup_margin $setup_margin \
+    -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rcx_rules] \
+    -route_args $route_args
+}
