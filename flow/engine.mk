@@ -1,5 +1,5 @@
 # ============================================================================
-# engine.mk : engine top level, synthesis through placement
+# engine.mk : engine top level, synthesis through GDS
 # ============================================================================
 
 ENGINE_DESIGN   := fme_engine
@@ -7,6 +7,7 @@ ENGINE_BUILD    := build/engine
 ENGINE_THREADS  := 4
 ENGINE_CPUS     ?= 8-11
 ENGINE_SDC      := constraints/$(ENGINE_DESIGN).func.sdc
+ENGINE_SHIFT_SDC := constraints/$(ENGINE_DESIGN).shift.sdc
 
 # Every RTL file but those of the tile alone, the package first
 ENGINE_RTL := rtl/fme_pkg.sv rtl/fme_clock_gate.sv \
@@ -16,10 +17,16 @@ ENGINE_NETLIST   := $(ENGINE_BUILD)/synth/$(ENGINE_DESIGN).v
 ENGINE_FLOORPLAN := $(ENGINE_BUILD)/floorplan/$(ENGINE_DESIGN).odb
 ENGINE_PLACED    := $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).odb
 ENGINE_PICTURE   := $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).png
+ENGINE_CTS       := $(ENGINE_BUILD)/cts/$(ENGINE_DESIGN).odb
+ENGINE_ROUTED    := $(ENGINE_BUILD)/route/$(ENGINE_DESIGN).odb
+ENGINE_FINAL     := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).odb
+ENGINE_GDS       := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).gds
+ENGINE_LAYOUT    := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).png
 
 # Macro views: the tile's from its flow, the SRAM's from the kit
 ENGINE_TILE_LEF  := $(TILE_VIEW_DIR)/$(TILE_DESIGN).lef
 ENGINE_TILE_LIB  := $(TILE_VIEW_DIR)/$(TILE_DESIGN).SS.lib
+ENGINE_SRAM_MASTER := fakeram_256x128
 ENGINE_SRAM_LEF  := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 ENGINE_SRAM_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 ENGINE_LEFS      := $(ENGINE_SRAM_LEF) $(ENGINE_TILE_LEF)
@@ -30,6 +37,19 @@ ENGINE_RUN    := taskset -c $(ENGINE_CPUS)
 ENGINE_ENV    := BUILD_DIR=$(ENGINE_BUILD) THREADS=$(ENGINE_THREADS) ENGINE_SDC=$(ENGINE_SDC) \
   TILE_LEF=$(ENGINE_TILE_LEF) TILE_LIB=$(ENGINE_TILE_LIB)
 
+# Timed stages read every corner's tile view, the shift constraints and the
+# clock arrival at the tile's port registers from the tile's final run
+ENGINE_TILE_VIEWS := $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/$(TILE_DESIGN).$(corner).lib)
+ENGINE_TILE_PORTS := $(TILE_BUILD)/final/$(TILE_DESIGN).ports.rpt
+ENGINE_TIMED      := flow/engine/scenes.tcl flow/engine/stage_reports.tcl flow/common/port_clock.tcl \
+  $(ENGINE_SHIFT_SDC) $(ENGINE_TILE_VIEWS) $(ENGINE_TILE_PORTS)
+ENGINE_TIMED_ENV  := $(ENGINE_ENV) ENGINE_SHIFT_SDC=$(ENGINE_SHIFT_SDC) TILE_VIEWS=$(TILE_VIEW_DIR) \
+  TILE_PORT_CLOCK=$(ENGINE_TILE_PORTS)
+
+# Detailed routing takes eight threads on its own cores
+ENGINE_ROUTE_THREADS ?= 8
+ENGINE_ROUTE_CPUS    ?= 4-11
+
 # Each stage restarts from the saved result of the stage before, and is redone
 # only when the content of an input changes. Its stamp holds the inputs'
 # SHA-256 sums and the tool versions, and is rewritten only when these differ.
@@ -39,13 +59,17 @@ define engine_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-check engine-clean
+.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-final \
+  engine-check engine-clean
 
-engine: engine-place engine-check
+engine: engine-final engine-check
 
 engine-synth:     $(ENGINE_NETLIST)
 engine-floorplan: $(ENGINE_FLOORPLAN)
 engine-place:     $(ENGINE_PLACED) $(ENGINE_PICTURE)
+engine-cts:       $(ENGINE_CTS)
+engine-route:     $(ENGINE_ROUTED)
+engine-final:     $(ENGINE_FINAL) $(ENGINE_GDS) $(ENGINE_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -80,7 +104,7 @@ $(ENGINE_FLOORPLAN): $(ENGINE_BUILD)/floorplan/inputs.sha256
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-ENGINE_PLACE_INPUTS := flow/engine/place.tcl $(ENGINE_COMMON) $(ENGINE_SDC) \
+ENGINE_PLACE_INPUTS := flow/engine/place.tcl flow/engine/scan_stitch.tcl $(ENGINE_COMMON) $(ENGINE_SDC) \
   $(ENGINE_FLOORPLAN) $(ENGINE_TILE_LIB)
 
 $(ENGINE_BUILD)/place/inputs.sha256: $(ENGINE_FLOORPLAN) FORCE
@@ -96,6 +120,72 @@ $(ENGINE_BUILD)/place/picture.sha256: $(ENGINE_PLACED) FORCE
 
 $(ENGINE_PICTURE): $(ENGINE_BUILD)/place/picture.sha256
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/place/$(ENGINE_DESIGN).def PICTURE=$@ \
+	  PICTURE_LEFS="$(ENGINE_LEFS)" $(ENGINE_RUN) openroad -no_splash -exit flow/engine/picture.tcl \
+	  > $(@D)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+ENGINE_CTS_INPUTS := flow/engine/cts.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_PLACED)
+
+$(ENGINE_BUILD)/cts/inputs.sha256: $(ENGINE_PLACED) $(ENGINE_TILE_VIEWS) FORCE
+	$(call engine_stamp,$(ENGINE_CTS_INPUTS))
+
+$(ENGINE_CTS): $(ENGINE_BUILD)/cts/inputs.sha256
+	rm -f $@
+	$(ENGINE_TIMED_ENV) $(ENGINE_RUN) $(PNR_RUN) flow/engine/cts.tcl > $(@D)/cts.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+ENGINE_ROUTE_INPUTS := flow/engine/route.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_CTS)
+
+$(ENGINE_BUILD)/route/inputs.sha256: $(ENGINE_CTS) FORCE
+	$(call engine_stamp,$(ENGINE_ROUTE_INPUTS))
+
+$(ENGINE_ROUTED): $(ENGINE_BUILD)/route/inputs.sha256
+	rm -f $@
+	$(ENGINE_TIMED_ENV) ROUTE_THREADS=$(ENGINE_ROUTE_THREADS) taskset -c $(ENGINE_ROUTE_CPUS) \
+	  $(PNR_RUN) flow/engine/route.tcl > $(@D)/route.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+ENGINE_FINAL_INPUTS := flow/engine/final.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_ROUTED)
+
+$(ENGINE_BUILD)/final/inputs.sha256: $(ENGINE_ROUTED) FORCE
+	$(call engine_stamp,$(ENGINE_FINAL_INPUTS))
+
+$(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha256
+	rm -f $@
+	$(ENGINE_TIMED_ENV) $(ENGINE_RUN) $(PNR_RUN) flow/engine/final.tcl > $(@D)/final.log 2>&1
+
+# The DEF is streamed with the kit's cell layouts and the tile's GDS. The
+# kit ships no layout of the SRAM, which is drawn from its LEF view.
+ENGINE_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+ENGINE_KIT_LEF := $(ENGINE_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L SL,$(ENGINE_KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(ENGINE_LEFS)
+ENGINE_KIT_GDS := $(foreach vt,L SL,$(ENGINE_KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ENGINE_GDS_INPUTS := flow/engine/gds_merge.py $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).def $(TILE_GDS) $(ENGINE_LEFS)
+
+$(ENGINE_BUILD)/final/gds.sha256: $(ENGINE_FINAL) $(TILE_GDS) FORCE
+	$(call engine_stamp,$(ENGINE_GDS_INPUTS))
+
+$(ENGINE_GDS): $(ENGINE_BUILD)/final/gds.sha256
+	rm -f $@
+	$(ENGINE_RUN) klayout -zz -r flow/engine/gds_merge.py \
+	  -rd def_in=$(ENGINE_BUILD)/final/$(ENGINE_DESIGN).def -rd gds_out=$@ \
+	  -rd tech=$(ENGINE_KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(ENGINE_KIT_LEF)" \
+	  -rd cell_gds="$(ENGINE_KIT_GDS) $(TILE_GDS)" -rd abstract_cells=$(ENGINE_SRAM_MASTER) \
+	  > $(@D)/gds.log 2>&1
+
+# Routed picture, drawn by OpenROAD from the DEF
+$(ENGINE_BUILD)/final/picture.sha256: $(ENGINE_FINAL) FORCE
+	$(call engine_stamp,flow/engine/picture.tcl flow/common/kit.tcl $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).def)
+
+$(ENGINE_LAYOUT): $(ENGINE_BUILD)/final/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_BUILD)/final/$(ENGINE_DESIGN).def PICTURE=$@ \
 	  PICTURE_LEFS="$(ENGINE_LEFS)" $(ENGINE_RUN) openroad -no_splash -exit flow/engine/picture.tcl \
 	  > $(@D)/picture.log 2>&1
 

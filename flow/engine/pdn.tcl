@@ -39,7 +39,8 @@ add_pdn_stripe -grid core -layer M9 -width $engine_mesh_width \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $engine_cut_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $engine_cut_pitch \
+  -max_columns $engine_stack_columns -dont_use_vias $engine_stack_barred_vias
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $engine_cut_pitch
 
 # ----------------------------------------------------------------------------
@@ -53,7 +54,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # Tile supply pins are M6 strips, reached from the M9 straps over the tile
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells $engine_tile_master -halo 0
-add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch $engine_cut_pitch
+add_pdn_connect -grid tile -layers {M6 M9} -cut_pitch $engine_cut_pitch \
+  -max_columns $engine_stack_columns -dont_use_vias $engine_stack_barred_vias
 
 pdngen -failed_via_report $build/floorplan/pdn_failed_vias.rpt
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/common/reports.tcl
 source flow/engine/settings.tcl
 set build $::env(BUILD_DIR)
@@ -21,11 +22,15 @@ set_routing_layers -signal $engine_min_layer-$engine_max_layer \
 # Clock nets are estimated on M5, where the tree will run, in place of the
 # kit's clock wire figure, which is for thin low layers.
 set_wire_rc -clock -layer $engine_place_clock_layer
+layout_repair_settings
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $engine_place_density
+
+# Scan chains follow the placed flops
+source flow/engine/scan_stitch.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

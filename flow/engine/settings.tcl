@@ -122,6 +122,13 @@ set engine_m9_offset        2.0
 # for the M8/M9 wires, so the stacks from M6 to M9 take the larger.
 set engine_cut_pitch        0.114
 
+# In the stacks from M6 to M9, M7 holds only the pads between the vias, and
+# the deck allows M7 no wider than 0.64 um across: four columns of cuts give
+# a pad of 0.37 um under a 1.6 um M9 strap. The kit's wide power via from M6
+# to M7 has bar cuts 34 nm apart, where V6 needs 45 nm, so it is barred.
+set engine_stack_columns    4
+set engine_stack_barred_vias {.*widePWR.*}
+
 # Bump pads: 16 um squares, each rail on a 50 um pitch, the two rails offset
 # by half a pitch both ways. The supply pins of the top are the pieces of M9
 # straps under the pads, so the drop analysis feeds the mesh there alone.
@@ -135,3 +142,60 @@ set engine_pad_pitch       50.0
 # density keeps each unit compact rather than spread over the die.
 set engine_place_density    0.60
 set engine_place_clock_layer M5
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# LVT buffers only, like the flops. The skew bound, in ps, is the spine
+# registers' allowance against the tiles' port registers, whose clock comes
+# through each tile's own tree behind the top's tile gate.
+set cts_root_buffer    BUFx12f_ASAP7_75t_L
+set cts_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size   24
+set cts_max_skew       20
+set cts_ndr            half
+set cts_tile_gate_cell ICGx4_ASAP7_75t_L
+
+# Delay stage at the root of the aclk tree and in delayed branches, about
+# 24 ps at SS
+set cts_delay_buffer   BUFx4_ASAP7_75t_L
+
+# Branches of the monomial generator delayed on purpose, in ps at SS: the
+# pair registers by 105 and the result registers by 220. Without this,
+# select to pair misses by some 70 ps and pair to result by 120, with the
+# derates on the longer tree, while result to the lane select has 230 to
+# spare.
+set cts_branch_delays {
+  u_generator.u_pair_gate.u_icg    105
+  u_generator.u_result_gate.u_icg  220
+}
+
+# Repair margins in ps. Flat timing reads hold inside a tile some 5 ps worse
+# than the tile's own view, so hold keeps 8 ps in hand.
+set cts_setup_margin   5
+set cts_hold_margin    8
+
+# Hold delay cells, barred elsewhere with the other fractional drives
+set repair_hold_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Capacity held back on each layer for the detailed router. M7 is the only
+# layer over the tiles and carries the long scan and broadcast wires.
+set route_layer_adjustments {M2-M3 0.3 M4-M7 0.2}
+
+# No routed wire on M1, whose patches beside a cell's own contacts break
+# the deck's rule that a contact is exactly as wide as its M1
+set route_bottom_layer      M2
+set route_top_layer         M7
+
+set route_setup_margin      3
+set route_hold_margin       8
+set route_rcx_rules         $kit_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Each threshold has its own fillers, so that implants stay continuous
+set final_fill_cells   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,154 @@
+# ============================================================================
+# cts.tcl : engine clock tree and timing repair
+# ============================================================================
+
+source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
+source flow/common/reports.tcl
+source flow/common/port_clock.tcl
+source flow/engine/settings.tcl
+source flow/engine/stage_reports.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+set start [clock seconds]
+
+read_db $build/place/$design.odb
+source flow/engine/scenes.tcl
+read_modes
+set_wire_rc -clock -layer $engine_place_clock_layer
+layout_repair_settings
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tile gates take a stronger cell than synthesis chose, since each drives
+# the long wire to its tile alone and sets when the far tiles' scan outputs
+# leave for the east edge.
+foreach tile [get_cells -filter "ref_name == $engine_tile_master" *] {
+  set tile_clock [get_nets -of_objects [get_pins [get_full_name $tile]/clk]]
+  set gate [get_cells -of_objects [get_pins -of_objects $tile_clock -filter "direction == output"]]
+  replace_cell [get_full_name $gate] $cts_tile_gate_cell
+}
+
+# The tiles enter by the insertion delay of their views, so the top's
+# registers are balanced against the tiles' port registers, behind the tile
+# gates at the root.
+clock_tree_synthesis \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew \
+  -apply_ndr $cts_ndr
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# aclk against clk
+# ----------------------------------------------------------------------------
+# The builder times each clock's tree alone, and the aclk tree, which has few
+# registers, comes out far earlier than the clk tree. The paths between the
+# two are timed as synchronous, so buffers go in at the root of the aclk tree
+# until its registers' mean arrival at SS meets that of the clk registers.
+proc mean_arrival {pins clock scene step} {
+  set times {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [lindex $pins $index]]
+    if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set aclk_root [get_nets -of_objects [get_ports aclk]]
+set clk_mean  [mean_arrival [get_pins [all_registers -clock [get_clocks clk] -clock_pins]] clk SS 10]
+for {set stage 0} {$stage < 16} {incr stage} {
+  set aclk_mean [mean_arrival [get_pins [all_registers -clock [get_clocks aclk] -clock_pins]] aclk SS 1]
+  puts [format "aclk tree: mean %.1f ps against clk %.1f ps" $aclk_mean $clk_mean]
+  if {$aclk_mean > $clk_mean - 12.0} {
+    break
+  }
+  set root_load [lindex [get_pins -of_objects $aclk_root -filter "direction == input"] 0]
+  set location [lmap value [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $root_load]]] getLocation] {ord::dbu_to_microns $value}]
+  insert_buffer -buffer_cell $cts_delay_buffer -net $aclk_root -location $location \
+    -buffer_name aclk_delay -net_name aclk_delay
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Skew on purpose in the monomial generator
+# ----------------------------------------------------------------------------
+# Its select, pair and result registers form a pipeline whose middle stages
+# miss the period while the result feeds the lane select with time to spare.
+# The branches behind the pair and result gates are delayed by buffers right
+# after the gate, until their registers' mean arrival at SS is later than
+# before by the set amount, which moves that spare time forward.
+proc branch_clock_pins {gate} {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+  set pins {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+foreach {gate delay} $cts_branch_delays {
+  set pins   [branch_clock_pins $gate]
+  set target [expr {[mean_arrival $pins clk SS 1] + $delay}]
+  set gate_net [get_nets -of_objects [get_pins $gate/GCLK]]
+  set location [lmap value [[[ord::get_db_block] findInst $gate] getLocation] {ord::dbu_to_microns $value}]
+  regsub -all {[^A-Za-z0-9]+} $gate _ label
+  for {set stage 0} {$stage < 12} {incr stage} {
+    set mean [mean_arrival $pins clk SS 1]
+    puts [format "Branch of %s: mean %.1f ps, aim %.1f ps" $gate $mean $target]
+    if {$mean > $target - 12.0} {
+      break
+    }
+    insert_buffer -buffer_cell $cts_delay_buffer -net $gate_net -location $location \
+      -buffer_name ${label}_delay -net_name ${label}_delay
+    estimate_parasitics -placement
+  }
+}
+
+
+file mkdir $build/cts
+report_clock_skew > $build/cts/$design.tree_skew.rpt
+report_tile_balance $build/cts/$design.tree_tiles.rpt {SS TT FF}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+layout_repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+
+unset_dont_use $repair_hold_cells
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set output $build/cts
+write_db $output/$design.odb
+write_def $output/$design.def
+
+report_stage_results cts $output $start

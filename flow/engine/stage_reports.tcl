@@ -1,0 +1,138 @@
+# ============================================================================
+# stage_reports.tcl : engine timing, clocks and size after each stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Spine registers against the tiles' port registers
+# ----------------------------------------------------------------------------
+# A tile's port registers see the clock at its clk pin plus the tile's own
+# insertion delay, the mean arrival at its port registers in the tile's run.
+# Spine registers are the top's registers that drive a tile input or take a
+# tile output.
+proc tile_insertion {scene} {
+  set file [open $::env(TILE_PORT_CLOCK)]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^\\s+$scene\\s+(\[-\\d.\]+)" $text -> mean]} {
+    error "stage_reports: no $scene arrival in $::env(TILE_PORT_CLOCK)"
+  }
+  return $mean
+}
+
+proc spine_clock_pins {tile} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $tile]] {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^(clk|scan_)} $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set ends [concat \
+    [get_fanin -to $inputs -startpoints_only] \
+    [get_fanout -from $outputs -endpoints_only]]
+  set clock_pins {}
+  foreach pin $ends {
+    set clock_pin [[$pin instance] find_pin CLK]
+    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+proc report_tile_balance {path scenes} {
+  set tiles [lsort [lmap cell [get_cells -filter "ref_name == fme_tile" *] {get_full_name $cell}]]
+  set spine {}
+  foreach tile $tiles {
+    dict set spine $tile [spine_clock_pins $tile]
+  }
+  set file [open $path w]
+  puts $file "Clock arrival, ps: tile clk pin, tile port registers (pin plus the tile's own"
+  puts $file "insertion delay), mean and range of the spine registers of each tile"
+  foreach scene $scenes {
+    set insertion [tile_insertion $scene]
+    puts $file "==== $scene (tile insertion $insertion)"
+    puts $file [format "  %-8s %8s %8s %8s %8s %8s %8s %6s" tile "clk pin" "ports" "spine" "min" "max" "offset" "count"]
+    foreach tile $tiles {
+      set pin_time [clock_arrival [get_pins $tile/clk] $scene]
+      set port_time [expr {$pin_time + $insertion}]
+      set times {}
+      foreach pin [dict get $spine $tile] {
+        set time [clock_arrival $pin $scene]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $file [format "  %-8s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6d" $tile $pin_time $port_time \
+        $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {$mean - $port_time}] [llength $times]]
+    }
+  }
+  close $file
+}
+
+# ----------------------------------------------------------------------------
+# Stage summary
+# ----------------------------------------------------------------------------
+# Paths, limits, clock arrival and a one-page summary of every scene. Setup
+# counts at the slow corner and in functional mode, hold everywhere.
+proc report_stage_results {stage output start} {
+  global design
+  report_cell_counts $stage $output/$design.cells.rpt
+  report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $output/$design.setup.rpt
+  report_checks -path_delay max -scenes SS -group_path_count 200 -endpoint_path_count 1 -format end \
+    > $output/$design.endpoints.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 1 > $output/$design.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $output/$design.electrical.rpt
+
+  # Skew and latency one corner at a time; over all corners together the
+  # report would set the fast corner's earliest arrival against the slow
+  # corner's latest.
+  set skew [open $output/$design.skew.rpt w]
+  foreach scene {SS TT FF} {
+    puts $skew "==== $scene"
+    with_output_to_variable text {report_clock_skew -setup -scenes $scene}
+    puts $skew $text
+    with_output_to_variable text {report_clock_latency -scenes $scene}
+    puts $skew $text
+  }
+  close $skew
+  report_port_clock $output/$design.ports.rpt {SS TT FF}
+  report_tile_balance $output/$design.tiles.rpt {SS TT FF}
+
+  set report [open $output/$design.$stage.rpt w]
+  puts $report "Timing of $design after $stage, propagated clocks"
+  puts $report [format "  %-10s %10s %10s %10s %10s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach scene {SS TT FF shift_SS shift_FF} {
+    puts $report [format "  %-10s %10.1f %10.1f %10.1f %10.1f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  puts $report [format "  %-24s %.1f um2" "standard cell area" $cell_area]
+  puts $report [format "  %-24s %.1f%%" "utilization" [expr {100 * $cell_area / $row_area}]]
+  puts $report [format "  %-24s %d" "instances" [llength [$block getInsts]]]
+  puts $report [format "  %-24s %d s" "run time" [expr {[clock seconds] - $start}]]
+  close $report
+}
