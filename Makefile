@@ -83,7 +83,7 @@ ci: model-test bench-fails bench lanes2 tile signoff-function engine-place floor
 # ============================================================================
 # Small copies of the layout pictures for runs/, made from the built ones
 RECORD_PICTURES := runs/pictures/fme_tile.place.png runs/pictures/fme_tile.final.png \
-                   runs/pictures/fme_engine.place.png
+                   runs/pictures/fme_engine.place.png runs/pictures/fme_engine.final.png
 
 .PHONY: record-pictures
 record-pictures: $(RECORD_PICTURES)

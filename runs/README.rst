@@ -25,6 +25,9 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 04   fme_tile    clock tree   +21.8      0         +8.0       -         -      2,283.7      13,364
 04   fme_tile    final        +24.2      0         +6.6       0         0      2,303.0      13,698
 04   fme_tile    sign-off     +27.3      0         +6.1       0         0      2,283.5      13,698
+06   fme_engine  clock tree   -79.3      -502.7    +8.0       -         -      -            96,298
+06   fme_engine  route        -13.7      -36.1     +5.6       0         0      14,608.2     103,995
+06   fme_engine  sign-off     +4.3       -         +5.1       0         506    14,253       103,995
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. The sign-off row takes the
@@ -37,3 +40,4 @@ The records are:
 - ``03-engine-placement.rst``: top floorplan and placement
 - ``04-tile-signoff.rst``: tile clock tree, routing, GDS and sign-off
 - ``05-bench-mutants.rst``: bench, coverage and mutants of both levels
+- ``06-engine-signoff.rst``: top clock tree, routing, GDS and sign-off
