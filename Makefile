@@ -14,6 +14,9 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/tile.mk
 include flow/engine.mk
+include scripts/gate_sims.mk
+include scripts/layout_figures.mk
+include scripts/flat_timing.mk
 
 FORCE:
 

@@ -1,0 +1,51 @@
+# ============================================================================
+# flat_timing.mk : flat timing of the top with its tile netlists
+# ============================================================================
+
+FLAT_BUILD          := build/flat_timing
+FLAT_ENGINE_NETLIST := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v
+FLAT_ENGINE_SPEF    := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).spef
+FLAT_TILE_NETLIST   := $(TILE_BUILD)/final/$(TILE_DESIGN).v
+FLAT_TILE_SPEF      := $(TILE_BUILD)/final/$(TILE_DESIGN).spef
+FLAT_TILE_REPORT    := $(TILE_BUILD)/final/$(TILE_DESIGN).final.rpt
+FLAT_MODES          := func=$(ENGINE_SDC) shift=$(ENGINE_SHIFT_SDC)
+FLAT_CORNERS        := SS FF
+FLAT_THREADS        := 4
+
+# $(call flat_timing,OUT,MODES,CORNERS,EXTRA) runs every session and judges them
+flat_timing = python3 scripts/flat_timing.py --run "$(PNR_RUN)" --out $(1) \
+  --engine-netlist $(FLAT_ENGINE_NETLIST) --engine-spef $(FLAT_ENGINE_SPEF) \
+  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF) --tile-report $(FLAT_TILE_REPORT) \
+  $(foreach mode,$(2),--mode $(mode)) --corners $(3) --threads $(FLAT_THREADS) $(4)
+
+.PHONY: flat-timing flat-timing-fails
+
+flat-timing: $(ENGINE_FINAL) $(TILE_FINAL)
+	$(call flat_timing,$(FLAT_BUILD),$(FLAT_MODES),$(FLAT_CORNERS))
+
+# The check must fail on two bad inputs, each timed in functional mode at SS
+# alone: u_tile5 given the first half of the tile's SPEF, cut at a net, and
+# the functional constraints with clk at half its period.
+FLAT_FAILS     := $(FLAT_BUILD)/fails
+FLAT_HALF_SPEF := $(FLAT_FAILS)/$(TILE_DESIGN).half.spef
+FLAT_FAST_SDC  := $(FLAT_FAILS)/$(ENGINE_DESIGN).fast.sdc
+
+flat-timing-fails: $(ENGINE_FINAL) $(TILE_FINAL)
+	@mkdir -p $(FLAT_FAILS)
+	awk -v half=$$(($$(wc -l < $(FLAT_TILE_SPEF)) / 2)) 'NR > half && /^\*D_NET/ { exit } { print }' \
+	  $(FLAT_TILE_SPEF) > $(FLAT_HALF_SPEF)
+	@if $(call flat_timing,$(FLAT_FAILS)/spef,func=$(ENGINE_SDC),SS,--instance-spef u_tile5=$(FLAT_HALF_SPEF)) \
+	  > $(FLAT_FAILS)/spef.log 2>&1; then \
+	  echo "flat-timing-fails: the check passed u_tile5 with half its SPEF"; exit 1; fi
+	@grep -E '^FAIL annotation func SS: .*u_tile5 [1-9]' $(FLAT_FAILS)/spef.log || \
+	  { echo "flat-timing-fails: no annotation fault named for u_tile5"; exit 1; }
+	@if grep -E '^FAIL annotation .*u_tile[0-46-7] ' $(FLAT_FAILS)/spef.log; then \
+	  echo "flat-timing-fails: annotation faults named for tiles with their whole SPEF"; exit 1; fi
+	sed -E 's/-period 666\.65 /-period 333.325 /' $(ENGINE_SDC) > $(FLAT_FAST_SDC)
+	@grep -q -- '-period 333.325 ' $(FLAT_FAST_SDC) || \
+	  { echo "flat-timing-fails: the clock period is unchanged in the copy"; exit 1; }
+	@if $(call flat_timing,$(FLAT_FAILS)/sdc,func=$(FLAT_FAST_SDC),SS) > $(FLAT_FAILS)/sdc.log 2>&1; then \
+	  echo "flat-timing-fails: the check passed clk at half its period"; exit 1; fi
+	@grep -E '^FAIL setup func SS: worst slack -[1-9][0-9]{2,}\.' $(FLAT_FAILS)/sdc.log || \
+	  { echo "flat-timing-fails: no setup fault of 100 ps or more at half the period"; exit 1; }
+	@echo "flat-timing-fails: the check failed on both bad inputs, as it must"
