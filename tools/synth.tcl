@@ -48,7 +48,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort high -stages $output_dir/stages
 
 file mkdir $output_dir
 report_results                 > $output_dir/$top.results.rpt
