@@ -22,6 +22,9 @@ ENGINE_ROUTED    := $(ENGINE_BUILD)/route/$(ENGINE_DESIGN).odb
 ENGINE_FINAL     := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).odb
 ENGINE_GDS       := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).gds
 ENGINE_LAYOUT    := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).png
+ENGINE_VIEW_DIR  := $(ENGINE_BUILD)/views
+ENGINE_VIEWS     := $(ENGINE_VIEW_DIR)/$(ENGINE_DESIGN).lef \
+                    $(foreach corner,SS TT FF,$(ENGINE_VIEW_DIR)/$(ENGINE_DESIGN).$(corner).lib)
 
 # Macro views: the tile's from its flow, the SRAM's from the kit
 ENGINE_TILE_LEF  := $(TILE_VIEW_DIR)/$(TILE_DESIGN).lef
@@ -60,7 +63,7 @@ define engine_stamp
 endef
 
 .PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-final \
-  engine-check engine-clean
+  engine-abstract engine-check engine-clean
 
 engine: engine-final engine-check
 
@@ -70,6 +73,7 @@ engine-place:     $(ENGINE_PLACED) $(ENGINE_PICTURE)
 engine-cts:       $(ENGINE_CTS)
 engine-route:     $(ENGINE_ROUTED)
 engine-final:     $(ENGINE_FINAL) $(ENGINE_GDS) $(ENGINE_LAYOUT)
+engine-abstract:  $(ENGINE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -177,7 +181,7 @@ $(ENGINE_GDS): $(ENGINE_BUILD)/final/gds.sha256
 	$(ENGINE_RUN) klayout -zz -r flow/engine/gds_merge.py \
 	  -rd def_in=$(ENGINE_BUILD)/final/$(ENGINE_DESIGN).def -rd gds_out=$@ \
 	  -rd tech=$(ENGINE_KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(ENGINE_KIT_LEF)" \
-	  -rd cell_gds="$(ENGINE_KIT_GDS) $(TILE_GDS)" -rd abstract_cells=$(ENGINE_SRAM_MASTER) \
+	  -rd cell_gds="$(ENGINE_KIT_GDS) $(TILE_GDS)" -rd black_boxes=$(ENGINE_SRAM_MASTER) \
 	  > $(@D)/gds.log 2>&1
 
 # Routed picture, drawn by OpenROAD from the DEF
@@ -235,3 +239,47 @@ check-floorplan-fails: $(ENGINE_PLACED)
 	  grep -q '^FAIL macro orientations: .*opstore1\.u_ram R90' $(ENGINE_CHECKS)/turned.log || \
 	  { echo "check-floorplan-fails: the orientation fault of opstore1 is missing"; exit 1; }
 	@echo "check-floorplan-fails: the check failed on the turned SRAM, as it must"
+
+# ----------------------------------------------------------------------------
+# Hand-off views for the chip: abstract and one timing view a corner
+# ----------------------------------------------------------------------------
+ENGINE_VIEW_INPUTS := flow/engine/abstract.tcl $(ENGINE_COMMON) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS) $(ENGINE_FINAL)
+
+$(ENGINE_VIEW_DIR)/inputs.sha256: $(ENGINE_FINAL) FORCE
+	$(call engine_stamp,$(ENGINE_VIEW_INPUTS))
+
+$(ENGINE_VIEW_DIR)/$(ENGINE_DESIGN).%.lib: $(ENGINE_VIEW_DIR)/inputs.sha256
+	rm -f $@
+	$(ENGINE_ENV) TILE_VIEWS=$(TILE_VIEW_DIR) VIEW_CORNER=$* $(ENGINE_RUN) $(PNR_RUN) flow/engine/abstract.tcl \
+	  > $(@D)/abstract.$*.log 2>&1
+
+$(ENGINE_VIEW_DIR)/$(ENGINE_DESIGN).lef: $(ENGINE_VIEW_DIR)/$(ENGINE_DESIGN).SS.lib
+
+# ----------------------------------------------------------------------------
+# Routed levels against router DRC and slack
+# ----------------------------------------------------------------------------
+.PHONY: routed-checks check-routed-fails
+
+routed-checks: $(TILE_FINAL) $(ENGINE_FINAL)
+	python3 flow/check_routed.py $(TILE_DESIGN) $(TILE_BUILD) signoff/pending
+	python3 flow/check_routed.py $(ENGINE_DESIGN) $(ENGINE_BUILD) signoff/pending
+
+# The check must fail on a copy of the routed tile's results with one router
+# marker added and the slow corner's setup WNS made negative.
+ROUTED_BAD := $(ENGINE_CHECKS)/routed-bad
+
+check-routed-fails: $(TILE_FINAL)
+	@mkdir -p $(ROUTED_BAD)/route $(ROUTED_BAD)/final
+	cp $(TILE_BUILD)/route/route.log $(ROUTED_BAD)/route/
+	{ cat $(TILE_BUILD)/route/$(TILE_DESIGN).drc.rpt; \
+	  printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer M2\n'; } \
+	  > $(ROUTED_BAD)/route/$(TILE_DESIGN).drc.rpt
+	sed -E 's/^(  SS +)[0-9.]+/\1-12.0/' $(TILE_BUILD)/final/$(TILE_DESIGN).final.rpt \
+	  > $(ROUTED_BAD)/final/$(TILE_DESIGN).final.rpt
+	@if python3 flow/check_routed.py $(TILE_DESIGN) $(ROUTED_BAD) signoff/pending > $(ROUTED_BAD)/check.log; then \
+	  cat $(ROUTED_BAD)/check.log; echo "check-routed-fails: the check passed a bad layout"; exit 1; fi
+	@grep -E '^FAIL' $(ROUTED_BAD)/check.log
+	@grep -q '^FAIL fme_tile router DRC' $(ROUTED_BAD)/check.log && \
+	  grep -q '^FAIL fme_tile setup SS: WNS -12.0' $(ROUTED_BAD)/check.log || \
+	  { echo "check-routed-fails: a planted fault is missing"; exit 1; }
+	@echo "check-routed-fails: the check failed on the planted faults, as it must"

@@ -4,11 +4,9 @@
 
 # Run as: klayout -zz -r flow/engine/gds_merge.py -rd def_in=FILE -rd gds_out=FILE
 #   -rd tech=LYT -rd lefs="TECH.lef CELLS.lef ..." -rd cell_gds="CELLS.gds ..."
-#   -rd abstract_cells="MASTER ..."
+#   -rd black_boxes="MASTER ..."
 # The LEF files are given by full path, since the technology file's own
-# list counts from the DEF's folder and loses the vias elsewhere. A master
-# named in abstract_cells has no layout of its own, and takes the pins and
-# outline of its LEF view.
+# list counts from the DEF's folder and loses the vias elsewhere.
 
 import os
 import sys
@@ -19,7 +17,7 @@ def_file = os.path.abspath(def_in)
 out_file = os.path.abspath(gds_out)
 lef_files = [os.path.abspath(path) for path in lefs.split()]
 cell_files = [os.path.abspath(path) for path in cell_gds.split()]
-abstracts = abstract_cells.split()
+black_box_masters = black_boxes.split()
 
 technology = pya.Technology()
 technology.load(os.path.abspath(tech))
@@ -38,38 +36,21 @@ if len(top) != 1:
     sys.exit(f"gds_merge: {len(top)} top cells in {def_file}")
 top = top[0]
 
-# Abstract masters, drawn from their LEF view. The view's pins are drawn on
-# the metal layer as well, so that the wires that end on them form whole
-# shapes, as with the macro's own layout.
-pin_datatype = 251
-for name in abstracts:
+# The kit's SRAM has a LEF view and no layout, so its cell stays empty, as
+# a black box at its placed outline. Drawing the view's 24 nm pin squares
+# as metal would put shapes into the GDS that no SRAM layout has, and that
+# break the M4 width and end-to-end spacing rules against the wires.
+for name in black_box_masters:
     target = layout.cell(name)
     if target is None:
         sys.exit(f"gds_merge: {name} is not placed in {def_file}")
-    view = pya.Layout()
-    view_options = technology.load_layout_options
-    view_options.lefdef_config.lef_files = []
-    view_options.lefdef_config.macro_resolution_mode = 1
-    for lef in lef_files:
-        view.read(lef, view_options)
-        source = view.cell(name)
-        if source is not None and not source.is_empty():
-            break
-    else:
-        sys.exit(f"gds_merge: no LEF view of {name}")
     target.clear()
-    target.copy_shapes(source)
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.datatype == pin_datatype:
-            metal = layout.layer(info.layer, 0)
-            target.shapes(metal).insert(target.shapes(index))
 
 # Every other cell that the DEF places must have drawn layout
 empty = []
 for index in top.called_cells():
     cell = layout.cell(index)
-    if cell.is_empty() and cell.child_cells() == 0:
+    if cell.is_empty() and cell.child_cells() == 0 and cell.name not in black_box_masters:
         empty.append(cell.name)
 if empty:
     sys.exit(f"gds_merge: cells without layout: {' '.join(sorted(empty)[:20])}")

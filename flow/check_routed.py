@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_routed.py : routed level against router DRC and slack
+# ============================================================================
+"""Usage: check_routed.py DESIGN BUILD_DIR PENDING
+
+Reads the router's log and DRC report and the final stage's timing summary
+of one level. Fails on a router violation, on global-route overflow and on a
+negative setup or hold WNS in any scene, unless signoff/pending holds a row
+for it: plan:DESIGN_router_drc, plan:DESIGN_flow_setup or
+plan:DESIGN_flow_hold. A missing file or an unread line fails too.
+"""
+
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def router_violations(route_dir, design):
+    log = (route_dir / "route.log").read_text()
+    counts = re.findall(r"Number of violations = (\d+)\.", log)
+    if not counts:
+        raise ValueError("route.log holds no violation count of the router")
+    report = (route_dir / f"{design}.drc.rpt").read_text()
+    markers = len(re.findall(r"^\s*violation type:", report, re.MULTILINE))
+    return int(counts[-1]), markers
+
+
+def overflow(route_dir):
+    """Last global-route overflow: tracks over the adjusted capacity, and
+    gcell edges whose demand exceeds the tracks that they physically have."""
+    last = None
+    for line in (route_dir / "route.log").read_text().splitlines():
+        total = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", line)
+        short = re.search(r"GRT-9038\] Overflow(?: of the first routes)?: (\d+) tracks on \d+ gcell edges, "
+                          r"(\d+) edges short of tracks", line)
+        free = re.search(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks; "
+                         r"(all have free tracks|(\d+) have none)", line)
+        if total:
+            last = (int(total.group(1)), 0 if total.group(1) == "0" else None)
+        elif short:
+            last = (int(short.group(1)), int(short.group(2)))
+        elif free:
+            last = (int(free.group(1)), 0 if free.group(3) is None else int(free.group(3)))
+        elif "GRT-9010" in line:
+            raise ValueError(f"unread global-route line: {line.strip()}")
+    if last is None:
+        raise ValueError("route.log holds no global-route overflow")
+    if last[1] is None:
+        raise ValueError("route.log gives an overflow total but no edges short of tracks")
+    return last
+
+
+def final_slack(final_dir, design):
+    lines = (final_dir / f"{design}.final.rpt").read_text().splitlines()
+    header = [i for i, line in enumerate(lines) if line.split()[:3] == ["scene", "setup", "WNS"]]
+    if len(header) != 1:
+        raise ValueError("final report has no scene table")
+    scenes = {}
+    for line in lines[header[0] + 1:]:
+        fields = line.split()
+        if len(fields) != 5 or not re.fullmatch(r"(shift_)?(SS|TT|FF)", fields[0]):
+            break
+        try:
+            scenes[fields[0]] = tuple(float(value) for value in fields[1:])
+        except ValueError:
+            raise ValueError(f"unread line in final report: {line.strip()}")
+    if not scenes:
+        raise ValueError("final report lists no scene")
+    return scenes
+
+
+def main():
+    design, build, pending = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
+    keys = pending_keys(pending)
+    failed = 0
+
+    def verdict(ok, name, detail, key):
+        nonlocal failed
+        if ok:
+            print(f"PASS {name}: {detail}")
+        elif key in keys:
+            print(f"OPEN {name}: {detail} (listed as {key})")
+        else:
+            print(f"FAIL {name}: {detail}")
+            failed += 1
+
+    try:
+        count, markers = router_violations(build / "route", design)
+        verdict(count == 0 and markers == 0, f"{design} router DRC",
+                f"{count} in the router's last pass, {markers} in its report",
+                f"plan:{design}_router_drc")
+        adjusted, short = overflow(build / "route")
+        verdict(short == 0, f"{design} global-route overflow",
+                f"{short} gcell edges short of tracks, {adjusted} tracks over the adjusted capacity",
+                f"plan:{design}_router_drc")
+        scenes = final_slack(build / "final", design)
+    except (OSError, ValueError) as error:
+        print(f"FAIL {design}: {error}")
+        sys.exit(1)
+
+    for scene, (setup, _, hold, _) in scenes.items():
+        verdict(setup >= 0.0, f"{design} setup {scene}", f"WNS {setup:+.1f} ps",
+                f"plan:{design}_flow_setup")
+        verdict(hold >= 0.0, f"{design} hold {scene}", f"WNS {hold:+.1f} ps",
+                f"plan:{design}_flow_hold")
+
+    print(f"{design}: {'FAIL' if failed else 'PASS'} ({failed} unlisted misses)")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
