@@ -14,9 +14,11 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/tile.mk
 include flow/engine.mk
+include tools/equivalence.mk
 include scripts/gate_sims.mk
 include scripts/layout_figures.mk
 include scripts/flat_timing.mk
+include scripts/power.mk
 
 FORCE:
 
@@ -76,10 +78,41 @@ early: $(TILE_PLACED) $(ENGINE_PLACED)
 	  --out $(SIGNOFF_BUILD)/engine-early
 
 # ============================================================================
+# Own checks of the final layouts
+# ============================================================================
+.PHONY: own-checks own-checks-fails signoff handoff
+
+own-checks: routed-checks flat-timing scan-sim reset-x-sim layout-figures power-windows
+
+own-checks-fails: check-routed-fails flat-timing-fails scan-sim-fails reset-x-sim-fails \
+    layout-figures-fails power-windows-fails
+
+# Every level to GDS, then the whole sign-off of each level and the own checks
+signoff: tile engine-final engine-abstract
+	signoff run signoff/fme_tile.toml
+	signoff run signoff/fme_engine.toml
+	$(MAKE) own-checks equivalence
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Layout, abstract, timing views, netlist, parasitics and constraints of each
+# level, gathered in one folder a level
+HANDOFF_BUILD := build/handoff
+
+handoff: tile engine-final engine-abstract
+	@rm -rf $(HANDOFF_BUILD) && mkdir -p $(HANDOFF_BUILD)/$(TILE_DESIGN) $(HANDOFF_BUILD)/$(ENGINE_DESIGN)
+	cp $(TILE_GDS) $(TILE_BUILD)/final/$(TILE_DESIGN).v $(TILE_BUILD)/final/$(TILE_DESIGN).spef \
+	  $(TILE_VIEWS) constraints/$(TILE_DESIGN).*.sdc $(HANDOFF_BUILD)/$(TILE_DESIGN)/
+	cp $(ENGINE_GDS) $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).spef \
+	  $(ENGINE_VIEWS) constraints/$(ENGINE_DESIGN).*.sdc $(HANDOFF_BUILD)/$(ENGINE_DESIGN)/
+	@ls -l $(HANDOFF_BUILD)/*
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
-ci: model-test bench-fails bench lanes2 tile signoff-function engine-place floorplan-checks \
-    check-floorplan-fails early
+ci: model-test bench-fails bench lanes2 tile signoff-function engine-final floorplan-checks \
+    check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails
 
 # ============================================================================
 # Run records

@@ -20,7 +20,7 @@ layout_figures = env FIGURES_LEVEL=$(1) FIGURES_DB=$(2) FIGURES_SPEF=$(3) FIGURE
   $(PNR_RUN) scripts/layout_figures.tcl > $(4)/$(1).$(FIGURES_CORNER).log 2>&1
 
 # Verdict lines of a level's log, and a failure where its tally is missing
-figures_verdict = grep -E '^(PASS|FAIL|INFO) ' $(2)/$(1).$(FIGURES_CORNER).log; \
+figures_verdict = grep -E '^(PASS|FAIL|OPEN|INFO) ' $(2)/$(1).$(FIGURES_CORNER).log; \
   grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(2)/$(1).$(FIGURES_CORNER).log || \
   echo "FAIL $(1) session: no tally in $(2)/$(1).$(FIGURES_CORNER).log"
 

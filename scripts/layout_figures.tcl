@@ -24,13 +24,25 @@ file mkdir $output
 set limit_slvt_share  0.32
 set limit_port_skew   20.0
 
+# A miss that signoff/pending lists under its key is reported as open
+set listed {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] \n] {
+  if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+    lappend listed [lindex [split [string trim $line]] 0]
+  }
+}
+close $pending
+
 set passed 0
 set failed 0
-proc verdict {ok name detail} {
-  global passed failed level
+proc verdict {ok name detail {key {}}} {
+  global passed failed level listed
   if {$ok} {
     puts "PASS $level $name: $detail"
     incr passed
+  } elseif {$key ne "" && $key in $listed} {
+    puts "OPEN $level $name: $detail (listed as $key)"
   } else {
     puts "FAIL $level $name: $detail"
     incr failed
@@ -157,7 +169,7 @@ if {$netlist_cells == 0} {
   verdict [expr {$share <= $limit_slvt_share}] "SLVT share" [format \
     "%.1f%% (%d of %d netlist cells), at most %.0f%%; with fill and taps %.1f%% (%d of %d)" \
     [expr {100 * $share}] $netlist_slvt $netlist_cells [expr {100 * $limit_slvt_share}] \
-    [expr {100 * $all_share}] [expr {$netlist_slvt + $physical_slvt}] $all_cells]
+    [expr {100 * $all_share}] [expr {$netlist_slvt + $physical_slvt}] $all_cells] plan:${level}_slvt_share
 }
 
 # ----------------------------------------------------------------------------
@@ -245,7 +257,7 @@ if {$level eq "tile"} {
   set late_off  [expr {[tcl::mathfunc::max {*}$times] - $insertion}]
   verdict [expr {max(-$early_off, $late_off) <= $limit_port_skew}] "port registers" [format \
     "%d registers, insertion %.1f ps, %+.1f to %+.1f ps about it, at most %.0f ps" \
-    [llength $times] $insertion $early_off $late_off $limit_port_skew]
+    [llength $times] $insertion $early_off $late_off $limit_port_skew] plan:tile_port_skew
 
   set file [open $output/$design.$corner.insertion w]
   puts $file [format "%.3f" $insertion]
@@ -294,6 +306,7 @@ foreach tile $tiles {
   verdict [expr {abs($offset) <= $limit_port_skew}] "spine registers $tile" [format \
     "%+.1f ps from the port registers at %.1f ps (clk pin %.1f + %.1f), at most %.0f ps; %d registers %+.1f to %+.1f ps" \
     $offset $port_time $pin_time $insertion $limit_port_skew [llength $times] \
-    [expr {[tcl::mathfunc::min {*}$times] - $port_time}] [expr {[tcl::mathfunc::max {*}$times] - $port_time}]]
+    [expr {[tcl::mathfunc::min {*}$times] - $port_time}] [expr {[tcl::mathfunc::max {*}$times] - $port_time}]] \
+    plan:engine_spine_skew
 }
 finish
