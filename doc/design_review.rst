@@ -47,7 +47,7 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - Registers behind a closed clock gate never saw the synchronous reset, so stale valid bits wrote stale sums.
      - high
      - Every clock gate is open while its domain is in reset, and resets last at least 8 cycles.
-     - bench ``core_reset``, and the four-state reset simulation (``make xcheck``)
+     - bench ``core_reset``, the bench in the four-state simulator (``make xcheck``), and the reset simulation of both final netlists (``make reset-x-sim``)
    * - R4
      - With ``out_ready`` low the drain, fixed in time, found both outgoing SRAMs full and lost words.
      - high
@@ -117,7 +117,7 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - The top's IR analysis counted only the SRAMs, not the current of the eight tiles through the top's mesh.
      - medium
      - Each tile counts at the full-load power of its own run, and the mesh over the tile rows is sized for it.
-     - sign-off ``ir`` of ``fme_engine``, with the tile current from the tile's run
+     - sign-off ``ir`` of ``fme_engine``, with the tile current from the tile's run, and ``make power-windows`` for the tile's full-load power
 
 3 Figures found in agreement
 ============================

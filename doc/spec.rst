@@ -708,8 +708,6 @@ resets              each reset alone in mid-traffic with gates closed, and an ac
                     the first cycle after each reset ends
 crossings           every event between the domains at both phases of ``aclk``
 coefficient depth   the edge at which each tile's T0 loads a beat, 4 in all eight
-four-state reset    no control output unknown after reset
-scan shift          a pattern through every chain
 ==================  ===================================================================
 
 The sustained workload prints ``FIGURE m2l_cycles_per_batch N``. ``N`` is
@@ -717,3 +715,29 @@ the largest number of cycles between the ends of two consecutive
 translations of a target set, from its second translation to its last,
 over every target set of the run. A translation ends at the beat with
 ``bc_last`` and ``bc_index`` 24 at tile 0. The limit is 125 at 5 lanes.
+
+The final layouts of both levels are held to the following checks of the
+project's own, each a make target beside the sign-off.
+
+==================  ===================================================================
+Target              Checks
+==================  ===================================================================
+routed-checks       no router marker, no gcell edge short of tracks, and no negative
+                    WNS in any scene of either level's final report
+flat-timing         the top with every tile's final netlist and SPEF, one mode and
+                    corner a session: setup at SS, hold at SS and FF, and the slack at
+                    every tile port of all eight instances
+scan-sim            a pseudo-random sequence through every chain of both levels, each
+                    of the length that its stitch gives, inverted at odd lengths
+reset-x-sim         both final netlists from an unknown state: no control output
+                    unknown after both resets, and no data output unknown while valid
+layout-figures      SLVT share at most 32% at each level, clock arrival of the tile's
+                    port registers, and each tile's spine registers within 20 ps of
+                    its port registers
+power-windows       idle standard-cell power at most 15% of full load at each level,
+                    from the workload's activity on the final netlists
+equivalence         both final netlists equal to the RTL with ``scan_en`` at 0
+==================  ===================================================================
+
+Each target has a ``-fails`` twin that plants a fault in a copy of the
+input and passes only if the check fails on it.

@@ -28,10 +28,17 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 06   fme_engine  clock tree   -79.3      -502.7    +8.0       -         -      -            96,298
 06   fme_engine  route        -13.7      -36.1     +5.6       0         0      14,608.2     103,995
 06   fme_engine  sign-off     +4.3       -         +5.1       0         506    14,253       103,995
+07   fme_tile    final        +26.8      0         +7.4       0         0      2,310.9      13,580
+07   fme_tile    sign-off     +30.6      0         +7.2       0         0      2,291.3      13,580
+07   fme_engine  placement    +12.6      0         +12.6 *    -         -      12,833.6     80,485
+07   fme_engine  clock tree   -40.7      -186.3    +8.0       -         -      14,175.1     97,390
+07   fme_engine  route        +3.7       0         +10.9      0         0      14,983.2     109,407
+07   fme_engine  flat         +3.8       0         +7.4       -         -      -            -
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
-Hold marked * is at SS before the clock tree. The sign-off row takes the
-sign-off's own extraction, and the flow's rows the router's.
+Hold marked * is at SS before the clock tree. The sign-off rows take the
+sign-off's own extraction, and the flow's rows the router's. The flat row
+times the top with every tile's netlist and SPEF (``make flat-timing``).
 
 The records are:
 
@@ -41,3 +48,5 @@ The records are:
 - ``04-tile-signoff.rst``: tile clock tree, routing, GDS and sign-off
 - ``05-bench-mutants.rst``: bench, coverage and mutants of both levels
 - ``06-engine-signoff.rst``: top clock tree, routing, GDS and sign-off
+- ``07-scan-chain-ends.rst``: tile chain ends, both levels rebuilt, own
+  checks of the final layouts
