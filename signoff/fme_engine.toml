@@ -36,6 +36,14 @@ lib  = { slow = "build/tile/views/fme_tile.SS.lib", typical = "build/tile/views/
 model = ["build/tile/final/fme_tile.v"]
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32 bits wide at word addresses, so the byte offset bits of an AXI4-Lite address select nothing"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -190,7 +190,9 @@ set route_layer_adjustments {M2-M3 0.3 M4-M7 0.2}
 set route_bottom_layer      M2
 set route_top_layer         M7
 
-set route_setup_margin      3
+# The sign-off's extraction read an input path 6.4 ps slower than the
+# router's (runs/08), so setup keeps 10 ps in hand after routing
+set route_setup_margin      10
 set route_hold_margin       8
 set route_rcx_rules         $kit_dir/rcx_patterns.rules
 
