@@ -34,6 +34,10 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 07   fme_engine  clock tree   -40.7      -186.3    +8.0       -         -      14,175.1     97,390
 07   fme_engine  route        +3.7       0         +10.9      0         0      14,983.2     109,407
 07   fme_engine  flat         +3.8       0         +7.4       -         -      -            -
+08   fme_engine  sign-off 1   -2.7       -         +10.3      0         0      14,628       109,407
+08   fme_engine  route        +10.4      0         +10.4      0         0      15,015.6     109,934
+08   fme_engine  flat         +10.4      0         +7.4       -         -      -            -
+08   fme_engine  sign-off 2   +4.1       -         +10.0      0         0      14,660       109,934
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. The sign-off rows take the
@@ -50,3 +54,5 @@ The records are:
 - ``06-engine-signoff.rst``: top clock tree, routing, GDS and sign-off
 - ``07-scan-chain-ends.rst``: tile chain ends, both levels rebuilt, own
   checks of the final layouts
+- ``08-engine-whole-signoff.rst``: whole sign-off of the top, its three
+  misses and SIGNOFF PASS

@@ -1,4 +1,21 @@
 name,figure,value
+fme_engine,bench_idle_end_ns,34312.8
+fme_engine,bench_idle_start_ns,32311.8
+fme_engine,bench_load_end_ns,32125.1
+fme_engine,bench_load_start_ns,601.301
+fme_engine,bench_m2l_cycles_per_batch,125
+fme_engine,cell_area_um2,14660.2
+fme_engine,core_area_um2,111730
+fme_engine,die_area_um2,112446
+fme_engine,excepted_endpoints,0
+fme_engine,exceptions,2
+fme_engine,hold_slack_ns,0.009951
+fme_engine,period_ns,0.66665
+fme_engine,power_mw,225.238
+fme_engine,setup_slack_ns,0.004083
+fme_engine,synth_cells,60076
+fme_engine,timed_endpoints,92858
+fme_engine,wire_length_um,1.1593e+06
 fme_tile,bench_idle_end_ns,34312.8
 fme_tile,bench_idle_start_ns,32311.8
 fme_tile,bench_load_end_ns,32125.1
