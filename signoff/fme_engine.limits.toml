@@ -70,3 +70,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_m2l_cycles_per_batch"
 max = 125
+
+# Outline frozen with the RTL: 474.34 x 237.06 um, 2:1, set by the tile rows and the SRAM spine
+[[goal]]
+figure = "die_area_um2"
+max = 112450

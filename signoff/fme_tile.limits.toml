@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline frozen with the RTL: placed cell area at 68% utilization, 63.50 x 53.73 um
+[[goal]]
+figure = "die_area_um2"
+max = 3413
