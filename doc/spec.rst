@@ -618,23 +618,30 @@ the tile's own power run on the sustained workload.
 10.1 Cells
 ----------
 
-The required size of about 316,000 cells is counted as placed and is
-divided between the levels as follows.
+The requirement estimates the block at about 316,000 placed cells, which
+assumed some 30,000 cells a tile. At ``LANES`` = 5, the largest value
+accepted, the tile's function synthesizes to about 10,400 logic cells, and
+the planned size is derived from that figure rather than from the estimate.
+No logic is added to reach a count.
 
-=====  ============  ================  =====================================
-Level  Placed cells  Synthesis target  Derivation
-=====  ============  ================  =====================================
-tile   30,000        26,000            placement, scan, clock tree and
-                                       repair add 8% to 24%
-top    76,000        66,000            the same growth
-block  316,000       -                 8 x 30,000 + 76,000
-=====  ============  ================  =====================================
+The planned sizes of each level are given in the following table.
 
-Cells are counted at the first synthesis and again at placement, and
-``LANES`` is set within 2 to 5 to come nearest the placed size. A shortfall
-at 5 lanes is reported and never made up with added logic. The tile
-outline is sized from its placed cell area at 68% utilization. Synthesis
-of one level stays below 110,000 cells.
+=====  ==============  ============  ============  =====================================
+Level  Logic at        Placed cells  Routed cells  Derivation
+       synthesis
+=====  ==============  ============  ============  =====================================
+tile   10,400          11,600        13,600        scan flops, taps and placement repair
+                                                   add about 12%, the clock tree and
+                                                   hold repair about 17% more
+top    60,000          80,500        110,000       the same steps, with buffers on the
+                                                   long wires of the spine
+block  -               173,000       218,000       8 tiles and the top
+=====  ==============  ============  ============  =====================================
+
+Cells are counted at synthesis, at placement and after routing of each
+build. ``LANES`` stays within 2 to 5. The tile outline is sized from its
+placed cell area at 68% utilization. Synthesis of one level stays below
+110,000 cells.
 
 10.2 Timing budgets
 -------------------

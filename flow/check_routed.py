@@ -4,11 +4,11 @@
 # ============================================================================
 """Usage: check_routed.py DESIGN BUILD_DIR PENDING
 
-Reads the router's log and DRC report and the final stage's timing summary
-of one level. Fails on a router violation, on global-route overflow and on a
+Reads the logs of the route and ECO stages, the ECO stage's DRC report and
+the final stage's timing summary of one level. Fails on a router violation, on global-route overflow and on a
 negative setup or hold WNS in any scene, unless signoff/pending holds a row
-for it: plan:DESIGN_router_drc, plan:DESIGN_flow_setup or
-plan:DESIGN_flow_hold. A missing file or an unread line fails too.
+for it: DESIGN_router_drc, DESIGN_flow_setup or
+DESIGN_flow_hold. A missing file or an unread line fails too.
 """
 
 import re
@@ -25,21 +25,27 @@ def pending_keys(path):
     return keys
 
 
-def router_violations(route_dir, design):
-    log = (route_dir / "route.log").read_text()
-    counts = re.findall(r"Number of violations = (\d+)\.", log)
+def routed_logs(build):
+    """Route stage's log, then the ECO stage's, in the order they ran."""
+    return [(build / "route" / "route.log").read_text(), (build / "eco" / "eco.log").read_text()]
+
+
+def router_violations(build, design):
+    counts = []
+    for log in routed_logs(build):
+        counts += re.findall(r"Number of violations = (\d+)\.", log)
     if not counts:
-        raise ValueError("route.log holds no violation count of the router")
-    report = (route_dir / f"{design}.drc.rpt").read_text()
+        raise ValueError("the routed logs hold no violation count of the router")
+    report = (build / "eco" / f"{design}.drc.rpt").read_text()
     markers = len(re.findall(r"^\s*violation type:", report, re.MULTILINE))
     return int(counts[-1]), markers
 
 
-def overflow(route_dir):
+def overflow(build):
     """Last global-route overflow: tracks over the adjusted capacity, and
     gcell edges whose demand exceeds the tracks that they physically have."""
     last = None
-    for line in (route_dir / "route.log").read_text().splitlines():
+    for line in "\n".join(routed_logs(build)).splitlines():
         total = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", line)
         short = re.search(r"GRT-9038\] Overflow(?: of the first routes)?: (\d+) tracks on \d+ gcell edges, "
                           r"(\d+) edges short of tracks", line)
@@ -54,9 +60,9 @@ def overflow(route_dir):
         elif "GRT-9010" in line:
             raise ValueError(f"unread global-route line: {line.strip()}")
     if last is None:
-        raise ValueError("route.log holds no global-route overflow")
+        raise ValueError("the routed logs hold no global-route overflow")
     if last[1] is None:
-        raise ValueError("route.log gives an overflow total but no edges short of tracks")
+        raise ValueError("the routed logs give an overflow total but no edges short of tracks")
     return last
 
 
@@ -95,14 +101,14 @@ def main():
             failed += 1
 
     try:
-        count, markers = router_violations(build / "route", design)
+        count, markers = router_violations(build, design)
         verdict(count == 0 and markers == 0, f"{design} router DRC",
                 f"{count} in the router's last pass, {markers} in its report",
-                f"plan:{design}_router_drc")
-        adjusted, short = overflow(build / "route")
+                f"{design}_router_drc")
+        adjusted, short = overflow(build)
         verdict(short == 0, f"{design} global-route overflow",
                 f"{short} gcell edges short of tracks, {adjusted} tracks over the adjusted capacity",
-                f"plan:{design}_router_drc")
+                f"{design}_router_drc")
         scenes = final_slack(build / "final", design)
     except (OSError, ValueError) as error:
         print(f"FAIL {design}: {error}")
@@ -110,9 +116,9 @@ def main():
 
     for scene, (setup, _, hold, _) in scenes.items():
         verdict(setup >= 0.0, f"{design} setup {scene}", f"WNS {setup:+.1f} ps",
-                f"plan:{design}_flow_setup")
+                f"{design}_flow_setup")
         verdict(hold >= 0.0, f"{design} hold {scene}", f"WNS {hold:+.1f} ps",
-                f"plan:{design}_flow_hold")
+                f"{design}_flow_hold")
 
     print(f"{design}: {'FAIL' if failed else 'PASS'} ({failed} unlisted misses)")
     sys.exit(1 if failed else 0)

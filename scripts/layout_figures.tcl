@@ -307,6 +307,6 @@ foreach tile $tiles {
     "%+.1f ps from the port registers at %.1f ps (clk pin %.1f + %.1f), at most %.0f ps; %d registers %+.1f to %+.1f ps" \
     $offset $port_time $pin_time $insertion $limit_port_skew [llength $times] \
     [expr {[tcl::mathfunc::min {*}$times] - $port_time}] [expr {[tcl::mathfunc::max {*}$times] - $port_time}]] \
-    plan:engine_spine_skew
+    engine_spine_skew
 }
 finish
