@@ -19,6 +19,7 @@ ENGINE_PLACED    := $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).odb
 ENGINE_PICTURE   := $(ENGINE_BUILD)/place/$(ENGINE_DESIGN).png
 ENGINE_CTS       := $(ENGINE_BUILD)/cts/$(ENGINE_DESIGN).odb
 ENGINE_ROUTED    := $(ENGINE_BUILD)/route/$(ENGINE_DESIGN).odb
+ENGINE_ECO       := $(ENGINE_BUILD)/eco/$(ENGINE_DESIGN).odb
 ENGINE_FINAL     := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).odb
 ENGINE_GDS       := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).gds
 ENGINE_LAYOUT    := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).png
@@ -62,7 +63,7 @@ define engine_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-final \
+.PHONY: engine engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-final \
   engine-abstract engine-check engine-clean
 
 engine: engine-final engine-check
@@ -72,6 +73,7 @@ engine-floorplan: $(ENGINE_FLOORPLAN)
 engine-place:     $(ENGINE_PLACED) $(ENGINE_PICTURE)
 engine-cts:       $(ENGINE_CTS)
 engine-route:     $(ENGINE_ROUTED)
+engine-eco:       $(ENGINE_ECO)
 engine-final:     $(ENGINE_FINAL) $(ENGINE_GDS) $(ENGINE_LAYOUT)
 engine-abstract:  $(ENGINE_VIEWS)
 
@@ -153,11 +155,25 @@ $(ENGINE_ROUTED): $(ENGINE_BUILD)/route/inputs.sha256
 	  $(PNR_RUN) flow/engine/route.tcl > $(@D)/route.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Repair and scripted edits on the routed database
+# ----------------------------------------------------------------------------
+ENGINE_ECO_INPUTS := flow/engine/eco.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_ROUTED) \
+  $(sort $(wildcard eco/engine/*.tcl))
+
+$(ENGINE_BUILD)/eco/inputs.sha256: $(ENGINE_ROUTED) FORCE
+	$(call engine_stamp,$(ENGINE_ECO_INPUTS))
+
+$(ENGINE_ECO): $(ENGINE_BUILD)/eco/inputs.sha256
+	rm -f $@
+	$(ENGINE_TIMED_ENV) ROUTE_THREADS=$(ENGINE_ROUTE_THREADS) taskset -c $(ENGINE_ROUTE_CPUS) \
+	  $(PNR_RUN) flow/engine/eco.tcl > $(@D)/eco.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ----------------------------------------------------------------------------
-ENGINE_FINAL_INPUTS := flow/engine/final.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_ROUTED)
+ENGINE_FINAL_INPUTS := flow/engine/final.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_ECO)
 
-$(ENGINE_BUILD)/final/inputs.sha256: $(ENGINE_ROUTED) FORCE
+$(ENGINE_BUILD)/final/inputs.sha256: $(ENGINE_ECO) FORCE
 	$(call engine_stamp,$(ENGINE_FINAL_INPUTS))
 
 $(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha256
@@ -269,11 +285,12 @@ routed-checks: $(TILE_FINAL) $(ENGINE_FINAL)
 ROUTED_BAD := $(ENGINE_CHECKS)/routed-bad
 
 check-routed-fails: $(TILE_FINAL)
-	@mkdir -p $(ROUTED_BAD)/route $(ROUTED_BAD)/final
+	@mkdir -p $(ROUTED_BAD)/route $(ROUTED_BAD)/eco $(ROUTED_BAD)/final
 	cp $(TILE_BUILD)/route/route.log $(ROUTED_BAD)/route/
-	{ cat $(TILE_BUILD)/route/$(TILE_DESIGN).drc.rpt; \
+	cp $(TILE_BUILD)/eco/eco.log $(ROUTED_BAD)/eco/
+	{ cat $(TILE_BUILD)/eco/$(TILE_DESIGN).drc.rpt; \
 	  printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer M2\n'; } \
-	  > $(ROUTED_BAD)/route/$(TILE_DESIGN).drc.rpt
+	  > $(ROUTED_BAD)/eco/$(TILE_DESIGN).drc.rpt
 	sed -E 's/^(  SS +)[0-9.]+/\1-12.0/' $(TILE_BUILD)/final/$(TILE_DESIGN).final.rpt \
 	  > $(ROUTED_BAD)/final/$(TILE_DESIGN).final.rpt
 	@if python3 flow/check_routed.py $(TILE_DESIGN) $(ROUTED_BAD) signoff/pending > $(ROUTED_BAD)/check.log; then \

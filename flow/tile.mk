@@ -24,6 +24,7 @@ TILE_PLACED    := $(TILE_BUILD)/place/$(TILE_DESIGN).odb
 TILE_PICTURE   := $(TILE_BUILD)/place/$(TILE_DESIGN).png
 TILE_CTS       := $(TILE_BUILD)/cts/$(TILE_DESIGN).odb
 TILE_ROUTED    := $(TILE_BUILD)/route/$(TILE_DESIGN).odb
+TILE_ECO       := $(TILE_BUILD)/eco/$(TILE_DESIGN).odb
 TILE_FINAL     := $(TILE_BUILD)/final/$(TILE_DESIGN).odb
 TILE_GDS       := $(TILE_BUILD)/final/$(TILE_DESIGN).gds
 TILE_LAYOUT    := $(TILE_BUILD)/final/$(TILE_DESIGN).png
@@ -46,7 +47,7 @@ define tile_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-abstract tile-clean
 
 tile: tile-final tile-abstract
 
@@ -55,6 +56,7 @@ tile-floorplan: $(TILE_FLOORPLAN)
 tile-place:     $(TILE_PLACED) $(TILE_PICTURE)
 tile-cts:       $(TILE_CTS)
 tile-route:     $(TILE_ROUTED)
+tile-eco:       $(TILE_ECO)
 tile-final:     $(TILE_FINAL) $(TILE_GDS) $(TILE_LAYOUT)
 tile-abstract:  $(TILE_VIEWS)
 
@@ -128,11 +130,24 @@ $(TILE_ROUTED): $(TILE_BUILD)/route/inputs.sha256
 	$(TILE_ENV) $(PNR_RUN) flow/tile/route.tcl > $(@D)/route.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Repair and scripted edits on the routed database
+# ----------------------------------------------------------------------------
+TILE_ECO_INPUTS := flow/tile/eco.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_ROUTED) \
+  $(sort $(wildcard eco/tile/*.tcl))
+
+$(TILE_BUILD)/eco/inputs.sha256: $(TILE_ROUTED) FORCE
+	$(call tile_stamp,$(TILE_ECO_INPUTS))
+
+$(TILE_ECO): $(TILE_BUILD)/eco/inputs.sha256
+	rm -f $@
+	$(TILE_ENV) ROUTE_THREADS=$(TILE_THREADS) $(PNR_RUN) flow/tile/eco.tcl > $(@D)/eco.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ----------------------------------------------------------------------------
-TILE_FINAL_INPUTS := flow/tile/final.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_ROUTED)
+TILE_FINAL_INPUTS := flow/tile/final.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_ECO)
 
-$(TILE_BUILD)/final/inputs.sha256: $(TILE_ROUTED) FORCE
+$(TILE_BUILD)/final/inputs.sha256: $(TILE_ECO) FORCE
 	$(call tile_stamp,$(TILE_FINAL_INPUTS))
 
 $(TILE_FINAL): $(TILE_BUILD)/final/inputs.sha256

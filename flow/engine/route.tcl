@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : engine global and detailed routing with repair
+# route.tcl : engine global and detailed routing
 # ============================================================================
 
 source flow/common/kit.tcl
@@ -61,21 +61,9 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
-# ----------------------------------------------------------------------------
-# The global routes leave the deepest generator logic and the long scan
-# outputs of the far tiles some tens of ps short once extracted. Rounds of
-# repair on the extracted wires follow, each routed again.
-extract_parasitics -for_timing -ext_model_file $route_rcx_rules
-file mkdir $build/route/detailed_first
-report_stage_results detailed_route_first $build/route/detailed_first $start
-
-layout_repair_routed $route_rcx_rules $route_setup_margin $route_hold_margin $route_args
-set_thread_count $::env(THREADS)
-
-# ----------------------------------------------------------------------------
 # Results on extracted wires
 # ----------------------------------------------------------------------------
+set_thread_count $::env(THREADS)
 set output $build/route
 write_db $output/$design.odb
 write_def $output/$design.def

@@ -11,7 +11,7 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 set start [clock seconds]
 
-read_db $build/route/$design.odb
+read_db $build/eco/$design.odb
 source flow/tile/scenes.tcl
 set ::clock_tree_built 1
 read_modes

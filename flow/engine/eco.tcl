@@ -1,0 +1,78 @@
+# ============================================================================
+# eco.tcl : engine repair and edits on the routed database
+# ============================================================================
+
+source flow/common/kit.tcl
+source $::env(LAYOUT_HOOKS)
+source flow/common/reports.tcl
+source flow/common/port_clock.tcl
+source flow/engine/settings.tcl
+source flow/engine/stage_reports.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+set start [clock seconds]
+
+read_db $build/route/$design.odb
+source flow/engine/scenes.tcl
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+unset_dont_use $repair_hold_cells
+layout_repair_settings
+
+set output $build/eco
+file mkdir $output
+set route_args [list \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer \
+  -droute_end_iter 64 \
+  -output_drc $output/$design.drc.rpt \
+  -verbose 1]
+
+# ----------------------------------------------------------------------------
+# Scripted edits
+# ----------------------------------------------------------------------------
+# Each file in eco/engine is sourced in name order. The nets that the edits
+# touch are routed again, global routes first.
+set edits [lsort [glob -nocomplain eco/engine/*.tcl]]
+puts "ECO edits: [llength $edits]"
+if {[llength $edits] > 0} {
+  global_route -start_incremental
+  foreach edit $edits {
+    puts "ECO edit: $edit"
+    source $edit
+  }
+  detailed_placement
+  check_placement
+  global_connect
+  global_route -end_incremental
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route {*}$route_args
+  set_thread_count $::env(THREADS)
+}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# The global routes leave the deepest generator logic and the long scan
+# outputs of the far tiles some tens of ps short once extracted. Rounds of
+# repair on the extracted wires follow, each routed again.
+extract_parasitics -for_timing -ext_model_file $route_rcx_rules
+set_thread_count $::env(ROUTE_THREADS)
+layout_repair_routed $route_rcx_rules $route_setup_margin $route_hold_margin $route_args
+set_thread_count $::env(THREADS)
+
+# With nothing routed again the wires are those of the route stage, and so
+# is the router's report
+if {![file exists $output/$design.drc.rpt]} {
+  file copy -force $build/route/$design.drc.rpt $output/$design.drc.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Results on extracted wires
+# ----------------------------------------------------------------------------
+write_db $output/$design.odb
+write_def $output/$design.def
+
+extract_parasitics -for_timing -ext_model_file $route_rcx_rules
+report_stage_results eco $output $start
