@@ -132,14 +132,21 @@ $(ENGINE_PICTURE): $(ENGINE_BUILD)/place/picture.sha256
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
-ENGINE_CTS_INPUTS := flow/engine/cts.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_PLACED)
+# The tree builder reads copies of the tile's views whose clock tree path
+# arcs hold the mean arrival at the tile's port registers
+ENGINE_CTS_INPUTS := flow/engine/cts.tcl flow/engine/tile_insertion.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) \
+  $(ENGINE_SDC) $(ENGINE_PLACED)
+ENGINE_CTS_TILE_VIEWS := $(ENGINE_BUILD)/cts/tile_views
 
 $(ENGINE_BUILD)/cts/inputs.sha256: $(ENGINE_PLACED) $(ENGINE_TILE_VIEWS) FORCE
 	$(call engine_stamp,$(ENGINE_CTS_INPUTS))
 
 $(ENGINE_CTS): $(ENGINE_BUILD)/cts/inputs.sha256
 	rm -f $@
-	$(ENGINE_TIMED_ENV) $(ENGINE_RUN) $(PNR_RUN) flow/engine/cts.tcl > $(@D)/cts.log 2>&1
+	tclsh flow/engine/tile_insertion.tcl $(TILE_VIEW_DIR) $(ENGINE_TILE_PORTS) $(ENGINE_CTS_TILE_VIEWS) \
+	  > $(@D)/tile_insertion.log 2>&1
+	$(ENGINE_TIMED_ENV) TILE_VIEWS=$(ENGINE_CTS_TILE_VIEWS) $(ENGINE_RUN) $(PNR_RUN) flow/engine/cts.tcl \
+	  > $(@D)/cts.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Global and detailed routing

@@ -30,9 +30,9 @@ foreach tile [get_cells -filter "ref_name == $engine_tile_master" *] {
   replace_cell [get_full_name $gate] $cts_tile_gate_cell
 }
 
-# The tiles enter by the insertion delay of their views, so the top's
-# registers are balanced against the tiles' port registers, behind the tile
-# gates at the root.
+# The tiles enter by the mean arrival at their port registers, which the
+# views read here carry as their clock tree paths, so the spine registers are
+# balanced against the port registers behind the tile gates at the root.
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
