@@ -87,11 +87,21 @@ own-checks: routed-checks flat-timing scan-sim reset-x-sim layout-figures power-
 own-checks-fails: check-routed-fails flat-timing-fails scan-sim-fails reset-x-sim-fails \
     layout-figures-fails power-windows-fails
 
-# Every level to GDS, then the whole sign-off of each level and the own checks
-signoff: tile engine-final engine-abstract
-	signoff run signoff/fme_tile.toml
-	signoff run signoff/fme_engine.toml
-	$(MAKE) own-checks equivalence
+# Every level to GDS, then the whole sign-off of each level, the own checks
+# and equivalence. The two sign-offs and the checks can run side by side
+# (make -j 3 signoff); SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_WHOLE_JOBS ?= 4
+
+.PHONY: signoff-tile signoff-engine
+
+signoff: signoff-tile signoff-engine own-checks equivalence
+
+signoff-tile: tile
+	signoff run signoff/fme_tile.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-engine: tile engine-final engine-abstract
+	signoff run signoff/fme_engine.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Hand-off views
