@@ -17,6 +17,7 @@
     "rtl/fme_monomial_unit.sv",
     "rtl/fme_operand_feeder.sv",
     "rtl/fme_output_stream.sv",
+    "rtl/fme_product_rows.sv",
     "rtl/fme_reduction_tree.sv",
     "rtl/fme_reset_pipe.sv",
     "rtl/fme_sequencer.sv",

@@ -212,8 +212,11 @@ L2P, the pass. For each lane it forms ``beta`` for element
 ``m(beta)`` with the parity ``beta mod 2``, or zero when an element of
 ``beta`` is negative or ``i`` is past 24. The four stages are the table
 read, the product of the x and y powers, the product with the z power, and
-the result register. A request presented in cycle ``c`` has its result
-held in cycle ``c + 4``, and results follow requests in order.
+the result register. Each product crosses its register as two carry-save
+rows, and its final add and rounding follow in the next stage, so the
+product with the z power is added and rounded between the result register
+and the lane register. A request presented in cycle ``c`` has its result
+at ``gen_coef`` in cycle ``c + 4``, and results follow requests in order.
 
 4 Pipelines
 ===========
