@@ -79,54 +79,6 @@ for {set stage 0} {$stage < 16} {incr stage} {
   estimate_parasitics -placement
 }
 
-# ----------------------------------------------------------------------------
-# Skew on purpose in the monomial generator
-# ----------------------------------------------------------------------------
-# Its select, pair and result registers form a pipeline whose middle stages
-# miss the period while the result feeds the lane select with time to spare.
-# The branches behind the pair and result gates are delayed by buffers right
-# after the gate, until their registers' mean arrival at SS is later than
-# before by the set amount, which moves that spare time forward.
-proc branch_clock_pins {gate} {
-  set block [ord::get_db_block]
-  set nets [list [[[$block findInst $gate] findITerm GCLK] getNet]]
-  set pins {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins [get_pins [$inst getName]/CLK]
-      }
-    }
-  }
-  return $pins
-}
-
-foreach {gate delay} $cts_branch_delays {
-  set pins   [branch_clock_pins $gate]
-  set target [expr {[mean_arrival $pins clk SS 1] + $delay}]
-  set gate_net [get_nets -of_objects [get_pins $gate/GCLK]]
-  set location [lmap value [[[ord::get_db_block] findInst $gate] getLocation] {ord::dbu_to_microns $value}]
-  regsub -all {[^A-Za-z0-9]+} $gate _ label
-  for {set stage 0} {$stage < 12} {incr stage} {
-    set mean [mean_arrival $pins clk SS 1]
-    puts [format "Branch of %s: mean %.1f ps, aim %.1f ps" $gate $mean $target]
-    if {$mean > $target - 12.0} {
-      break
-    }
-    insert_buffer -buffer_cell $cts_delay_buffer -net $gate_net -location $location \
-      -buffer_name ${label}_delay -net_name ${label}_delay
-    estimate_parasitics -placement
-  }
-}
-
-
 file mkdir $build/cts
 report_clock_skew > $build/cts/$design.tree_skew.rpt
 report_tile_balance $build/cts/$design.tree_tiles.rpt {SS TT FF}

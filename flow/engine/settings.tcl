@@ -156,19 +156,8 @@ set cts_max_skew       20
 set cts_ndr            half
 set cts_tile_gate_cell ICGx4_ASAP7_75t_L
 
-# Delay stage at the root of the aclk tree and in delayed branches, about
-# 24 ps at SS
+# Delay stage at the root of the aclk tree, about 24 ps at SS
 set cts_delay_buffer   BUFx4_ASAP7_75t_L
-
-# Branches of the monomial generator delayed on purpose, in ps at SS: the
-# pair registers by 105 and the result registers by 220. Without this,
-# select to pair misses by some 70 ps and pair to result by 120, with the
-# derates on the longer tree, while result to the lane select has 230 to
-# spare.
-set cts_branch_delays {
-  u_generator.u_pair_gate.u_icg    105
-  u_generator.u_result_gate.u_icg  220
-}
 
 # Repair margins in ps. Flat timing reads hold inside a tile some 5 ps worse
 # than the tile's own view, so hold keeps 8 ps in hand.
