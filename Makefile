@@ -80,7 +80,7 @@ early: $(TILE_PLACED) $(ENGINE_PLACED)
 # ============================================================================
 # Own checks of the final layouts
 # ============================================================================
-.PHONY: own-checks own-checks-fails signoff handoff
+.PHONY: own-checks own-checks-fails signoff
 
 own-checks: routed-checks flat-timing scan-sim reset-x-sim layout-figures power-windows
 
@@ -106,17 +106,9 @@ signoff-engine: tile engine-final engine-abstract
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# Layout, abstract, timing views, netlist, parasitics and constraints of each
-# level, gathered in one folder a level
-HANDOFF_BUILD := build/handoff
-
-handoff: tile engine-final engine-abstract
-	@rm -rf $(HANDOFF_BUILD) && mkdir -p $(HANDOFF_BUILD)/$(TILE_DESIGN) $(HANDOFF_BUILD)/$(ENGINE_DESIGN)
-	cp $(TILE_GDS) $(TILE_BUILD)/final/$(TILE_DESIGN).v $(TILE_BUILD)/final/$(TILE_DESIGN).spef \
-	  $(TILE_VIEWS) constraints/$(TILE_DESIGN).*.sdc $(HANDOFF_BUILD)/$(TILE_DESIGN)/
-	cp $(ENGINE_GDS) $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).spef \
-	  $(ENGINE_VIEWS) constraints/$(ENGINE_DESIGN).*.sdc $(HANDOFF_BUILD)/$(ENGINE_DESIGN)/
-	@ls -l $(HANDOFF_BUILD)/*
+# GDS, LEF, Liberty, netlist, SPEF of each corner and constraints of each
+# mode with the port budgets resolved, for each level (scripts/handoff.mk)
+include scripts/handoff.mk
 
 # ============================================================================
 # Continuous integration

@@ -1,0 +1,355 @@
+.. ==========================================================================
+.. integration.rst : hand-off views and integration data of the engine
+.. ==========================================================================
+
+======================================
+Zlinka-FME engine integration notes
+======================================
+
+The chip instantiates the hardened top level ``fme_engine`` four times. Each
+instance holds its eight contraction tiles (``fme_tile``) and its twelve
+SRAMs (``fakeram_256x128``), and is built for ASAP7 at 1.5 GHz on ``clk``
+with the AXI4-Lite clock ``aclk`` at half that rate. The ports, registers
+and transfer rules are given in *Zlinka-FME engine interface*, and the
+design in the specification.
+
+Every figure below names the run that made it, either a run record in
+``runs/`` (run 07 or run 08) or ``make handoff`` on the build of a named
+commit. The
+layout is being closed again (scan order and clock tree), so the figures
+will change. The tables marked as generated are rewritten from the
+hand-off folder by ``make integration-tables`` after ``make handoff``, and
+the other figures are taken from the run records of the new build.
+
+1 Views
+=======
+
+``make handoff`` writes one folder for each level in ``build/handoff/``
+and lists every file with its size and SHA-256 sum in
+``build/handoff/MANIFEST.txt``. The chip needs the top's folder
+(``fme_engine/``). The tile's folder holds the views that the top was
+built and timed with, and serves flat timing through the tiles.
+
+The files of each level ``L`` are the following, with ``CORNER`` one of
+SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) and ``MODE``
+one of ``func`` and ``shift``.
+
+=====================  ============  ==============================================
+File                   Corners       Built from
+=====================  ============  ==============================================
+``L.gds``              none          final DEF merged with the kit's cell layouts
+                                     (and at the top the tile's GDS), fill included
+``L.lef``              none          final database, abstract with every used layer
+                                     obstructed
+``L.CORNER.lib``       its own       final database and SPEF, one corner a session,
+                                     functional constraints without port drivers
+                                     and with ``scan_en`` free
+``L.v``                all           final database, without fill and taps
+``L.CORNER.spef``      its own       extraction of the final database with the
+                                     kit's rules, one extraction a corner
+``L.MODE.sdc``         all           the project's constraints as the final stage
+                                     read them, written back with every port
+                                     budget resolved
+``L.libraries.txt``    SS, TT, FF    the kit's Liberty files that the netlist and
+                                     the SDC are timed with
+``L.clocks.txt``       SS, TT, FF    clock arrival on the extracted wires
+=====================  ============  ==============================================
+
+The kit has one set of extraction rules, and the sign-off extracts every
+corner with it, so the three SPEF files of a level hold the same
+parasitics. The SS file is the final stage's own SPEF, byte for byte
+(``make handoff-sdc-check``). The Liberty views take each SRAM from the
+kit's single typical view, so every arc through an SRAM is an estimate
+(section 8). The top's netlist instantiates ``fme_tile`` and
+``fakeram_256x128`` as cells. The SDC files read on their own in OpenSTA,
+without any file of the project or of the sign-off, and give times in ps
+and capacitances in fF.
+
+2 Outline, pins and layers
+==========================
+
+The top is a rectangle of 474.34 x 237.06 um (112,446 um2) and the tile
+one of 63.50 x 53.73 um, both frozen with the RTL. The top's ports lie on
+its edges as listed below, read from ``fme_engine.lef``.
+
+===============  =====  ======  ================================================
+Interface        Edge   Layers  Ports and position
+===============  =====  ======  ================================================
+core clock       north  M7      ``clk`` and ``rst_n`` at the centre, ``clk`` at
+                                x = 236.2 um
+AXI4-Lite        west   M4, M6  ``aclk`` and ``axil_*`` along the edge
+input stream     south  M5, M7  ``in_*`` at the west end
+output stream    south  M5, M7  ``out_*`` at the east end
+test             east   M4, M6  ``scan_en``, ``scan_in`` and ``scan_out``
+===============  =====  ======  ================================================
+
+The top routes signals on M2 to M7, with M1 holding the cells' pins and
+rails, and crosses the tiles on M7 only. M8 and M9 carry the supply mesh.
+The abstract obstructs M1 to M9 over the whole outline, so the chip routes
+no signal across the block and joins it only at its pins and at the supply
+pads of section 6. The tile's 285 signal pins lie on M5 along its spine
+edge (north in R0), and its supply pins are its M6 straps.
+
+3 Clocks
+========
+
+``clk`` enters at the middle of the north edge and feeds the top's tree,
+the eight tile clock gates near the root and, behind each gate, the tile's
+own tree. ``aclk`` must be ``clk`` divided by 2 outside the block, with its
+rising edges on alternate rising edges of ``clk`` at the two pins. The SDC
+declares it as a clock generated from the ``clk`` port by division by 2,
+so every path between the domains is timed as a synchronous path of one
+``clk`` period. The chip's own constraints should generate ``aclk`` at its
+divider, and any skew between the two pins comes off those paths. OpenSTA
+warns (1062) that no path inside the block joins the two pins, which is
+expected.
+
+The following table gives the clock arrival inside the top from its
+pins, in ps, as the mean of early and late arrival of the rising edge.
+Reference is the register that the port budgets count from (section 5).
+Flops are the top's
+own registers, port registers those that take an input port or drive an
+output port, and SRAMs the clock pins of the twelve SRAMs. The monomial
+generator's registers are delayed by 105 and 220 ps on purpose, which sets
+the upper end of the range.
+
+.. begin generated: engine-clocks
+
+.. Generated by make integration-tables (scripts/integration_tables.py)
+
+========  ======  =========  ===========  ==============  ==============  =====
+Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
+========  ======  =========  ===========  ==============  ==============  =====
+``clk``   SS      389.4      401.6        377.5 to 622.2  392.7           395.6
+``clk``   TT      289.9      299.8        280.9 to 461.4  293.4           295.4
+``clk``   FF      233.8      241.8        226.2 to 367.6  236.9           238.4
+``aclk``  SS      405.7      404.8        401.8 to 407.0  404.8           none
+``aclk``  TT      299.3      299.1        296.8 to 301.4  299.1           none
+``aclk``  FF      236.7      237.0        234.8 to 240.3  237.0           none
+========  ======  =========  ===========  ==============  ==============  =====
+
+Source: ``make handoff`` on the build of commit adc077f, ``fme_engine.clocks.txt``.
+
+.. end generated: engine-clocks
+
+The tile's own tree adds the arrival below (ps) from its ``clk`` pin,
+and the last column gives the arrival at the eight tiles' ``clk`` pins
+inside the top.
+
+.. begin generated: tile-clocks
+
+.. Generated by make integration-tables (scripts/integration_tables.py)
+
+======  =========  ==============  ==============  ============================
+Corner  Reference  Port registers  Flops, range    Tile ``clk`` pins at the top
+======  =========  ==============  ==============  ============================
+SS      158.6      154.9           151.7 to 161.5  253.3 to 259.4
+TT      114.4      111.0           108.4 to 117.6  187.7 to 198.6
+FF      89.8       86.5            83.9 to 93.6    150.3 to 165.1
+======  =========  ==============  ==============  ============================
+
+Source: ``make handoff`` on the build of commit adc077f, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+
+.. end generated: tile-clocks
+
+The chip's clock tree must deliver ``clk`` to its registers on the
+engine's ports at the pin's arrival plus the reference arrival of the top,
+at each corner, and ``aclk`` likewise with the ``aclk`` reference.
+
+4 Resets
+========
+
+Each domain has its own reset, active low and synchronous to its clock,
+because the kit's scan flops have no asynchronous reset. Each reset input
+is registered twice in its own clock, so a domain is in reset from the
+second rising edge after its input falls until the second rising edge
+after it rises. A reset must be held for at least 8 cycles of its own
+clock.
+
+The resets and what a reset of one domain alone does are listed below.
+
+================  =====  ======================================================
+Reset             Clock  Reset of this domain alone
+================  =====  ======================================================
+``rst_n``         clk    stops the sequencer and the tiles, empties both
+                         streams and the outgoing buffers, drops the running
+                         descriptor and its output, keeps the AXI4-Lite
+                         registers and the queue, and sets CORE_RESET
+``axil_aresetn``  aclk   returns the AXI4-Lite channels and registers to their
+                         reset values, clears CORE_RESET and empties the
+                         queue, while a running descriptor finishes and
+                         sends its output
+================  =====  ======================================================
+
+While the ``clk`` domain is in reset, ``in_ready`` and ``out_valid`` are
+low and a PUSH gets SLVERR. After it, the input router discards beats and
+the queue is not served until firmware clears CORE_RESET (write 1 to
+STATUS bit 1). Firmware must clear it only once the fabric has ended or
+aborted every transfer that the reset cut, on both streams. At power-up
+firmware writes 1 to the bit once, which leaves it clear whichever reset
+was released last.
+
+5 Port timing
+=============
+
+Every port budget counts from the clock arrival at the reference register
+of its clock, which the SDC names with ``-reference_pin``. The constraints
+chose it, as the final stage read them, as the register nearest the mean
+clock arrival of the level's registers at every corner. That reading came
+before extraction, so the reference can stand a few picoseconds from the
+mean of the extracted layout (12 ps below it for ``clk`` at SS). Its
+arrival is the
+Reference column of section 3, and the chip's registers on these ports
+must see their clock at that time. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+The external delays that the top assumes, on top of the reference
+arrival, are the following. Every minimum is 0 ps.
+
+==============  =====  =====  =========  ==========  ==========================================
+Interface       Clock  Mode   Input max  Output max  Ports
+==============  =====  =====  =========  ==========  ==========================================
+input stream    clk    func   280 ps     300 ps      ``in_data``, ``in_valid``, ``in_last`` in,
+                                                     ``in_ready`` out
+output stream   clk    func   280 ps     300 ps      ``out_ready`` in, ``out_data``,
+                                                     ``out_valid``, ``out_last`` out
+core reset      clk    func   280 ps     none        ``rst_n``
+test on clk     clk    func   280 ps     300 ps      ``scan_en``, ``scan_in`` and ``scan_out``
+                                                     bits 0 to 29
+AXI4-Lite       aclk   func   600 ps     600 ps      ``axil_*``, with ``axil_aresetn`` and
+                                                     ``axil_irq``
+test on aclk    aclk   func   280 ps     300 ps      ``scan_in`` and ``scan_out`` bits 30 and 31
+every port      own    shift  1,000 ps   1,000 ps    as in functional mode
+==============  =====  =====  =========  ==========  ==========================================
+
+Inside the top each tile port has 330 ps outside the tile in both modes,
+which the top's own flow meets. Flat timing across both levels met
+setup by +10.4 ps at SS and hold by +7.4 ps at FF at every tile port
+(run 08).
+
+6 Power
+=======
+
+Both supplies connect on M9. The top's M9 straps are 1.6 um wide, a pair
+every 8 um, and the chip's bump pads are expected as 16 um squares on a
+50 um pitch for each rail, the two rails offset by half a pitch both ways.
+The static IR figures model each pad as the group of points on the M9
+straps under it, with no resistance of the chip's own grid or bumps.
+
+Static IR drop is at most 3% per rail across both levels, shared as listed
+below. Each SRAM is counted at 5 mW and each tile at its own run's
+10.96 mW.
+
+=====  =========  ========  ======
+Level  Limit      Measured  Run
+=====  =========  ========  ======
+tile   0.4%       0.199%    07
+top    2.6%       1.27%     08
+=====  =========  ========  ======
+
+The power on the bench's sustained workload is given below, at TT from the
+gate-level activity of the final netlists. The standard-cell figures cover
+the whole block (the top and its eight tiles) without the SRAMs. The
+sign-off's figure averages the whole workload run.
+
+=========================================  ===========  ===========  ======
+Figure                                     Full load    Idle         Run
+=========================================  ===========  ===========  ======
+standard cells of one tile                 11.937 mW    0.059 mW     07
+standard cells of the block                124.47 mW    7.92 mW      07
+idle share, tile and block                 -            0.50%,       08
+                                                        6.35%
+sign-off power of the top                  225.24 mW    -            08
+SRAMs in the drop analysis                 12 x 5 mW    -            08
+=========================================  ===========  ===========  ======
+
+7 Test
+======
+
+Every flop is a scan flop of the kit's SDFH family, and every clock gate
+is the kit's ICG cell with its test enable on ``scan_en``. In shift mode
+``scan_en`` is 1, every gate is open and both clocks run at 200 MHz. In
+functional mode ``scan_en`` must be 0. The tile's two chains reach the
+top's ``scan_in`` and ``scan_out`` bits ``2t`` and ``2t + 1`` for tile
+``t``, and no chain mixes the clocks. The SDFH flop has only an inverted
+output, so a chain of odd length gives out its input inverted.
+
+The chains are listed below with their clock and length. Chain ``n`` runs
+from ``scan_in[n]`` to ``scan_out[n]`` of its level.
+
+.. begin generated: scan-chains
+
+.. Generated by make integration-tables (scripts/integration_tables.py)
+
+=====  =======  ====================================  =====
+Level  Chain    Clock                                 Flops
+=====  =======  ====================================  =====
+tile   0        ``clk`` (gated in the tile)           1,489
+tile   1        ``clk`` (gated in the tile)           1,489
+top    0        ``clk`` (``u_tile0``)                 1,489
+top    1        ``clk`` (``u_tile0``)                 1,489
+top    2 to 13  ``clk`` (``u_tile1`` to ``u_tile6``)  1,489
+top    14       ``clk`` (``u_tile7``)                 1,489
+top    15       ``clk`` (``u_tile7``)                 1,489
+top    16       ``clk``                               1,465
+top    17       ``clk``                               1,465
+top    18       ``clk``                               1,465
+top    19       ``clk``                               1,465
+top    20       ``clk``                               1,465
+top    21       ``clk``                               1,465
+top    22       ``clk``                               1,465
+top    23       ``clk``                               1,465
+top    24       ``clk``                               1,465
+top    25       ``clk``                               1,465
+top    26       ``clk``                               1,465
+top    27       ``clk``                               1,465
+top    28       ``clk``                               1,465
+top    29       ``clk``                               1,457
+top    30       ``aclk``                              344
+top    31       ``aclk``                              343
+=====  =======  ====================================  =====
+
+Source: stitch lines of ``place.log`` of both levels in the build of commit adc077f.
+
+.. end generated: scan-chains
+
+The 34 chains of the scan simulation are the top's 32 and the tile's own
+two. Shift was checked only in static timing and in simulation without
+cell delays (run 07, run 08).
+
+8 SRAMs
+=======
+
+The kit ships no layout of ``fakeram_256x128``, so the top's GDS holds
+each SRAM as an empty cell of its name at its place, and the chip must
+merge the SRAM's layout into it. The SRAM has one typical timing view,
+read at every corner with its own delays derated by 10% either way. Every
+path, power figure and Liberty arc through an SRAM is therefore an
+estimate. The twelve SRAMs stand in a row across the spine and in the two
+flanges (specification, section 8.2), every one R0 or mirrored.
+
+9 Not checked
+=============
+
+The following was not checked, or rests on a sample or an estimate.
+
+- The DRC deck drew 231 of the top's 1,152 windows (run 08) and 36 of
+  the tile's 42 (run 04), and the other windows were not checked.
+- The kit has no LVS deck and no antenna rules. LVS traced metal to the
+  cells' pins without extracting devices.
+- Shift mode was timed statically and simulated without cell delays. In
+  OpenSTA, a clock gate whose test enable is held at 1 passes no rising
+  edge, so ``fme_engine.shift.sdc`` in OpenSTA leaves 36,053 endpoints of
+  the top unconstrained and reads hold at +32.1 ps at SS, where the
+  flow's timer reads +25.2 ps (``make handoff-sdc-check`` on the build of
+  commit adc077f). Shift timing must be judged with a timer that passes
+  the clock through the open gates.
+- The spine registers of ``u_tile7`` stand 20.7 ps ahead of its port
+  registers, against the specification's 20 ps (run 08). Flat timing
+  meets at every tile port.
+- About 14,300 hold buffers sit on scan links of the top until the chains
+  are ordered by clock leaf (run 07).
+- 248 of 67,561 compare points of the monomial generator rest on random
+  simulation in the sign-off's check. The equivalence proof covers them
+  with ``scan_en`` at 0 and glitches unjudged (run 08).
+- Figures through the SRAMs are estimates (section 8).

@@ -1,0 +1,75 @@
+# ============================================================================
+# handoff.mk : hand-off views of both levels and their check
+# ============================================================================
+
+HANDOFF_BUILD   := build/handoff
+HANDOFF_CHECK   := build/handoff_check
+HANDOFF_LOGS    := build/handoff_logs
+HANDOFF_CPUS    ?= $(ENGINE_CPUS)
+HANDOFF_THREADS ?= 3
+HANDOFF_RUN     := taskset -c $(HANDOFF_CPUS)
+HANDOFF_STA     := $(HANDOFF_RUN) sta
+
+# $(call handoff_timing,LEVEL,ENVIRONMENT) writes the level's resolved SDC,
+# SPEF of each corner, Liberty list and clock insertion into its folder
+handoff_timing = $(2) THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) \
+  HANDOFF_DIR=$(HANDOFF_BUILD)/$(if $(filter tile,$(1)),$(TILE_DESIGN),$(ENGINE_DESIGN)) \
+  $(HANDOFF_RUN) $(PNR_RUN) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1
+
+.PHONY: handoff handoff-sdc-check handoff-sdc-check-fails
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# Layout, abstract, timing views, netlist, parasitics and constraints of each
+# level, one folder a level, and the manifest of both
+handoff: tile engine-final engine-abstract
+	@rm -rf $(HANDOFF_BUILD) && mkdir -p $(HANDOFF_BUILD)/$(TILE_DESIGN) $(HANDOFF_BUILD)/$(ENGINE_DESIGN) $(HANDOFF_LOGS)
+	cp $(TILE_GDS) $(TILE_BUILD)/final/$(TILE_DESIGN).v $(TILE_VIEWS) $(HANDOFF_BUILD)/$(TILE_DESIGN)/
+	cp $(ENGINE_GDS) $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v $(ENGINE_VIEWS) $(HANDOFF_BUILD)/$(ENGINE_DESIGN)/
+	$(call handoff_timing,tile,$(TILE_ENV))
+	$(call handoff_timing,engine,$(ENGINE_TIMED_ENV))
+	python3 scripts/handoff_manifest.py $(HANDOFF_BUILD)
+
+# ----------------------------------------------------------------------------
+# Constraints in sta against the flow's report
+# ----------------------------------------------------------------------------
+handoff_check = python3 scripts/handoff_check.py --handoff $(HANDOFF_BUILD) --build build \
+  --sta "$(HANDOFF_STA)" --threads $(HANDOFF_THREADS) --out $(1) $(2)
+
+handoff-sdc-check:
+	$(call handoff_check,$(HANDOFF_CHECK))
+
+# The check must fail on a copy of the tile's functional SDC in which the
+# input budget of bc_valid grows from 330 to 660 ps, and on the project's
+# own SDC, which sources the sign-off's helper
+HANDOFF_FAILS   := $(HANDOFF_CHECK)/fails
+HANDOFF_BAD_SDC := $(HANDOFF_FAILS)/$(TILE_DESIGN).func.sdc
+
+handoff-sdc-check-fails:
+	@mkdir -p $(HANDOFF_FAILS)
+	sed -E '/^set_input_delay 330\.0000 .* -max .*\[get_ports \{bc_valid\}\]$$/s/^set_input_delay 330\.0000 /set_input_delay 660.0000 /' \
+	  $(HANDOFF_BUILD)/$(TILE_DESIGN)/$(TILE_DESIGN).func.sdc > $(HANDOFF_BAD_SDC)
+	@test "$$(diff $(HANDOFF_BUILD)/$(TILE_DESIGN)/$(TILE_DESIGN).func.sdc $(HANDOFF_BAD_SDC) | grep -c '^>')" = 1 || \
+	  { echo "handoff-sdc-check-fails: the copy does not change exactly one budget"; exit 1; }
+	@if $(call handoff_check,$(HANDOFF_FAILS),--level $(TILE_DESIGN) --mode func \
+	  --sdc $(TILE_DESIGN).func=$(HANDOFF_BAD_SDC)) > $(HANDOFF_FAILS)/check.log 2>&1; then \
+	  cat $(HANDOFF_FAILS)/check.log; echo "handoff-sdc-check-fails: the check passed a changed budget"; exit 1; fi
+	@grep -E '^(PASS|FAIL|OPEN)' $(HANDOFF_FAILS)/check.log
+	@grep -q '^FAIL $(TILE_DESIGN) func setup: ' $(HANDOFF_FAILS)/check.log || \
+	  { echo "handoff-sdc-check-fails: no setup fault named for the changed budget"; exit 1; }
+	@if $(call handoff_check,$(HANDOFF_FAILS)/source,--level $(TILE_DESIGN) --mode func \
+	  --sdc $(TILE_DESIGN).func=$(TILE_SDC)) > $(HANDOFF_FAILS)/source.log 2>&1; then \
+	  cat $(HANDOFF_FAILS)/source.log; echo "handoff-sdc-check-fails: the check passed an SDC that sources a file"; exit 1; fi
+	@grep -E '^FAIL' $(HANDOFF_FAILS)/source.log
+	@grep -q '^FAIL $(TILE_DESIGN) func plain: .*sources a file' $(HANDOFF_FAILS)/source.log || \
+	  { echo "handoff-sdc-check-fails: no fault named for the sourced file"; exit 1; }
+	@echo "handoff-sdc-check-fails: the check failed on both bad inputs, as it must"
+
+# ----------------------------------------------------------------------------
+# Measured tables of the integration notes
+# ----------------------------------------------------------------------------
+.PHONY: integration-tables
+
+integration-tables:
+	python3 scripts/integration_tables.py doc/integration.rst $(HANDOFF_BUILD) build
