@@ -29,7 +29,7 @@ VERIFY_BUILD  := build/verify
 SIGNOFF_JOBS  := 8
 SIGNOFF_BUILD := build/signoff-ci
 
-.PHONY: model-test bench xcheck lanes2 bench-fails signoff-function early ci
+.PHONY: model-test bench xcheck lanes2 bench-fails gate-checks gate-checks-fails signoff-function early ci
 
 # Reference model self-tests
 model-test:
@@ -60,6 +60,59 @@ bench-fails:
 	  echo "bench script passed a failing run"; exit 1; fi
 	grep -q '^FAIL  test=no_such_run' $(VERIFY_BUILD)/fails/bench.log
 	@echo "bench script fails on a failing run, as it must"
+
+# The bench with a probe in every tile and local register clock gate, held to
+# the gate schedule in every run at 5 and at 2 lanes. The sign-off's bench may
+# not reach inside the design, so the probes are added here alone.
+GATE_BUILD := $(VERIFY_BUILD)/gates
+
+gate-checks:
+	@mkdir -p $(GATE_BUILD)
+	python3 -c "import json; d = json.load(open('designs/fme_engine.json')); \
+	  d['bench']['files'].append('tb/fme_tb_gates.sv'); \
+	  json.dump(d, open('$(GATE_BUILD)/design.json', 'w'))"
+	SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh $(GATE_BUILD)/design.json $(GATE_BUILD)/lanes5
+	sed 's/localparam int LANES = 5;/localparam int LANES = 2;/' rtl/fme_pkg.sv > $(GATE_BUILD)/fme_pkg.sv
+	grep -q 'localparam int LANES = 2;' $(GATE_BUILD)/fme_pkg.sv
+	SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh $(GATE_BUILD)/design.json $(GATE_BUILD)/lanes2 \
+	  $(GATE_BUILD)/fme_pkg.sv
+
+# Each gate check must fail on a copy of the RTL with a fault planted:
+# $(call gate_fault,NAME,FILE,SED,PLUSARGS,MESSAGE)
+GATE_FAULTS := $(VERIFY_BUILD)/gate-faults
+
+define gate_fault
+	@mkdir -p $(GATE_FAULTS)/$(1)
+	sed "$(3)" $(2) > $(GATE_FAULTS)/$(1)/$(notdir $(2))
+	if cmp -s $(2) $(GATE_FAULTS)/$(1)/$(notdir $(2)); then echo "fault $(1) not planted"; exit 1; fi
+	python3 -c "import json; d = json.load(open('designs/fme_engine.json')); \
+	  d['files'] = ['$(GATE_FAULTS)/$(1)/$(notdir $(2))' if f == '$(2)' else f for f in d['files']]; \
+	  d['bench']['files'].append('tb/fme_tb_gates.sv'); \
+	  d['bench']['plusargs'] = ['$(4)']; \
+	  json.dump(d, open('$(GATE_FAULTS)/$(1)/design.json', 'w'))"
+	if SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh $(GATE_FAULTS)/$(1)/design.json \
+	  $(GATE_FAULTS)/$(1)/bench > $(GATE_FAULTS)/$(1)/bench.log 2>&1; then \
+	  echo "fault $(1) passed the gate checks"; exit 1; fi
+	grep -q 'BENCH FAIL' $(GATE_FAULTS)/$(1)/bench/*.log
+	grep '$(5)' $(GATE_FAULTS)/$(1)/bench/*.log
+endef
+
+# Faults and the failure that each must give
+FAULT_CLOCK_ALWAYS := s/running\[tile\] <= beat\[tile\] .*;/running[tile] <= 1'b1;/
+CATCH_CLOCK_ALWAYS := tile 0: clock running from cycle [0-9]*. with no translation in the 8 cycles after
+FAULT_LAST_STEP    := s/last_t0  <= bc_last;/last_t0  <= 1'b1;/
+CATCH_LAST_STEP    := tile 0: 1 local register writes in cycle [0-9]*. the last of local register 0. expected local register 1 in cycle
+FAULT_SHORT_HOLD   := s/parameter int HOLD = 48/parameter int HOLD = 40/
+CATCH_SHORT_HOLD   := tile 0: clock stopped in cycle [0-9]*. 8 cycles before its hold ends
+FAULT_RENAMED      := s/u_tile_gate3 /u_tile_clock_gate3 /
+CATCH_RENAMED      := bench: 0 probes on the clock gate of tile 3
+
+gate-checks-fails:
+	$(call gate_fault,clock_always,rtl/fme_tile_hold.sv,$(FAULT_CLOCK_ALWAYS),+test=registers,$(CATCH_CLOCK_ALWAYS))
+	$(call gate_fault,last_step_always,rtl/fme_tile.sv,$(FAULT_LAST_STEP),+test=levels,$(CATCH_LAST_STEP))
+	$(call gate_fault,short_hold,rtl/fme_tile_hold.sv,$(FAULT_SHORT_HOLD),+test=levels,$(CATCH_SHORT_HOLD))
+	$(call gate_fault,gate_renamed,rtl/fme_engine.sv,$(FAULT_RENAMED),+test=registers,$(CATCH_RENAMED))
+	@echo "every gate check fails on its fault, as it must"
 
 # Sign-off checks that need only the sources, each level in a folder of its own.
 # The top's configuration names the tile's final netlist as its gate model,
@@ -113,7 +166,7 @@ include scripts/handoff.mk
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: model-test bench-fails bench lanes2 tile signoff-function engine-final floorplan-checks \
+ci: model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signoff-function engine-final floorplan-checks \
     check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails
 
 # ============================================================================

@@ -272,7 +272,7 @@ T2     6     partial products of each lane compressed to two rows
 T3     7     reduction over the lanes into the beat's sum of up to 45 bits,
              and the seed register
 T4     8     accumulator, ``acc = (first ? seed : acc) + sum``
-L      9     local register ``j``, from the accumulator after the last step
+L      8     local register ``j``, from the same sum as T4 on the last step
 =====  ====  ==================================================================
 
 The accumulate loop is a 2:1 select and a 64-bit carry-propagate adder in
@@ -303,18 +303,18 @@ can follow one another.
 Event                                              Edge
 =================================================  =================
 last beat of the finished set read (``bc_end``)    -1
-local register 24 of the finished set loaded       8
-drain register loaded from local register ``j``    9 + j
-``wb_`` registers loaded with result ``j``         11 + j
+local register 24 of the finished set loaded       7
+drain register loaded from local register ``j``    8 + j
+``wb_`` registers loaded with result ``j``         10 + j
 first beat of the next set read (``bc_start``)     0
-local register ``j`` loaded by the next set        (j + 1) STEPS + 8
+local register ``j`` loaded by the next set        (j + 1) STEPS + 7
 =================================================  =================
 
-The set's end is cycle 8, the first in which all 25 local registers hold
+The set's end is cycle 7, the first in which all 25 local registers hold
 the finished set's sums, and the drain reads local register ``j`` in cycle
-``8 + j``. The next set's output ``j`` has its last beat read at edge
+``7 + j``. The next set's output ``j`` has its last beat read at edge
 ``(j + 1) STEPS - 1`` and reaches local register ``j`` after the pipeline
-depth of 9 edges, at the end of cycle ``(j + 1) STEPS + 7``. The read comes
+depth of 8 edges, at the end of cycle ``(j + 1) STEPS + 6``. The read comes
 first for every ``j`` and every ``STEPS``, with a margin of
 ``(j + 1)(STEPS - 1)`` cycles (4 at ``j = 0`` and 5 lanes). The drain uses
 the shift taken at the finished set's start, since the next set may be at
@@ -424,23 +424,48 @@ sustained workload. The clock is gated at the points below. Every gate is
 the kit's ICG cell behind the wrapper ``fme_clock_gate``, with its test
 enable on ``scan_en`` and its enable ORed with the reset of its domain.
 
-====================  ===========  ============  =========================================
+====================  ===========  ============  =============================================
 Gate                  Count        Place         Enabled
-====================  ===========  ============  =========================================
-tile clock            8            clock root    from S1 of the first beat to drain's end
+====================  ===========  ============  =============================================
+tile clock            8            clock root    for 48 cycles after each beat's lane register
 operand feeder        8            feeder        while staging or selecting operands
 coefficient path      1            spine centre  while a step command is in S3 to edge 3
 input stream buffer   1            west flange   while a beat is offered or held
 output stream buffer  1            east flange   while output words wait
 local register        25 per tile  tile          on the last step of output ``j``
-====================  ===========  ============  =========================================
+====================  ===========  ============  =============================================
 
 The tile gates sit near the clock root, so the gated clock reaches each
 tile's port registers later than the spine registers that drive them. The
 clock tree balances the two, taking each tile's insertion delay from its
-timing view. A tile gate stays open through edge 36 in the numbering of
-section 4.3, the edge after the last ``wb_`` load, so that ``wb_valid``
-returns to zero.
+timing view.
+
+The tile gates and the local register gates open and close at fixed
+edges. Counted as in section 4.2 from the read of a beat at edge 0, and
+outside reset, each passes exactly the edges below and no other.
+
+==================  ==========================================  ====================================
+Gate                Passes                                      Closed
+==================  ==========================================  ====================================
+tile clock          edges 4 to 51 of each beat for the tile     from edge 52 of the tile's last
+                    (its T0 and the 47 edges after it)          beat to the T0 of its next beat
+local register j    edge 8 of the last step of output ``j``     at every other edge
+                    (with T4), once a translation
+==================  ==========================================  ====================================
+
+In the numbering of section 4.3 a finished set's last ``wb_`` load is at
+edge 34, ``wb_valid`` falls at edge 35 and the tile clock passes its last
+edge at 50, which leaves 15 edges of margin for the drain. The tile clock
+therefore has no edge while the engine is idle, or between two of the
+tile's beats that are more than 48 cycles apart. The drain reads
+local register ``j`` at edge ``8 + j``, and the register passes no edge
+after that read until the next set's output ``j`` writes it at edge
+``(j + 1) STEPS + 7``.
+
+In reset every gate is open (section 5.2). After the edge that first samples
+``rst_n`` high, edge ``R``, the local register gates pass edges through
+``R + 3`` and the tile gates through ``R + 49``, since the hold of 48 cycles
+also starts at the end of reset.
 
 6 Memories
 ==========
@@ -718,9 +743,14 @@ resets              each reset alone in mid-traffic with gates closed, and an ac
                     the first cycle after each reset ends
 crossings           every event between the domains at both phases of ``aclk``
 coefficient depth   the edge at which each tile's T0 loads a beat, 4 in all eight
+clock gates         the edges that each tile gate and local register gate passes,
+                    against section 5.4, in every run at ``LANES`` 5 and 2, counted by a
+                    probe bound into each gate cell (target ``gate-checks``)
 ==================  ===================================================================
 
-The sustained workload prints ``FIGURE m2l_cycles_per_batch N``. ``N`` is
+The gate probes reach inside the design, which the sign-off's testbench
+must not do, so they are added to the testbench by that target alone. The
+sustained workload prints ``FIGURE m2l_cycles_per_batch N``. ``N`` is
 the largest number of cycles between the ends of two consecutive
 translations of a target set, from its second translation to its last,
 over every target set of the run. A translation ends at the beat with
