@@ -709,6 +709,15 @@ connects those of tile ``t`` to ``scan_in`` and ``scan_out`` bits ``2t``
 and ``2t + 1``. The chains shift in the ``shift`` mode of section 5.3. In
 the RTL the scan outputs are driven low.
 
+Placement decides which flops form a chain and where its ports stand;
+the order inside a chain follows the clock tree. Once the tree is built,
+and before hold repair, each chain at both levels keeps its flops, its
+ports and its last flop beside the ``scan_out`` buffer, and the others
+are walked depth first down the tree, nearest first at every branch
+(``flow/common/scan_reorder.tcl``). A link then joins two flops of one
+clock leaf wherever the chain allows, and its hold needs no delay for
+unshared clock branches under the derate.
+
 12 Verification
 ===============
 

@@ -108,7 +108,7 @@ $(TILE_PICTURE): $(TILE_BUILD)/place/picture.sha256
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
-TILE_CTS_INPUTS := flow/tile/cts.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_PLACED)
+TILE_CTS_INPUTS := flow/tile/cts.tcl flow/common/scan_reorder.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_PLACED)
 
 $(TILE_BUILD)/cts/inputs.sha256: $(TILE_PLACED) FORCE
 	$(call tile_stamp,$(TILE_CTS_INPUTS))

@@ -79,6 +79,20 @@ for {set stage 0} {$stage < 16} {incr stage} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Scan chains in clock-tree order
+# ----------------------------------------------------------------------------
+# The top's own chains (scan ports 16 to 31) keep their flops, their clock
+# and the flop beside their east-edge ports at the end, and their links now
+# join flops of one clock leaf where they can, so that hold repair has few
+# scan links left to pad. The tiles' chains pass through the tiles.
+source flow/common/scan_reorder.tcl
+for {set chain 16} {$chain < 32} {incr chain} {
+  scan_reorder_chain "scan_in\[$chain\]" "scan_out\[$chain\]" 1
+}
+scan_reorder_sweep
+estimate_parasitics -placement
+
 file mkdir $build/cts
 report_clock_skew > $build/cts/$design.tree_skew.rpt
 report_tile_balance $build/cts/$design.tree_tiles.rpt {SS TT FF}

@@ -35,6 +35,19 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Scan chains in clock-tree order
+# ----------------------------------------------------------------------------
+# Each chain keeps its flops and its last flop beside the scan_out buffer,
+# and its links now join flops of one clock leaf where they can, so that
+# hold repair has few scan links left to pad.
+source flow/common/scan_reorder.tcl
+foreach chain {0 1} {
+  scan_reorder_chain "scan_in\[$chain\]" "scan_out\[$chain\]" 1
+}
+scan_reorder_sweep
+estimate_parasitics -placement
+
 report_clock_skew > $build/cts/$design.tree_skew.rpt
 report_port_clock $build/cts/$design.tree_ports.rpt {SS TT FF}
 
