@@ -162,6 +162,7 @@ signoff-engine: tile engine-final engine-abstract
 # GDS, LEF, Liberty, netlist, SPEF of each corner and constraints of each
 # mode with the port budgets resolved, for each level (scripts/handoff.mk)
 include scripts/handoff.mk
+include scripts/drc_windows.mk
 
 # ============================================================================
 # Continuous integration

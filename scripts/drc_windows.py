@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+# ============================================================================
+# drc_windows.py : windows that sampled DRC runs covered, and their union
+# ============================================================================
+# The sign-off's drc check of a large die runs the deck on a sample of its
+# windows, and each --seed draws another sample. Given the die's DEF and the
+# output folders of one or more drc runs, this finds each run's windows from
+# the window GDS files that the run cut (the centre of the shapes' bounding
+# box on the die's window grid), counts the markers in each window's report,
+# reads the run's drc verdict, and prints each run and the union of windows.
+#
+# It fails on a folder without window files, a window file that does not
+# read or lies off the die, a window without its report, a report that does
+# not parse, a run whose drc verdict is missing or not a pass, and runs
+# that read different GDS files. The
+# markers are counted as the deck wrote them, the kit's stock ones (which
+# the sign-off counts apart and allows) among them.
+#
+#   drc_windows.py --def TOP.def [--window-um 10] [--json OUT] RUN_DIR...
+# ============================================================================
+
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+
+def fail(message):
+    print(f"drc_windows: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def die_size(def_path):
+    units = None
+    with open(def_path) as source:
+        for line in source:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) / units for value in match.groups())
+                return x0, y0, x1, y1
+    fail(f"no UNITS and DIEAREA in {def_path}")
+
+
+def window_cell(gds_path, grid):
+    """The grid cell of a window file: the centre of the box that the layers
+    clipped to the window share (those that the deck keeps whole span the
+    die)."""
+    import klayout.db as db
+    layout = db.Layout()
+    try:
+        layout.read(gds_path)
+    except RuntimeError as error:
+        fail(f"{gds_path} does not read: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        fail(f"{gds_path} has {len(tops)} top cells")
+    x0, y0, step_x, step_y, columns, rows = grid
+    shared = None
+    for index in layout.layer_indexes():
+        box = tops[0].dbbox_per_layer(index)
+        if box.empty() or box.width() > 3 * step_x or box.height() > 3 * step_y:
+            continue
+        shared = box if shared is None else shared & box
+    if shared is None or shared.empty():
+        fail(f"{gds_path} has no layer clipped to a window")
+    column = math.floor((shared.center().x - x0) / step_x)
+    row = math.floor((shared.center().y - y0) / step_y)
+    if not (0 <= column < columns and 0 <= row < rows):
+        fail(f"{gds_path} lies off the die")
+    return column, row
+
+
+def markers(lyrdb_path):
+    try:
+        root = ElementTree.parse(lyrdb_path).getroot()
+    except (ElementTree.ParseError, OSError) as error:
+        fail(f"{lyrdb_path} does not parse: {error}")
+    items = root.find("items")
+    if items is None:
+        fail(f"{lyrdb_path} has no items section")
+    return len(items.findall("item"))
+
+
+def drc_result(run_dir):
+    """The drc check's status and figures, and the GDS that it read."""
+    path = os.path.join(run_dir, "report.json")
+    if not os.path.exists(path):
+        fail(f"no report.json in {run_dir}")
+    with open(path) as source:
+        report = json.load(source)
+    check = report.get("checks", {}).get("drc")
+    if not check or "status" not in check:
+        fail(f"no drc check in {path}")
+    figures = {name: value.get("value") for name, value in check.get("figures", {}).items()}
+    gds = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
+    if len(gds) != 1:
+        fail(f"{path} names {len(gds)} GDS inputs")
+    return check["status"], figures, gds[0]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--window-um", type=float, default=10.0)
+    parser.add_argument("--json")
+    parser.add_argument("runs", nargs="+")
+    arguments = parser.parse_args()
+
+    x0, y0, x1, y1 = die_size(arguments.def_path)
+    columns = math.ceil((x1 - x0) / arguments.window_um)
+    rows = math.ceil((y1 - y0) / arguments.window_um)
+    grid = (x0, y0, (x1 - x0) / columns, (y1 - y0) / rows, columns, rows)
+
+    union = set()
+    digests = set()
+    results = []
+    failed = False
+    for run_dir in arguments.runs:
+        windows = sorted(glob.glob(os.path.join(run_dir, "drc", "window*.gds")))
+        if not windows:
+            fail(f"no window files in {run_dir}/drc")
+        cells = set()
+        found = 0
+        for gds_path in windows:
+            cells.add(window_cell(gds_path, grid))
+            lyrdb_path = gds_path[:-len(".gds")] + ".lyrdb"
+            if not os.path.exists(lyrdb_path):
+                fail(f"{gds_path} has no report {lyrdb_path}")
+            found += markers(lyrdb_path)
+        verdict, figures, gds = drc_result(run_dir)
+        digests.add(gds)
+        union |= cells
+        results.append({"run": run_dir, "windows": len(cells), "markers": found,
+                        "verdict": verdict, "figures": figures, "gds_sha256": gds})
+        print(f"{run_dir}: {len(cells)} windows, {found} markers "
+              f"({figures.get('drc_violations')} judged, {figures.get('drc_stock_markers')} stock), "
+              f"drc {verdict}")
+        if verdict != "pass":
+            failed = True
+    total = columns * rows
+    print(f"union: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%), "
+          f"grid {columns} x {rows}")
+    if arguments.json:
+        with open(arguments.json, "w") as output:
+            json.dump({"grid": [columns, rows], "union": len(union), "total": total,
+                       "covered": sorted(union), "runs": results}, output, indent=1)
+    if len(digests) != 1:
+        fail(f"the runs read {len(digests)} different GDS files")
+    if failed:
+        fail("a run's drc is not a pass")
+
+
+if __name__ == "__main__":
+    main()
