@@ -187,6 +187,11 @@ $(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha256
 	rm -f $@
 	$(ENGINE_TIMED_ENV) $(ENGINE_RUN) $(PNR_RUN) flow/engine/final.tcl > $(@D)/final.log 2>&1
 
+# The final stage also writes the netlist, parasitics and DEF that the own
+# checks and the hand-off read, so a clean build finds a rule for each
+$(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).spef \
+  $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).def: $(ENGINE_FINAL) ;
+
 # The DEF is streamed with the kit's cell layouts and the tile's GDS. The
 # kit ships no layout of the SRAM, which is drawn from its LEF view.
 ENGINE_KIT_DIR := $(FLOW_HOME)/platforms/asap7

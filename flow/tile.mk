@@ -154,6 +154,11 @@ $(TILE_FINAL): $(TILE_BUILD)/final/inputs.sha256
 	rm -f $@
 	$(TILE_ENV) $(PNR_RUN) flow/tile/final.tcl > $(@D)/final.log 2>&1
 
+# The final stage also writes the netlist, parasitics and DEF that the own
+# checks and the hand-off read, so a clean build finds a rule for each
+$(TILE_BUILD)/final/$(TILE_DESIGN).v $(TILE_BUILD)/final/$(TILE_DESIGN).spef \
+  $(TILE_BUILD)/final/$(TILE_DESIGN).def: $(TILE_FINAL) ;
+
 # The DEF is streamed with the kit's cell layouts, each LEF by its full path
 TILE_KIT_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_KIT_LEF := $(TILE_KIT_DIR)/lef/asap7_tech_1x_201209.lef \
