@@ -75,6 +75,19 @@ set_input_delay  {*}$core -min 0   $core_scan_in
 set_output_delay {*}$core -max 300 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 
+# Functional mode holds scan_en at 0, so no register samples a scan input:
+# make equivalence proves each final netlist equal to the RTL with scan_en
+# at 0, and in the RTL no register reads scan_in. The top's own scan flops
+# show this to the timer through the case analysis above, but the tiles'
+# timing views keep their scan arcs for shift mode, so the links from
+# scan_in 0 to 15 into the tiles are taken out of functional setup here.
+# Their hold stays checked, and shift mode times them in full.
+set tile_scan_in {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend tile_scan_in [get_ports "scan_in\[$chain\]"]
+}
+set_false_path -setup -from $tile_scan_in
+
 # ----------------------------------------------------------------------------
 # Port budgets on aclk
 # ----------------------------------------------------------------------------

@@ -718,6 +718,15 @@ are walked depth first down the tree, nearest first at every branch
 clock leaf wherever the chain allows, and its hold needs no delay for
 unshared clock branches under the derate.
 
+In the functional mode ``scan_en`` is 0 and no register samples a scan
+input. The top's functional constraints therefore take the links from
+``scan_in`` 0 to 15 into the tiles out of setup timing (a false path for
+setup alone; their hold stays checked), since the tiles' timing views keep
+their scan arcs for the shift mode. The proof is the equivalence of each
+final netlist with the RTL at ``scan_en`` = 0 (``make equivalence``), in
+which no register reads ``scan_in``. The shift mode times these links in
+full.
+
 12 Verification
 ===============
 
