@@ -41,29 +41,28 @@ clock_tree_synthesis \
   -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 
-# Each feeder copies its shadow register into its active register and the
-# active one into its output register, bit for bit behind three clock gates.
-# The builder hangs the three gates on leaves whose paths part near the root,
-# and the derate on those unshared branches then asks for hold delay on every
-# bit of both copies. The active and output gates are moved to the leaf net
-# of the shadow gate, which stands beside them, so that the three gated
-# branches share the whole tree above the gates.
+# Each feeder copies its shadow register into its active register bit for
+# bit, behind two clock gates. The builder hangs the two gates on leaves
+# whose paths part near the root, and the derate on those unshared branches
+# then asks for hold delay on every bit. The active gate is moved to the
+# leaf net of the shadow gate beside it, so that both gated branches share
+# the whole tree above the gates. The output gate stays where the builder
+# put it: its registers drive a tile, and its branch is balanced against
+# the tile's port registers.
 set feeder_gates_moved 0
 foreach shadow_gate [get_cells -hierarchical g_feeder*.u_feeder.u_shadow_gate.u_icg] {
   set feeder [string range [get_full_name $shadow_gate] 0 end-[string length .u_shadow_gate.u_icg]]
   set block [ord::get_db_block]
   set leaf [[[$block findInst [get_full_name $shadow_gate]] findITerm CLK] getNet]
-  foreach name {u_active_gate u_output_gate} {
-    set gate [$block findInst $feeder.$name.u_icg]
-    if {$gate eq "NULL"} {
-      error "cts: no clock gate $feeder.$name.u_icg"
-    }
-    set clock_input [$gate findITerm CLK]
-    if {[$clock_input getNet] ne $leaf} {
-      $clock_input disconnect
-      $clock_input connect $leaf
-      incr feeder_gates_moved
-    }
+  set gate [$block findInst $feeder.u_active_gate.u_icg]
+  if {$gate eq "NULL"} {
+    error "cts: no clock gate $feeder.u_active_gate.u_icg"
+  }
+  set clock_input [$gate findITerm CLK]
+  if {[$clock_input getNet] ne $leaf} {
+    $clock_input disconnect
+    $clock_input connect $leaf
+    incr feeder_gates_moved
   }
 }
 puts "Feeder clock gates moved to their shadow gate's leaf: $feeder_gates_moved"
