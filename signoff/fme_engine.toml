@@ -51,3 +51,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# In the functional mode scan_en is 0, so no register samples a scan input,
+# and the functional constraints take the links from scan_in 0 to 15 into
+# the tiles out of setup (constraints/fme_engine.func.sdc, spec section 11).
+# That makes these inputs asynchronous to the crossings check.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "functional mode holds scan_en at 0, so no register samples scan_in: each final netlist equals the RTL at scan_en 0 (make equivalence), and no register of the RTL reads scan_in; the shift mode times these links against clk"
