@@ -5,14 +5,15 @@
 # The sign-off's drc check of a large die runs the deck on a sample of its
 # windows, and each --seed draws another sample. Given the die's DEF and the
 # output folders of one or more drc runs, this finds each run's windows from
-# the window GDS files that the run cut (the centre of the shapes' bounding
-# box on the die's window grid), counts the markers in each window's report,
+# the window GDS files that the run cut (the cell of the die's window grid
+# where the clipped layers end; windows over the macros hold too little to
+# place and are counted apart), counts the markers in each window's report,
 # reads the run's drc verdict, and prints each run and the union of windows.
 #
 # It fails on a folder without window files, a window file that does not
 # read or lies off the die, a window without its report, a report that does
 # not parse, a run whose drc verdict is missing or not a pass, and runs
-# that read different GDS files. The
+# on different layouts (the DEF that each run's GDS was streamed from). The
 # markers are counted as the deck wrote them, the kit's stock ones (which
 # the sign-off counts apart and allows) among them.
 #
@@ -25,6 +26,7 @@ import json
 import math
 import os
 import re
+import statistics
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -49,9 +51,13 @@ def die_size(def_path):
 
 
 def window_cell(gds_path, grid):
-    """The grid cell of a window file: the centre of the box that the layers
-    clipped to the window share (those that the deck keeps whole span the
-    die)."""
+    """The grid cell of a window file, or None where the file holds too
+    little to tell. The deck's window file keeps the top-level shapes around
+    one window with a halo; a layer clipped on an axis ends at the window's
+    edges on it, and the median of those edges over the layers is taken, so
+    that a few long or sparse layers do not move it. A window over the
+    tiles and SRAMs, which are cells of their own, can hold no more than a
+    sliver of wire at its edge, and is counted apart."""
     import klayout.db as db
     layout = db.Layout()
     try:
@@ -62,16 +68,25 @@ def window_cell(gds_path, grid):
     if len(tops) != 1:
         fail(f"{gds_path} has {len(tops)} top cells")
     x0, y0, step_x, step_y, columns, rows = grid
-    shared = None
+    lefts, rights, bottoms, tops_y = [], [], [], []
     for index in layout.layer_indexes():
         box = tops[0].dbbox_per_layer(index)
-        if box.empty() or box.width() > 3 * step_x or box.height() > 3 * step_y:
+        if box.empty():
             continue
-        shared = box if shared is None else shared & box
-    if shared is None or shared.empty():
-        fail(f"{gds_path} has no layer clipped to a window")
-    column = math.floor((shared.center().x - x0) / step_x)
-    row = math.floor((shared.center().y - y0) / step_y)
+        if box.width() <= 3 * step_x:
+            lefts.append(box.left)
+            rights.append(box.right)
+        if box.height() <= 3 * step_y:
+            bottoms.append(box.bottom)
+            tops_y.append(box.top)
+    if not lefts or not bottoms:
+        return None
+    left, right = statistics.median(lefts), statistics.median(rights)
+    bottom, top = statistics.median(bottoms), statistics.median(tops_y)
+    if right - left < step_x / 2 or top - bottom < step_y / 2:
+        return None
+    column = math.floor(((left + right) / 2 - x0) / step_x)
+    row = math.floor(((bottom + top) / 2 - y0) / step_y)
     if not (0 <= column < columns and 0 <= row < rows):
         fail(f"{gds_path} lies off the die")
     return column, row
@@ -89,7 +104,9 @@ def markers(lyrdb_path):
 
 
 def drc_result(run_dir):
-    """The drc check's status and figures, and the GDS that it read."""
+    """The drc check's status and figures, and the DEF that its GDS was
+    streamed from (the GDS's own bytes differ from build to build by the
+    dates in its headers alone)."""
     path = os.path.join(run_dir, "report.json")
     if not os.path.exists(path):
         fail(f"no report.json in {run_dir}")
@@ -99,10 +116,10 @@ def drc_result(run_dir):
     if not check or "status" not in check:
         fail(f"no drc check in {path}")
     figures = {name: value.get("value") for name, value in check.get("figures", {}).items()}
-    gds = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
-    if len(gds) != 1:
-        fail(f"{path} names {len(gds)} GDS inputs")
-    return check["status"], figures, gds[0]
+    layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+    if len(layouts) != 1:
+        fail(f"{path} names {len(layouts)} DEF inputs")
+    return check["status"], figures, layouts[0]
 
 
 def main():
@@ -119,6 +136,7 @@ def main():
     grid = (x0, y0, (x1 - x0) / columns, (y1 - y0) / rows, columns, rows)
 
     union = set()
+    unplaced_total = 0
     digests = set()
     results = []
     failed = False
@@ -127,32 +145,43 @@ def main():
         if not windows:
             fail(f"no window files in {run_dir}/drc")
         cells = set()
+        unplaced = 0
         found = 0
         for gds_path in windows:
-            cells.add(window_cell(gds_path, grid))
+            cell = window_cell(gds_path, grid)
+            if cell is None:
+                unplaced += 1
+            elif cell in cells:
+                fail(f"{gds_path} falls on window {cell} of another file of the same run")
+            else:
+                cells.add(cell)
             lyrdb_path = gds_path[:-len(".gds")] + ".lyrdb"
             if not os.path.exists(lyrdb_path):
                 fail(f"{gds_path} has no report {lyrdb_path}")
             found += markers(lyrdb_path)
-        verdict, figures, gds = drc_result(run_dir)
-        digests.add(gds)
+        verdict, figures, layout = drc_result(run_dir)
+        digests.add(layout)
         union |= cells
-        results.append({"run": run_dir, "windows": len(cells), "markers": found,
-                        "verdict": verdict, "figures": figures, "gds_sha256": gds})
-        print(f"{run_dir}: {len(cells)} windows, {found} markers "
+        unplaced_total += unplaced
+        results.append({"run": run_dir, "windows": len(windows), "located": len(cells),
+                        "over_macros": unplaced, "markers": found,
+                        "verdict": verdict, "figures": figures, "def_sha256": layout})
+        print(f"{run_dir}: {len(windows)} windows ({len(cells)} located, {unplaced} over macros), "
+              f"{found} markers "
               f"({figures.get('drc_violations')} judged, {figures.get('drc_stock_markers')} stock), "
               f"drc {verdict}")
         if verdict != "pass":
             failed = True
     total = columns * rows
-    print(f"union: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%), "
-          f"grid {columns} x {rows}")
+    print(f"union: {len(union)} located windows of {total} ({100.0 * len(union) / total:.1f}%), "
+          f"and up to {unplaced_total} more over the macros; grid {columns} x {rows}")
     if arguments.json:
         with open(arguments.json, "w") as output:
             json.dump({"grid": [columns, rows], "union": len(union), "total": total,
+                       "over_macros": unplaced_total,
                        "covered": sorted(union), "runs": results}, output, indent=1)
     if len(digests) != 1:
-        fail(f"the runs read {len(digests)} different GDS files")
+        fail(f"the runs read {len(digests)} different layouts")
     if failed:
         fail("a run's drc is not a pass")
 
