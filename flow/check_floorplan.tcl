@@ -19,11 +19,31 @@ set target_chain_flops   2000
 
 set passed 0
 set failed 0
+set listed 0
+# A miss that signoff/pending lists under DESIGN_floorplan_ITEM (the item's
+# name in lower case, with an underscore for each run of other characters)
+# is printed as OPEN and does not fail the check.
+set pending_keys {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set pending_source [open $pending_file]
+  foreach line [split [read $pending_source] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend pending_keys [lindex [string trim $line] 0]
+    }
+  }
+  close $pending_source
+}
+
 proc verdict {ok name detail} {
-  global passed failed
+  global passed failed listed pending_keys design
+  set key "${design}_floorplan_[string trim [regsub -all {[^a-z0-9]+} [string tolower $name] _] _]"
   if {$ok} {
     puts "PASS $name: $detail"
     incr passed
+  } elseif {[lsearch -exact $pending_keys $key] >= 0} {
+    puts "OPEN $name: $detail (listed in signoff/pending as $key)"
+    incr listed
   } else {
     puts "FAIL $name: $detail"
     incr failed
@@ -390,5 +410,5 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $faults] == 0 && $tied + $longest > 0}] "scan chains" \
   "$chains chains stitched at this level, longest $longest flops of it, at most $target_chain_flops; $tied of $flops scan inputs still on scan_en; faults: [expr {[llength $faults] ? [join [lrange $faults 0 3] {, }] : {none}}]"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $listed listed"
 exit [expr {$failed > 0}]

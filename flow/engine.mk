@@ -233,7 +233,7 @@ ENGINE_CHECKS := $(ENGINE_BUILD)/checks
 
 floorplan_check = $(ENGINE_RUN) env CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" \
   CHECK_SETTINGS=$(4) openroad -no_splash -exit flow/check_floorplan.tcl > $(5) 2>&1
-floorplan_verdict = grep -E '^(PASS|FAIL|[0-9]+ passed)' $(1)
+floorplan_verdict = grep -E '^(PASS|FAIL|OPEN|[0-9]+ passed)' $(1)
 
 .PHONY: floorplan-checks tile-check check-floorplan-fails
 
