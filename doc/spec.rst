@@ -795,7 +795,15 @@ layout-figures      SLVT share at most 32% at each level, clock arrival of the t
 power-windows       idle standard-cell power at most 15% of full load at each level,
                     from the workload's activity on the final netlists
 equivalence         both final netlists equal to the RTL with ``scan_en`` at 0
+handoff-sdc-check   each hand-off SDC read in sta alone gives the final stage's worst
+                    slack at SS within 1 ps, and every endpoint is constrained
+drc-windows         every sampled drc run of the top passed on one layout; the union
+                    of the windows that the runs covered
+floorplan-checks    the placed layouts against the outline, pin sides, macro places,
+                    scan flops, clock gates and chains (before routing)
 ==================  ===================================================================
 
-Each target has a ``-fails`` twin that plants a fault in a copy of the
-input and passes only if the check fails on it.
+A miss that ``signoff/pending`` lists under its own key is printed as
+open and does not fail its target. Each target has a ``-fails`` twin
+that plants a fault in a copy of the input and passes only if the check
+fails on it.

@@ -38,6 +38,15 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 08   fme_engine  route        +10.4      0         +10.4      0         0      15,015.6     109,934
 08   fme_engine  flat         +10.4      0         +7.4       -         -      -            -
 08   fme_engine  sign-off 2   +4.1       -         +10.0      0         0      14,660       109,934
+09   fme_tile    clock tree   +18.9      0         +8.2       -         -      2,212.8      12,092
+09   fme_tile    final        +23.9      0         +10.2      0         0      2,219.5      12,207
+09   fme_tile    sign-off     +28.4      -         +9.3       0         0      2,199.9      12,207
+09   fme_engine  placement    -          -         -          -         -      -            79,663
+09   fme_engine  clock tree   -14.1      -46.8     +8.0       -         -      13,438.6     85,792
+09   fme_engine  route        +10.0      0         +5.8       0         0      13,823.6     90,744
+09   fme_engine  final        +12.7      0         +12.3      0         0      13,889.1     91,867
+09   fme_engine  flat         +14.2      0         +10.2      -         -      -            -
+09   fme_engine  sign-off     +18.9      -         +11.7      0         0      13,534       91,867
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. The sign-off rows take the
@@ -56,3 +65,7 @@ The records are:
   checks of the final layouts
 - ``08-engine-whole-signoff.rst``: whole sign-off of the top, its three
   misses and SIGNOFF PASS
+- ``09-closure.rst``: scan order by clock tree, generator, spine, ECO
+  stage, DRC draws, and one signed-off ``make signoff`` of both levels
+- ``10-release.rst``: release 1.0 of the build of run 09, its release
+  sign-off and hand-off
