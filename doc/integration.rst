@@ -13,13 +13,11 @@ with the AXI4-Lite clock ``aclk`` at half that rate. The ports, registers
 and transfer rules are given in *Zlinka-FME engine interface*, and the
 design in the specification.
 
-Every figure below names the run that made it, either a run record in
-``runs/`` (run 07 or run 08) or ``make handoff`` on the build of a named
-commit. The
-layout is being closed again (scan order and clock tree), so the figures
-will change. The tables marked as generated are rewritten from the
-hand-off folder by ``make integration-tables`` after ``make handoff``, and
-the other figures are taken from the run records of the new build.
+Every figure below names the run that made it: run 09, the signed-off
+build of commit 069adf5, run 10, the release 1.0 of that build, or ``make
+handoff`` on that build. The tables marked as generated are rewritten from
+the hand-off folder by ``make integration-tables`` after ``make handoff``,
+and the other figures are taken from the run records.
 
 1 Views
 =======
@@ -120,15 +118,15 @@ the upper end of the range.
 ========  ======  =========  ===========  ==============  ==============  =====
 Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
 ========  ======  =========  ===========  ==============  ==============  =====
-``clk``   SS      389.4      401.6        377.5 to 622.2  392.7           395.6
-``clk``   TT      289.9      299.8        280.9 to 461.4  293.4           295.4
-``clk``   FF      233.8      241.8        226.2 to 367.6  236.9           238.4
-``aclk``  SS      405.7      404.8        401.8 to 407.0  404.8           none
-``aclk``  TT      299.3      299.1        296.8 to 301.4  299.1           none
-``aclk``  FF      236.7      237.0        234.8 to 240.3  237.0           none
+``clk``   SS      409.4      407.4        389.2 to 445.8  399.5           404.9
+``clk``   TT      306.9      304.1        288.3 to 335.8  297.5           302.0
+``clk``   FF      248.4      245.7        230.2 to 273.5  239.9           243.4
+``aclk``  SS      410.3      410.9        408.0 to 413.0  410.9           none
+``aclk``  TT      303.4      303.4        300.3 to 305.2  303.4           none
+``aclk``  FF      240.6      240.2        236.6 to 241.8  240.2           none
 ========  ======  =========  ===========  ==============  ==============  =====
 
-Source: ``make handoff`` on the build of commit adc077f, ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit 069adf5, ``fme_engine.clocks.txt``.
 
 .. end generated: engine-clocks
 
@@ -143,12 +141,12 @@ inside the top.
 ======  =========  ==============  ==============  ============================
 Corner  Reference  Port registers  Flops, range    Tile ``clk`` pins at the top
 ======  =========  ==============  ==============  ============================
-SS      158.6      154.9           151.7 to 161.5  253.3 to 259.4
-TT      114.4      111.0           108.4 to 117.6  187.7 to 198.6
-FF      89.8       86.5            83.9 to 93.6    150.3 to 165.1
+SS      159.4      154.5           152.1 to 161.5  257.5 to 263.4
+TT      114.9      110.7           108.6 to 118.0  196.2 to 202.7
+FF      90.1       86.4            83.6 to 94.0    160.1 to 168.7
 ======  =========  ==============  ==============  ============================
 
-Source: ``make handoff`` on the build of commit adc077f, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit 069adf5, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
 
 .. end generated: tile-clocks
 
@@ -215,17 +213,24 @@ output stream   clk    func   280 ps     300 ps      ``out_ready`` in, ``out_dat
                                                      ``out_valid``, ``out_last`` out
 core reset      clk    func   280 ps     none        ``rst_n``
 test on clk     clk    func   280 ps     300 ps      ``scan_en``, ``scan_in`` and ``scan_out``
-                                                     bits 0 to 29
+                                                     bits 0 to 29 (``scan_in`` 0 to 15
+                                                     for hold only, see below)
 AXI4-Lite       aclk   func   600 ps     600 ps      ``axil_*``, with ``axil_aresetn`` and
                                                      ``axil_irq``
 test on aclk    aclk   func   280 ps     300 ps      ``scan_in`` and ``scan_out`` bits 30 and 31
 every port      own    shift  1,000 ps   1,000 ps    as in functional mode
 ==============  =====  =====  =========  ==========  ==========================================
 
+In the functional mode ``scan_en`` is 0 and no register samples a scan
+input, so the links from ``scan_in`` 0 to 15 into the tiles are a false
+path for setup there (their hold stays checked; specification, section
+11). The chip may leave those inputs untimed for setup in its functional
+mode. The shift mode times them in full.
+
 Inside the top each tile port has 330 ps outside the tile in both modes,
 which the top's own flow meets. Flat timing across both levels met
-setup by +10.4 ps at SS and hold by +7.4 ps at FF at every tile port
-(run 08).
+setup by +24.1 ps at SS and hold by +17.3 ps at FF at every tile port, and
++14.2 ps and +10.2 ps over every register of the block (run 09).
 
 6 Power
 =======
@@ -238,13 +243,13 @@ straps under it, with no resistance of the chip's own grid or bumps.
 
 Static IR drop is at most 3% per rail across both levels, shared as listed
 below. Each SRAM is counted at 5 mW and each tile at its own run's
-10.96 mW.
+10.79 mW.
 
 =====  =========  ========  ======
 Level  Limit      Measured  Run
 =====  =========  ========  ======
-tile   0.4%       0.199%    07
-top    2.6%       1.27%     08
+tile   0.4%       0.235%    09
+top    2.6%       1.14%     09
 =====  =========  ========  ======
 
 The power on the bench's sustained workload is given below, at TT from the
@@ -255,11 +260,11 @@ sign-off's figure averages the whole workload run.
 =========================================  ===========  ===========  ======
 Figure                                     Full load    Idle         Run
 =========================================  ===========  ===========  ======
-standard cells of one tile                 11.937 mW    0.059 mW     07
-standard cells of the block                124.47 mW    7.92 mW      07
-idle share, tile and block                 -            0.50%,       08
-                                                        6.35%
-sign-off power of the top                  225.24 mW    -            08
+standard cells of one tile                 11.760 mW    0.056 mW     09
+the top's power-windows figure             122.39 mW    8.41 mW      09
+idle share, tile and top                   -            0.47%,       09
+                                                        6.87%
+sign-off power of the top                  223.42 mW    -            09
 SRAMs in the drop analysis                 12 x 5 mW    -            08
 =========================================  ===========  ===========  ======
 
@@ -291,31 +296,31 @@ top    1        ``clk`` (``u_tile0``)                 1,489
 top    2 to 13  ``clk`` (``u_tile1`` to ``u_tile6``)  1,489
 top    14       ``clk`` (``u_tile7``)                 1,489
 top    15       ``clk`` (``u_tile7``)                 1,489
-top    16       ``clk``                               1,465
-top    17       ``clk``                               1,465
-top    18       ``clk``                               1,465
-top    19       ``clk``                               1,465
-top    20       ``clk``                               1,465
-top    21       ``clk``                               1,465
-top    22       ``clk``                               1,465
-top    23       ``clk``                               1,465
-top    24       ``clk``                               1,465
-top    25       ``clk``                               1,465
-top    26       ``clk``                               1,465
-top    27       ``clk``                               1,465
-top    28       ``clk``                               1,465
-top    29       ``clk``                               1,457
+top    16       ``clk``                               1,489
+top    17       ``clk``                               1,489
+top    18       ``clk``                               1,489
+top    19       ``clk``                               1,489
+top    20       ``clk``                               1,489
+top    21       ``clk``                               1,489
+top    22       ``clk``                               1,489
+top    23       ``clk``                               1,489
+top    24       ``clk``                               1,489
+top    25       ``clk``                               1,489
+top    26       ``clk``                               1,489
+top    27       ``clk``                               1,489
+top    28       ``clk``                               1,489
+top    29       ``clk``                               1,480
 top    30       ``aclk``                              344
 top    31       ``aclk``                              343
 =====  =======  ====================================  =====
 
-Source: stitch lines of ``place.log`` of both levels in the build of commit adc077f.
+Source: stitch lines of ``place.log`` of both levels in the build of commit 069adf5.
 
 .. end generated: scan-chains
 
 The 34 chains of the scan simulation are the top's 32 and the tile's own
 two. Shift was checked only in static timing and in simulation without
-cell delays (run 07, run 08).
+cell delays (run 09).
 
 8 SRAMs
 =======
@@ -333,23 +338,25 @@ flanges (specification, section 8.2), every one R0 or mirrored.
 
 The following was not checked, or rests on a sample or an estimate.
 
-- The DRC deck drew 231 of the top's 1,152 windows (run 08) and 36 of
-  the tile's 42 (run 04), and the other windows were not checked.
+- The DRC deck draws 231 of the top's 1,152 windows a run. Five draws on
+  the layout of run 09 (the sign-off's own and seeds 1 to 4) found no
+  marker, and together they covered 386 windows that their files place
+  and up to 121 more over the tiles and SRAMs (run 09). The tile's deck drew 36 of its 42 windows (run 09).
+  The other windows were not checked.
 - The kit has no LVS deck and no antenna rules. LVS traced metal to the
   cells' pins without extracting devices.
 - Shift mode was timed statically and simulated without cell delays. In
   OpenSTA, a clock gate whose test enable is held at 1 passes no rising
-  edge, so ``fme_engine.shift.sdc`` in OpenSTA leaves 36,053 endpoints of
-  the top unconstrained and reads hold at +32.1 ps at SS, where the
-  flow's timer reads +25.2 ps (``make handoff-sdc-check`` on the build of
-  commit adc077f). Shift timing must be judged with a timer that passes
-  the clock through the open gates.
-- The spine registers of ``u_tile7`` stand 20.7 ps ahead of its port
-  registers, against the specification's 20 ps (run 08). Flat timing
-  meets at every tile port.
-- About 14,300 hold buffers sit on scan links of the top until the chains
-  are ordered by clock leaf (run 07).
-- 248 of 67,561 compare points of the monomial generator rest on random
+  edge, so ``fme_engine.shift.sdc`` in OpenSTA leaves 36,711 endpoints of
+  the top unconstrained and reads hold at +35.58 ps at SS, where the flow's timer reads +31.8 ps
+  (``make handoff-sdc-check``
+  on the build of commit 069adf5, run 10). Shift timing must be judged
+  with a timer that passes the clock through the open gates.
+- 56 of 68,566 compare points of the monomial generator rest on random
   simulation in the sign-off's check. The equivalence proof covers them
-  with ``scan_en`` at 0 and glitches unjudged (run 08).
+  with ``scan_en`` at 0 and glitches unjudged (run 09).
+- Three output-stream pins (``out_last``, ``out_ready``, ``out_valid``)
+  stand 0.2 um west of the tile row's east edge on the south edge, just
+  outside the span that the project's floorplan check gives the stream,
+  and are listed in ``signoff/pending``.
 - Figures through the SRAMs are estimates (section 8).
