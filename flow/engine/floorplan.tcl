@@ -212,7 +212,11 @@ proc port_names {pattern} {
   return [lmap port [get_ports $pattern] {get_full_name $port}]
 }
 
-set row_end [expr {$die_width - $row_x}]
+# The streams' regions end at the tile rows' placed edges
+set row_end 0.0
+dict for {number inst} $tiles {
+  set row_end [expr {max($row_end, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+}
 set_io_pin_constraint -pin_names [port_names {in_*}]  -region bottom:$engine_margin-$row_x
 set_io_pin_constraint -pin_names [port_names {out_*}] -region bottom:$row_end-[expr {$die_width - $engine_margin}]
 set_io_pin_constraint -pin_names [port_names {axil_* aclk}] -region left:*
