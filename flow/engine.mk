@@ -134,7 +134,7 @@ $(ENGINE_PICTURE): $(ENGINE_BUILD)/place/picture.sha256
 # ----------------------------------------------------------------------------
 # The tree builder reads copies of the tile's views whose clock tree path
 # arcs hold the mean arrival at the tile's port registers
-ENGINE_CTS_INPUTS := flow/engine/cts.tcl flow/engine/tile_insertion.tcl flow/common/scan_reorder.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) \
+ENGINE_CTS_INPUTS := flow/engine/cts.tcl flow/engine/feeder_gates.tcl flow/engine/tile_insertion.tcl flow/common/scan_reorder.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) \
   $(ENGINE_SDC) $(ENGINE_PLACED)
 ENGINE_CTS_TILE_VIEWS := $(ENGINE_BUILD)/cts/tile_views
 

@@ -30,6 +30,24 @@ foreach tile [get_cells -filter "ref_name == $engine_tile_master" *] {
   replace_cell [get_full_name $gate] $cts_tile_gate_cell
 }
 
+# Each feeder copies its shadow register into its active register bit for
+# bit, behind two clock gates. Built as one tree below each gate, the two
+# branches part at the gates and differ by up to 28 ps at FF, and the derate
+# on some 100 ps of unshared branch then asks for hold delay on every bit
+# (runs/09). Each gate is split into clones, one pair for each group of
+# nearby bits, and after the tree each active clone hangs on its shadow
+# clone's leaf, so that a bit's two registers part only at their pair.
+source flow/engine/feeder_gates.tcl
+set feeder_clones {}
+foreach shadow_gate [get_cells -hierarchical g_feeder*.u_feeder.u_shadow_gate.u_icg] {
+  set feeder [string range [get_full_name $shadow_gate] 0 end-[string length .u_shadow_gate.u_icg]]
+  lappend feeder_clones {*}[feeder_gates::split $feeder $cts_feeder_group]
+}
+puts "Feeder clock gate pairs: [llength $feeder_clones]"
+global_connect
+detailed_placement
+check_placement
+
 # The tiles enter by the mean arrival at their port registers, which the
 # views read here carry as their clock tree paths, so the spine registers are
 # balanced against the port registers behind the tile gates at the root.
@@ -41,31 +59,10 @@ clock_tree_synthesis \
   -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 
-# Each feeder copies its shadow register into its active register bit for
-# bit, behind two clock gates. The builder hangs the two gates on leaves
-# whose paths part near the root, and the derate on those unshared branches
-# then asks for hold delay on every bit. The active gate is moved to the
-# leaf net of the shadow gate beside it, so that both gated branches share
-# the whole tree above the gates. The output gate stays where the builder
-# put it: its registers drive a tile, and its branch is balanced against
-# the tile's port registers.
-set feeder_gates_moved 0
-foreach shadow_gate [get_cells -hierarchical g_feeder*.u_feeder.u_shadow_gate.u_icg] {
-  set feeder [string range [get_full_name $shadow_gate] 0 end-[string length .u_shadow_gate.u_icg]]
-  set block [ord::get_db_block]
-  set leaf [[[$block findInst [get_full_name $shadow_gate]] findITerm CLK] getNet]
-  set gate [$block findInst $feeder.u_active_gate.u_icg]
-  if {$gate eq "NULL"} {
-    error "cts: no clock gate $feeder.u_active_gate.u_icg"
-  }
-  set clock_input [$gate findITerm CLK]
-  if {[$clock_input getNet] ne $leaf} {
-    $clock_input disconnect
-    $clock_input connect $leaf
-    incr feeder_gates_moved
-  }
-}
-puts "Feeder clock gates moved to their shadow gate's leaf: $feeder_gates_moved"
+# The output gate stays where the builder put it: its registers drive a
+# tile, and its branch is balanced against the tile's port registers.
+puts "Feeder active clones moved to their shadow clone's leaf: [feeder_gates::pair_leaves $feeder_clones]"
+puts "Feeder clone buffers taken out: [feeder_gates::even_pairs $feeder_clones $cts_feeder_gate_cell]"
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -156,6 +156,10 @@ set cts_max_skew       20
 set cts_ndr            half
 set cts_tile_gate_cell ICGx4_ASAP7_75t_L
 
+# Feeder bits on one pair of clock gate clones, about one tree leaf
+set cts_feeder_group     24
+set cts_feeder_gate_cell ICGx5_ASAP7_75t_L
+
 # Delay stage at the root of the aclk tree, about 24 ps at SS
 set cts_delay_buffer   BUFx4_ASAP7_75t_L
 

@@ -1,0 +1,168 @@
+# ============================================================================
+# feeder_gates.tcl : feeder clock gates split into paired clones
+# ============================================================================
+
+namespace eval feeder_gates {}
+
+# Feeder bit pairs in groups of at most $size, by halving the longer side
+proc feeder_gates::groups {pairs size} {
+  if {[llength $pairs] <= $size} {
+    return [list $pairs]
+  }
+  set xs [lmap pair $pairs {lindex $pair 1}]
+  set ys [lmap pair $pairs {lindex $pair 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set key [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $key [lsort -integer -index 0 $pairs]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [feeder_gates::groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [feeder_gates::groups [lrange $sorted $half end] $size]]
+}
+
+# One clone of a gate, on the gate's inputs, driving its own clock net
+proc feeder_gates::clone {block gate name x y} {
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block $name.gclk]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return $net
+}
+
+# Removes a gate once its registers have moved to the clones
+proc feeder_gates::remove {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  odb::dbInst_destroy $gate
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Each feeder bit k copies shadow[k] into active[k]. The feeder's shadow and
+# active gates are replaced by clone pairs, one pair for each group of nearby
+# bits, so that the two gated branches of a bit part only at its pair.
+# Returns the pairs as {shadow_clone active_clone} instance names.
+proc feeder_gates::split {feeder size} {
+  set block [ord::get_db_block]
+  set shadow_gate [$block findInst $feeder.u_shadow_gate.u_icg]
+  set active_gate [$block findInst $feeder.u_active_gate.u_icg]
+  if {$shadow_gate eq "NULL" || $active_gate eq "NULL"} {
+    error "feeder_gates: no clock gates in $feeder"
+  }
+
+  set pairs {}
+  for {set bit 0} {true} {incr bit} {
+    set shadow [$block findInst "$feeder.shadow\[$bit\]\$_DFF_P_"]
+    set active [$block findInst "$feeder.active\[$bit\]\$_DFF_P_"]
+    if {$shadow eq "NULL" && $active eq "NULL"} {
+      break
+    }
+    if {$shadow eq "NULL" || $active eq "NULL"} {
+      error "feeder_gates: $feeder bit $bit has only one of its registers"
+    }
+    lassign [$shadow getLocation] shadow_x shadow_y
+    lassign [$active getLocation] active_x active_y
+    lappend pairs [list $bit [expr {($shadow_x + $active_x) / 2}] \
+      [expr {($shadow_y + $active_y) / 2}] $shadow $active]
+  }
+  foreach gate [list $shadow_gate $active_gate] {
+    set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$loads != [llength $pairs]} {
+      error "feeder_gates: [$gate getName] drives $loads registers, not [llength $pairs]"
+    }
+  }
+
+  set clones {}
+  set group_number 0
+  foreach group [feeder_gates::groups $pairs $size] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap pair $group {lindex $pair 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap pair $group {lindex $pair 2}]] / double([llength $group]))}]
+    set shadow_name "$feeder.u_shadow_gate.u_icg_$group_number"
+    set active_name "$feeder.u_active_gate.u_icg_$group_number"
+    set shadow_net [feeder_gates::clone $block $shadow_gate $shadow_name $x $y]
+    set active_net [feeder_gates::clone $block $active_gate $active_name $x $y]
+    foreach pair $group {
+      set clock [[lindex $pair 3] findITerm CLK]
+      $clock disconnect
+      $clock connect $shadow_net
+      set clock [[lindex $pair 4] findITerm CLK]
+      $clock disconnect
+      $clock connect $active_net
+    }
+    lappend clones [list $shadow_name $active_name]
+    incr group_number
+  }
+  feeder_gates::remove $shadow_gate
+  feeder_gates::remove $active_gate
+  return $clones
+}
+
+# Hangs each active clone on the clock net of its shadow clone
+proc feeder_gates::pair_leaves {clones} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pair $clones {
+    lassign $pair shadow_name active_name
+    set leaf [[[$block findInst $shadow_name] findITerm CLK] getNet]
+    set clock [[$block findInst $active_name] findITerm CLK]
+    if {[$clock getNet] ne $leaf} {
+      $clock disconnect
+      $clock connect $leaf
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# The builder sizes each clone and may buffer below it, each pair member
+# apart. Its buffers below the clones are taken out, and both members take
+# one cell, kept by dont_touch, so that a bit's two branches match.
+proc feeder_gates::even_pairs {clones master} {
+  set block [ord::get_db_block]
+  set removed 0
+  set names {}
+  foreach pair $clones {
+    foreach name $pair {
+      set net [[[$block findInst $name] findITerm GCLK] getNet]
+      while {true} {
+        set buffers {}
+        foreach iterm [$net getITerms] {
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+          }
+        }
+        if {[llength $buffers] == 0} {
+          break
+        }
+        foreach buffer $buffers {
+          set below [[$buffer findITerm Y] getNet]
+          foreach iterm [$below getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+              $iterm disconnect
+              $iterm connect $net
+            }
+          }
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $below
+          incr removed
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[$iterm getInst] ne [$block findInst $name] && ![string match SDF* $cell]} {
+          error "feeder_gates: $name drives $cell, not only registers"
+        }
+      }
+      replace_cell $name $master
+      lappend names $name
+    }
+  }
+  set_dont_touch [get_cells $names]
+  return $removed
+}
