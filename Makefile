@@ -18,6 +18,7 @@ include tools/equivalence.mk
 include scripts/gate_sims.mk
 include scripts/layout_figures.mk
 include scripts/flat_timing.mk
+include scripts/port_budget.mk
 include scripts/power.mk
 
 FORCE:
