@@ -36,25 +36,29 @@ set_load 5 [all_outputs]
 # Port budgets on clk
 # ----------------------------------------------------------------------------
 # The top keeps one register at each end of every path across the tile's
-# edge, and 330 ps of each cycle are spent outside the tile.
+# edge, and 330 ps of each cycle are spent outside the tile. The minimum
+# input delays are what the top delivers at FF (make port-budget, build of
+# 069adf5) less 8 ps, so that the tile pads hold only beyond that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Registered reset
 set_input_delay  {*}$outside -max 330 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$outside -min 15  [get_ports rst_n]
 
 # Coefficient broadcast
 set_input_delay  {*}$outside -max 330 [get_ports bc_*]
-set_input_delay  {*}$outside -min 0   [get_ports bc_*]
+set_input_delay  {*}$outside -min 10  [get_ports bc_*]
 
-# Operand lanes and reflection flags
+# Operand lanes and reflection flags. The top delivers 11.5 ps at the
+# least, and pads its few faster bits to the 12 ps taken here, so that the
+# eight tiles need not pad every lane.
 set_input_delay  {*}$outside -max 330 [get_ports op_*]
-set_input_delay  {*}$outside -min 0   [get_ports op_*]
+set_input_delay  {*}$outside -min 12  [get_ports op_*]
 
 # Write-back shift
 set_input_delay  {*}$outside -max 330 [get_ports cfg_*]
-set_input_delay  {*}$outside -min 0   [get_ports cfg_*]
+set_input_delay  {*}$outside -min 17  [get_ports cfg_*]
 
 # Write-back
 set_output_delay {*}$outside -max 330 [get_ports wb_*]
@@ -62,6 +66,7 @@ set_output_delay {*}$outside -min 0   [get_ports wb_*]
 
 # Scan chains
 set_input_delay  {*}$outside -max 330 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 8   [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set_output_delay {*}$outside -max 330 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

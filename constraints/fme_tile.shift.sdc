@@ -35,25 +35,26 @@ set_load 5 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets on clk
 # ----------------------------------------------------------------------------
-# The functional budgets of 330 ps each way hold in shift mode too
+# The functional budgets hold in shift mode too, the minimum input delays
+# included, since the same registers launch on the same tree
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Registered reset
 set_input_delay  {*}$outside -max 330 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$outside -min 15  [get_ports rst_n]
 
 # Coefficient broadcast
 set_input_delay  {*}$outside -max 330 [get_ports bc_*]
-set_input_delay  {*}$outside -min 0   [get_ports bc_*]
+set_input_delay  {*}$outside -min 10  [get_ports bc_*]
 
 # Operand lanes and reflection flags
 set_input_delay  {*}$outside -max 330 [get_ports op_*]
-set_input_delay  {*}$outside -min 0   [get_ports op_*]
+set_input_delay  {*}$outside -min 12  [get_ports op_*]
 
 # Write-back shift
 set_input_delay  {*}$outside -max 330 [get_ports cfg_*]
-set_input_delay  {*}$outside -min 0   [get_ports cfg_*]
+set_input_delay  {*}$outside -min 17  [get_ports cfg_*]
 
 # Write-back
 set_output_delay {*}$outside -max 330 [get_ports wb_*]
@@ -61,6 +62,7 @@ set_output_delay {*}$outside -min 0   [get_ports wb_*]
 
 # Scan chains
 set_input_delay  {*}$outside -max 330 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 8   [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set_output_delay {*}$outside -max 330 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

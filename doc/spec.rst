@@ -428,7 +428,7 @@ enable on ``scan_en`` and its enable ORed with the reset of its domain.
 Gate                  Count        Place         Enabled
 ====================  ===========  ============  =============================================
 tile clock            8            clock root    for 48 cycles after each beat's lane register
-operand feeder        8            feeder        while staging or selecting operands
+operand feeder        24           feeder        three a feeder, while staging or selecting operands
 coefficient path      1            spine centre  while a step command is in S3 to edge 3
 input stream buffer   1            west flange   while a beat is offered or held
 output stream buffer  1            east flange   while output words wait
@@ -439,6 +439,16 @@ The tile gates sit near the clock root, so the gated clock reaches each
 tile's port registers later than the spine registers that drive them. The
 clock tree balances the two, taking each tile's insertion delay from its
 timing view.
+
+Each feeder copies its shadow register into its active register bit for
+bit. In the layout its shadow and active gates are each split into 32
+clones, one pair for each group of at most 24 neighbouring bits
+(``flow/engine/feeder_gates.tcl``). The two clones of a pair share their
+gate's enable and test enable, stand side by side on one leaf of the tree,
+take the same cell and drive their bits' registers with no buffer between.
+A bit's copy therefore crosses no unshared clock branch but its two
+clones, and its hold needs no delay. Each clone passes exactly the edges
+of the gate that it copies.
 
 The tile gates and the local register gates open and close at fixed
 edges. Counted as in section 4.2 from the read of a beat at edge 0, and
@@ -696,6 +706,34 @@ holds at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at the slow
 and fast corners. Flat timing across both levels must show positive slack
 at every tile port in all eight instances. SLVT cells are at most 32% of
 each level, and LVT is unrestricted.
+
+For hold, each tile input has a minimum delay, counted like the maximum
+from the mean clock arrival at the tile's registers. It is the earliest
+arrival that the top delivers at the tile's pin at FF, less a margin of
+8 ps, and the tile pads hold only beyond it. The margin covers the 4 to
+6 ps by which flat timing reads hold inside a tile worse than the tile's
+own timing view, and the drift of the top's tree between builds. The
+delivered figures come from ``make port-budget`` on the build of commit
+069adf5 and are given in the following table.
+
+============  ======================  ==========  ================================
+Tile inputs   Delivered at FF, least  Min delay   Worst bit
+============  ======================  ==========  ================================
+rst_n         23.2 ps                 15 ps       ``u_tile0`` to ``u_tile7`` alike
+bc_*          18.4 ps                 10 ps       ``u_tile7/bc_valid``
+op_*          11.5 ps                 12 ps       ``u_tile3/op_data[58]``
+cfg_*         25.8 ps                 17 ps       \-
+scan_in*      16.7 ps                 8 ps        ``u_tile7/scan_in[0]``
+scan_en       held in each mode       0 ps        \-
+============  ======================  ==========  ================================
+
+The operand lanes are the one exception to the rule. Their least bits
+arrive 11.5 to 14.4 ps after the reference, most of them at ``u_tile3``
+and ``u_tile7``, and the median is 37.6 ps. Their minimum is set to 12 ps,
+and the top pads its few faster ``op_data`` bits up to it (with its own
+hold margin on top), since padding those there costs far less than
+padding all 120 lanes in each of eight tiles. Outputs keep a minimum delay
+of 0 ps.
 
 11 Scan
 =======
