@@ -30,6 +30,21 @@ proc layout_repair_settings {} {
   set_opt_config -close_reachable 1
 }
 
+# Hold repair pads only the ends under the margin. By default the router's
+# repair aims about twice the margin past every end it touches, and ends that
+# already met the margin took most of the hold buffers after the tree
+# (runs/11).
+proc layout_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Wire estimates on a placement foretell the extraction of the given rules,
+# so that the tree stage's hold repair sees the long nets that routing puts
+# on the upper layers
+proc layout_estimate_rules {rcx_rules} {
+  set_extraction_rules_file $rcx_rules
+}
+
 # ----------------------------------------------------------------------------
 # Routed design
 # ----------------------------------------------------------------------------
@@ -39,6 +54,7 @@ proc layout_repair_routed {rcx_rules setup_margin hold_margin route_args} {
   repair_routed_timing \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $rcx_rules] \
     -route_args $route_args
 }
