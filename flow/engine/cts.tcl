@@ -16,6 +16,10 @@ read_db $build/place/$design.odb
 source flow/engine/scenes.tcl
 read_modes
 set_wire_rc -clock -layer $engine_place_clock_layer
+
+# The tree stage's hold repair is meant to be the only one that pads real
+# misses, so its estimates foretell the routed extraction
+layout_estimate_rules $route_rcx_rules
 layout_repair_settings
 
 # ----------------------------------------------------------------------------
@@ -127,7 +131,7 @@ layout_repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 
 unset_dont_use $repair_hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin
+layout_repair_hold $cts_hold_margin
 detailed_placement
 check_placement
 global_connect

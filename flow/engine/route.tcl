@@ -39,7 +39,7 @@ report_stage_results global_route_first $build/route/global_first $start
 global_route -start_incremental
 layout_repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+layout_repair_hold $route_hold_margin
 detailed_placement
 check_placement
 global_connect

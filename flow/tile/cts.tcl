@@ -17,6 +17,10 @@ source flow/tile/scenes.tcl
 read_modes
 set_wire_rc -clock -layer $place_clock_layer
 
+# The tree stage's hold repair is meant to be the only one that pads real
+# misses, so its estimates foretell the routed extraction
+layout_estimate_rules $route_rcx_rules
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -61,7 +65,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # delay counts from the mean arrival, early, against its own register, late.
 # The kit's hold cells give that delay in less area than buffers.
 unset_dont_use $repair_hold_cells
-repair_timing -hold -hold_margin $cts_hold_margin
+layout_repair_hold $cts_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

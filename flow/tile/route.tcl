@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 layout_repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+layout_repair_hold $route_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
