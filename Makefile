@@ -163,6 +163,7 @@ signoff-engine: tile engine-final engine-abstract
 # mode with the port budgets resolved, for each level (scripts/handoff.mk)
 include scripts/handoff.mk
 include scripts/drc_windows.mk
+include scripts/hold_stages.mk
 
 # ============================================================================
 # Continuous integration

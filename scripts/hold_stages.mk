@@ -1,0 +1,28 @@
+# ============================================================================
+# hold_stages.mk : hold buffers by stage at both levels
+# ============================================================================
+# hold-stages reads the DEF of each stage from clock tree to final, at the
+# tile and at the top, and writes the counts to build/hold_stages. Another
+# build is read with HOLD_BUILD (its folders tile/ and engine/ as in build/).
+
+HOLD_BUILD   ?= build
+HOLD_OUT     ?= build/hold_stages
+HOLD_STAGES  := cts route eco final
+HOLD_COUNT   := $(or $(PYTHON_EXE),python3) scripts/hold_stages.py
+HOLD_DEFS     = $(foreach stage,$(HOLD_STAGES),tile:$(stage)=$(1)/tile/$(stage)/$(TILE_DESIGN).def) \
+                $(foreach stage,$(HOLD_STAGES),engine:$(stage)=$(1)/engine/$(stage)/$(ENGINE_DESIGN).def)
+
+.PHONY: hold-stages hold-stages-fails
+
+hold-stages:
+	$(HOLD_COUNT) --out $(HOLD_OUT)/summary.txt --list $(HOLD_OUT)/buffers.txt $(call HOLD_DEFS,$(HOLD_BUILD))
+
+# The count must fail on a stage DEF that lost its COMPONENTS section
+hold-stages-fails:
+	@rm -rf $(HOLD_OUT)/fault && mkdir -p $(HOLD_OUT)/fault
+	@sed '/^COMPONENTS /,/^END COMPONENTS/d' $(HOLD_BUILD)/tile/route/$(TILE_DESIGN).def \
+	  > $(HOLD_OUT)/fault/$(TILE_DESIGN).def
+	@if $(HOLD_COUNT) tile:cts=$(HOLD_BUILD)/tile/cts/$(TILE_DESIGN).def \
+	    tile:route=$(HOLD_OUT)/fault/$(TILE_DESIGN).def; then \
+	  echo "hold-stages-fails: the count passed a DEF without components"; exit 1; \
+	else echo "hold-stages-fails: failed as it should"; fi
