@@ -41,10 +41,12 @@ handoff-sdc-check:
 	$(call handoff_check,$(HANDOFF_CHECK))
 
 # The check must fail on a copy of the tile's functional SDC in which the
-# input budget of bc_valid grows from 330 to 660 ps, and on the project's
-# own SDC, which sources the sign-off's helper
-HANDOFF_FAILS   := $(HANDOFF_CHECK)/fails
-HANDOFF_BAD_SDC := $(HANDOFF_FAILS)/$(TILE_DESIGN).func.sdc
+# input budget of bc_valid grows from 330 to 660 ps, on the project's own
+# SDC, which sources the sign-off's helper, and on a shift copy for OpenSTA
+# with a false path that the shift SDC does not hold
+HANDOFF_FAILS     := $(HANDOFF_CHECK)/fails
+HANDOFF_BAD_SDC   := $(HANDOFF_FAILS)/$(TILE_DESIGN).func.sdc
+HANDOFF_BAD_SHIFT := $(HANDOFF_FAILS)/$(TILE_DESIGN).shift.sta.sdc
 
 handoff-sdc-check-fails:
 	@mkdir -p $(HANDOFF_FAILS)
@@ -64,7 +66,15 @@ handoff-sdc-check-fails:
 	@grep -E '^FAIL' $(HANDOFF_FAILS)/source.log
 	@grep -q '^FAIL $(TILE_DESIGN) func plain: .*sources a file' $(HANDOFF_FAILS)/source.log || \
 	  { echo "handoff-sdc-check-fails: no fault named for the sourced file"; exit 1; }
-	@echo "handoff-sdc-check-fails: the check failed on both bad inputs, as it must"
+	{ cat $(HANDOFF_BUILD)/$(TILE_DESIGN)/$(TILE_DESIGN).shift.sta.sdc; \
+	  echo 'set_false_path -from [get_ports {scan_in[0]}]'; } > $(HANDOFF_BAD_SHIFT)
+	@if $(call handoff_check,$(HANDOFF_FAILS)/copy,--level $(TILE_DESIGN) --mode shift \
+	  --sdc $(TILE_DESIGN).shift=$(HANDOFF_BAD_SHIFT)) > $(HANDOFF_FAILS)/copy.log 2>&1; then \
+	  cat $(HANDOFF_FAILS)/copy.log; echo "handoff-sdc-check-fails: the check passed a shift copy with a false path"; exit 1; fi
+	@grep -E '^FAIL' $(HANDOFF_FAILS)/copy.log
+	@grep -q '^FAIL $(TILE_DESIGN) shift copy: .*line not in $(TILE_DESIGN).shift.sdc: set_false_path' $(HANDOFF_FAILS)/copy.log || \
+	  { echo "handoff-sdc-check-fails: no fault named for the false path"; exit 1; }
+	@echo "handoff-sdc-check-fails: the check failed on all three bad inputs, as it must"
 
 # ----------------------------------------------------------------------------
 # Measured tables of the integration notes

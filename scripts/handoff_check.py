@@ -6,11 +6,15 @@
 
 Reads each level's hand-off SDC of each mode in sta, with the hand-off
 netlist and SS parasitics, and sets its worst setup and hold slack beside the
-final stage's report (SS for func, shift_SS for shift). A figure more than
-the tolerance away, an unconstrained endpoint, a line that still needs the
-sign-off's helper, an unread report or a failed session fails, unless
-signoff/pending holds the row DESIGN_handoff_MODE_ITEM (ITEM one of
-plain, setup, hold and constrained).
+final stage's report (SS for func, shift_SS for shift). Shift mode is read
+from the copy for OpenSTA (DESIGN.shift.sta.sdc), which must hold the shift
+SDC's lines but the case analysis of scan_en, in its place only case analysis
+of pins and clock gate test checks turned off. A figure more than the
+tolerance away, an unconstrained endpoint, a line that still needs the
+sign-off's helper, a copy that holds more than that, an unread report or a
+failed session fails, unless signoff/pending holds the row
+DESIGN_handoff_MODE_ITEM (ITEM one of plain, copy, setup, hold and
+constrained).
 """
 
 import argparse
@@ -24,6 +28,14 @@ from pathlib import Path
 SCRIPT = "scripts/handoff_check.tcl"
 LEVELS = {"fme_tile": "tile", "fme_engine": "engine"}
 SCENES = {"func": "SS", "shift": "shift_SS"}
+FILES = {"func": "{design}.func.sdc", "shift": "{design}.shift.sta.sdc"}
+
+# Lines by which the copy for OpenSTA holds scan_en in place of its port
+PORT_CASE = "set_case_analysis 1 [get_ports {scan_en}]"
+COPY_LINES = [
+    re.compile(r"^set_case_analysis 1 \[get_pins \{[^{}\s]+\}\]$"),
+    re.compile(r"^set_disable_timing -from CLK -to SE \[get_cells \{[^{}\s]+\}\]$"),
+]
 
 # Constructs that need a file or a variable outside the SDC
 NOT_PLAIN = [
@@ -87,6 +99,22 @@ def not_plain(sdc):
         for pattern, reason in NOT_PLAIN:
             if pattern.search(line):
                 faults.append(f"line {number} {reason}")
+    return faults
+
+
+def copy_faults(base, copy):
+    """Lines of the copy for OpenSTA beyond the shift SDC less its port case."""
+    constraints = lambda path: [line for line in path.read_text().splitlines()
+                                if line.strip() and not line.lstrip().startswith("#")]
+    expected = constraints(base)
+    if expected.count(PORT_CASE) != 1:
+        return [f"{base.name} holds no single case analysis of scan_en"]
+    expected.remove(PORT_CASE)
+    held = [line for line in constraints(copy) if not any(pattern.match(line) for pattern in COPY_LINES)]
+    if not any(COPY_LINES[0].match(line) for line in constraints(copy)):
+        return [f"{copy.name} holds scan_en at no pin"]
+    faults = [f"line not in {base.name}: {line}" for line in held if line not in expected]
+    faults += [f"line of {base.name} missing: {line}" for line in expected if line not in held]
     return faults
 
 
@@ -175,13 +203,14 @@ def main():
         for mode in arguments.mode or list(SCENES):
             name = f"{design} {mode}"
             key = f"{design}_handoff_{mode}"
-            sdc = Path(overrides.get(f"{design}.{mode}", level / f"{design}.{mode}.sdc"))
+            sdc = Path(overrides.get(f"{design}.{mode}", level / FILES[mode].format(design=design)))
             scene = SCENES[mode]
             output = arguments.out / f"{design}.{mode}"
             try:
                 if scene not in scenes:
                     raise ValueError(f"{report} has no {scene} row")
                 faults = not_plain(sdc)
+                copied = copy_faults(level / f"{design}.shift.sdc", sdc) if mode == "shift" else []
                 setup, hold = run_session(arguments, design, mode, sdc, spef, output)
                 count, others = unconstrained(output / "check_setup.rpt")
             except (OSError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
@@ -191,6 +220,9 @@ def main():
 
             verdict(not faults, f"{name} plain", f"{sdc.name} reads alone" if not faults
                     else f"{sdc.name}: {'; '.join(faults[:5])}", f"{key}_plain")
+            if mode == "shift":
+                verdict(not copied, f"{name} copy", f"{sdc.name} holds {design}.shift.sdc with scan_en at 1 on "
+                        "its loads" if not copied else f"{sdc.name}: {'; '.join(copied[:3])}", f"{key}_copy")
             flow_setup, flow_hold = scenes[scene]
             for check, timed, flow in (("setup", setup, flow_setup), ("hold", hold, flow_hold)):
                 gap = timed - flow

@@ -24,6 +24,8 @@ CONTENTS = [
     (r"(\w+)\.(SS|TT|FF)\.spef", "parasitics of the {level} extracted for {corner}"),
     (r"(\w+)\.func\.sdc", "constraints of the {level}, functional mode, budgets resolved"),
     (r"(\w+)\.shift\.sdc", "constraints of the {level}, scan shift mode, budgets resolved"),
+    (r"(\w+)\.shift\.sta\.sdc", "the same for OpenSTA, scan_en held at 1 on its loads other than "
+                              "the clock gates' test enables"),
     (r"(\w+)\.libraries\.txt", "Liberty files of the kit that the {level} is timed with, by corner"),
     (r"(\w+)\.clocks\.txt", "clock insertion delay of the {level} by clock, corner and sink group"),
 ]
