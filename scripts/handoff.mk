@@ -16,20 +16,27 @@ handoff_timing = $(2) THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) \
   HANDOFF_DIR=$(HANDOFF_BUILD)/$(if $(filter tile,$(1)),$(TILE_DESIGN),$(ENGINE_DESIGN)) \
   $(HANDOFF_RUN) $(PNR_RUN) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1
 
-.PHONY: handoff handoff-sdc-check handoff-sdc-check-fails
+.PHONY: handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # Layout, abstract, timing views, netlist, parasitics and constraints of each
-# level, one folder a level, and the manifest of both
+# level, one folder a level, and the manifest of both. A release hand-off
+# (HANDOFF_RELEASE=1) is refused before any view is written when a tracked
+# file differs from the commit, and any other such hand-off is flagged as
+# not a release in its manifest.
+HANDOFF_RELEASE  ?=
+HANDOFF_MANIFEST := python3 scripts/handoff_manifest.py $(if $(HANDOFF_RELEASE),--release)
+
 handoff: tile engine-final engine-abstract
+	$(HANDOFF_MANIFEST) --check $(HANDOFF_BUILD)
 	@rm -rf $(HANDOFF_BUILD) && mkdir -p $(HANDOFF_BUILD)/$(TILE_DESIGN) $(HANDOFF_BUILD)/$(ENGINE_DESIGN) $(HANDOFF_LOGS)
 	cp $(TILE_GDS) $(TILE_BUILD)/final/$(TILE_DESIGN).v $(TILE_VIEWS) $(HANDOFF_BUILD)/$(TILE_DESIGN)/
 	cp $(ENGINE_GDS) $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v $(ENGINE_VIEWS) $(HANDOFF_BUILD)/$(ENGINE_DESIGN)/
 	$(call handoff_timing,tile,$(TILE_ENV))
 	$(call handoff_timing,engine,$(ENGINE_TIMED_ENV))
-	python3 scripts/handoff_manifest.py $(HANDOFF_BUILD)
+	$(HANDOFF_MANIFEST) $(HANDOFF_BUILD)
 
 # ----------------------------------------------------------------------------
 # Constraints in sta against the flow's report
@@ -75,6 +82,24 @@ handoff-sdc-check-fails:
 	@grep -q '^FAIL $(TILE_DESIGN) shift copy: .*line not in $(TILE_DESIGN).shift.sdc: set_false_path' $(HANDOFF_FAILS)/copy.log || \
 	  { echo "handoff-sdc-check-fails: no fault named for the false path"; exit 1; }
 	@echo "handoff-sdc-check-fails: the check failed on all three bad inputs, as it must"
+
+# The release refusal must pass a clone of the commit and fail on the same
+# clone with one tracked file changed
+HANDOFF_CLONE := $(HANDOFF_FAILS)/repository
+
+handoff-release-fails:
+	@mkdir -p $(HANDOFF_FAILS) && rm -rf $(HANDOFF_CLONE)
+	git clone --quiet . $(HANDOFF_CLONE)
+	python3 scripts/handoff_manifest.py --release --check --repository $(HANDOFF_CLONE) $(HANDOFF_BUILD)
+	echo >> $(HANDOFF_CLONE)/README.rst
+	@if python3 scripts/handoff_manifest.py --release --check --repository $(HANDOFF_CLONE) $(HANDOFF_BUILD) \
+	  > $(HANDOFF_FAILS)/release.log 2>&1; then \
+	  cat $(HANDOFF_FAILS)/release.log; echo "handoff-release-fails: a changed tree passed as a release"; exit 1; fi
+	@cat $(HANDOFF_FAILS)/release.log
+	@grep -q '^FAIL manifest: a release hand-off needs every tracked file as committed' $(HANDOFF_FAILS)/release.log || \
+	  { echo "handoff-release-fails: no refusal named"; exit 1; }
+	@rm -rf $(HANDOFF_CLONE)
+	@echo "handoff-release-fails: the release refusal failed on a changed tree, as it must"
 
 # ----------------------------------------------------------------------------
 # Measured tables of the integration notes
