@@ -48,6 +48,9 @@ File                   Corners       Built from
 ``L.MODE.sdc``         all           the project's constraints as the final stage
                                      read them, written back with every port
                                      budget resolved
+``L.shift.sta.sdc``    all           ``L.shift.sdc`` with ``scan_en`` held at 1
+                                     on its loads other than the clock gates'
+                                     test enables, for OpenSTA (section 7)
 ``L.libraries.txt``    SS, TT, FF    the kit's Liberty files that the netlist and
                                      the SDC are timed with
 ``L.clocks.txt``       SS, TT, FF    clock arrival on the extracted wires
@@ -105,11 +108,10 @@ expected.
 The following table gives the clock arrival inside the top from its
 pins, in ps, as the mean of early and late arrival of the rising edge.
 Reference is the register that the port budgets count from (section 5).
-Flops are the top's
-own registers, port registers those that take an input port or drive an
-output port, and SRAMs the clock pins of the twelve SRAMs. The monomial
-generator's registers are delayed by 105 and 220 ps on purpose, which sets
-the upper end of the range.
+Flops are the top's own registers, port registers those that take an
+input port or drive an output port, and SRAMs the clock pins of the twelve
+SRAMs. Every register of the top, the monomial generator's included, sits
+on the balanced tree, and no branch is delayed on purpose.
 
 .. begin generated: engine-clocks
 
@@ -195,11 +197,24 @@ of its clock, which the SDC names with ``-reference_pin``. The constraints
 chose it, as the final stage read them, as the register nearest the mean
 clock arrival of the level's registers at every corner. That reading came
 before extraction, so the reference can stand a few picoseconds from the
-mean of the extracted layout (12 ps below it for ``clk`` at SS). Its
-arrival is the
-Reference column of section 3, and the chip's registers on these ports
-must see their clock at that time. Every input is driven by
-``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+mean of the extracted layout (the Reference and the Flops, mean columns
+of section 3). Its arrival is the Reference column of section 3, and the
+chip's registers on these ports must see their clock at that time. Every
+input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with
+5 fF.
+
+The flow's timer checks an output's setup against the early clock
+arrival at the reference register, and its hold against the late one,
+with the credit for the clock path that the output's own register shares
+with the reference. OpenSTA takes the late arrival for setup and the
+early one for hold, with no such credit, and so reads every output budget
+more loosely, by up to the reference's spread between early and late
+arrival. On ``scan_out[1]`` at SS it reads the reference at 439.4 ps
+against the flow's 379.4 ps and 12.0 ps of credit, and gives setup
++60.74 ps where the flow gives +12.74 ps (OpenSTA on the hand-off of the
+build of commit 069adf5, and that build's final report). A chip timed in
+OpenSTA against these constraints should keep that margin on the block's
+outputs.
 
 The external delays that the top assumes, on top of the reference
 arrival, are the following. Every minimum is 0 ps.
@@ -322,6 +337,16 @@ The 34 chains of the scan simulation are the top's 32 and the tile's own
 two. Shift was checked only in static timing and in simulation without
 cell delays (run 09).
 
+The ICG's Liberty view passes the rising clock edge by an arc without a
+condition, and the falling edge also by an arc under ``ENA + !ENA*SE``.
+OpenSTA drops the arc without a condition whenever that condition is 1,
+so with ``scan_en`` held at 1 on the port it passes no rising edge
+through the gates and leaves every register behind one untimed.
+``L.shift.sta.sdc`` therefore holds ``scan_en`` at 1 on each of its other
+loads (every scan flop's ``SE`` and, at the top, the tiles' ``scan_en``
+pins) and turns off the checks of the gates' test enables, as their
+constant does. Shift mode must be timed in OpenSTA from that file.
+
 8 SRAMs
 =======
 
@@ -345,13 +370,15 @@ The following was not checked, or rests on a sample or an estimate.
   The other windows were not checked.
 - The kit has no LVS deck and no antenna rules. LVS traced metal to the
   cells' pins without extracting devices.
-- Shift mode was timed statically and simulated without cell delays. In
-  OpenSTA, a clock gate whose test enable is held at 1 passes no rising
-  edge, so ``fme_engine.shift.sdc`` in OpenSTA leaves 36,711 endpoints of
-  the top unconstrained and reads hold at +35.58 ps at SS, where the flow's timer reads +31.8 ps
-  (``make handoff-sdc-check``
-  on the build of commit 069adf5, run 10). Shift timing must be judged
-  with a timer that passes the clock through the open gates.
+- Shift mode was timed statically and simulated without cell delays.
+  ``fme_engine.shift.sdc`` read alone in OpenSTA leaves 36,711 endpoints
+  of the top unconstrained and reads hold at +35.58 ps at SS, where the
+  flow's timer reads +31.8 ps (``make handoff-sdc-check`` on the build of
+  commit 069adf5, run 10), so OpenSTA must read ``fme_engine.shift.sta.sdc``
+  instead (section 7).
+- The top's functional SDC read in OpenSTA gives setup 1.65 ps better
+  than the flow's final report (run 10), because OpenSTA reads the output
+  budgets more loosely (section 5). It is listed in ``signoff/pending``.
 - 56 of 68,566 compare points of the monomial generator rest on random
   simulation in the sign-off's check. The equivalence proof covers them
   with ``scan_en`` at 0 and glitches unjudged (run 09).

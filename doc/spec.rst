@@ -796,7 +796,8 @@ power-windows       idle standard-cell power at most 15% of full load at each le
                     from the workload's activity on the final netlists
 equivalence         both final netlists equal to the RTL with ``scan_en`` at 0
 handoff-sdc-check   each hand-off SDC read in sta alone gives the final stage's worst
-                    slack at SS within 1 ps, and every endpoint is constrained
+                    slack at SS within 1 ps, and every endpoint is constrained (shift
+                    mode from its copy for OpenSTA)
 drc-windows         every sampled drc run of the top passed on one layout; the union
                     of the windows that the runs covered
 floorplan-checks    the placed layouts against the outline, pin sides, macro places,
