@@ -136,10 +136,11 @@ early: $(TILE_PLACED) $(ENGINE_PLACED)
 # ============================================================================
 .PHONY: own-checks own-checks-fails signoff
 
-own-checks: routed-checks flat-timing scan-sim reset-x-sim layout-figures power-windows
+own-checks: routed-checks flat-timing scan-sim reset-x-sim layout-figures power-windows \
+    port-budget hold-stages
 
 own-checks-fails: check-routed-fails flat-timing-fails scan-sim-fails reset-x-sim-fails \
-    layout-figures-fails power-windows-fails
+    layout-figures-fails power-windows-fails port-budget-fails hold-stages-fails
 
 # Every level to GDS, then the whole sign-off of each level, the own checks
 # and equivalence. The two sign-offs and the checks can run side by side

@@ -14,11 +14,11 @@ HOLD_DEFS     = $(foreach stage,$(HOLD_STAGES),tile:$(stage)=$(1)/tile/$(stage)/
 
 .PHONY: hold-stages hold-stages-fails
 
-hold-stages:
+hold-stages: $(TILE_FINAL) $(ENGINE_FINAL)
 	$(HOLD_COUNT) --out $(HOLD_OUT)/summary.txt --list $(HOLD_OUT)/buffers.txt $(call HOLD_DEFS,$(HOLD_BUILD))
 
 # The count must fail on a stage DEF that lost its COMPONENTS section
-hold-stages-fails:
+hold-stages-fails: $(TILE_FINAL)
 	@rm -rf $(HOLD_OUT)/fault && mkdir -p $(HOLD_OUT)/fault
 	@sed '/^COMPONENTS /,/^END COMPONENTS/d' $(HOLD_BUILD)/tile/route/$(TILE_DESIGN).def \
 	  > $(HOLD_OUT)/fault/$(TILE_DESIGN).def
