@@ -17,6 +17,10 @@ TILE_EQUIVALENCE_WALL     := 600
 ENGINE_EQUIVALENCE_DIR    := $(EQUIVALENCE_BUILD)/engine-$(ENGINE_EQUIVALENCE_STAGE)
 ENGINE_EQUIVALENCE_WALL   := 1800
 ENGINE_EQUIVALENCE_MACROS := $(ENGINE_SRAM_LIB) $(ENGINE_TILE_LIB)
+# The feeders' clock gate clones are joined back into their gates, where
+# their inputs agree (tools/equivalence.py)
+ENGINE_CLONE_PATTERN       := '^(.*\.u_(?:shadow|active)_gate\.u_icg)_[0-9]+$$'
+ENGINE_EQUIVALENCE_JOIN     = --join-clones $(ENGINE_CLONE_PATTERN) --liberty $(EQUIVALENCE_LIBS)
 
 ifeq ($(ENGINE_EQUIVALENCE_STAGE),final)
 ENGINE_EQUIVALENCE_NETLIST := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v
@@ -31,12 +35,12 @@ endif
 # proof runs in the real path of its folder with its inputs in in/. The scan
 # outputs leave both designs, and scan_en is held at 0.
 
-# $(call equivalence_setup,FOLDER,TOP,RTL,MACRO_LIBS,BLACKBOXES,NETLIST,CLOCKS,STAGES,WALL)
+# $(call equivalence_setup,FOLDER,TOP,RTL,MACRO_LIBS,BLACKBOXES,NETLIST,CLOCKS,STAGES,WALL,STRIP_FLAGS)
 equivalence_setup = rm -rf $(1) && mkdir -p $(1)/in && \
   $(SYNTH) ref --top $(2) $(foreach lib,$(EQUIVALENCE_LIBS) $(4),--lib $(lib)) \
     $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out \
     -o $(1)/in/$(2).ref.v --findings $(1)/in/$(2).findings $(3) > $(1)/reference.log 2>&1 && \
-  $(EQUIVALENCE_TOOL) strip $(6) $(1)/in/$(2).v --top $(2) --port scan_out && \
+  $(EQUIVALENCE_TOOL) strip $(6) $(1)/in/$(2).v --top $(2) --port scan_out $(10) && \
   cp -r $(8) $(1)/in/stages && \
   $(EQUIVALENCE_TOOL) job $(1)/job.yaml --top $(2) --reference in/$(2).ref.v --netlist in/$(2).v \
     --liberty $(EQUIVALENCE_LIBS) $(4) --clock $(7) --constant scan_en=0 --hints in/stages \
@@ -67,7 +71,7 @@ equivalence-tile: $(TILE_FINAL)
 	@$(call equivalence_run,$(TILE_EQUIVALENCE_DIR),tile $(TILE_EQUIVALENCE_NETLIST))
 
 equivalence-engine: $(ENGINE_EQUIVALENCE_NETLIST)
-	@$(call equivalence_setup,$(ENGINE_EQUIVALENCE_DIR),$(ENGINE_DESIGN),$(ENGINE_RTL),$(ENGINE_EQUIVALENCE_MACROS),$(TILE_DESIGN),$(ENGINE_EQUIVALENCE_NETLIST),clk aclk,$(ENGINE_BUILD)/synth/stages,$(ENGINE_EQUIVALENCE_WALL)) || \
+	@$(call equivalence_setup,$(ENGINE_EQUIVALENCE_DIR),$(ENGINE_DESIGN),$(ENGINE_RTL),$(ENGINE_EQUIVALENCE_MACROS),$(TILE_DESIGN),$(ENGINE_EQUIVALENCE_NETLIST),clk aclk,$(ENGINE_BUILD)/synth/stages,$(ENGINE_EQUIVALENCE_WALL),$(ENGINE_EQUIVALENCE_JOIN)) || \
 	  $(call equivalence_unset,$(ENGINE_EQUIVALENCE_DIR),engine $(ENGINE_EQUIVALENCE_NETLIST))
 	@$(call equivalence_run,$(ENGINE_EQUIVALENCE_DIR),engine $(ENGINE_EQUIVALENCE_NETLIST))
 
@@ -81,11 +85,14 @@ $(EQUIVALENCE_BUILD)/$(ENGINE_DESIGN).%.v: $(ENGINE_BUILD)/%/$(ENGINE_DESIGN).od
 # Planted fault
 # ----------------------------------------------------------------------------
 # The tile's final netlist with an AND2 before a multiplier flop turned into
-# an OR2 must end as not equivalent (exit 1), not merely undecided.
+# an OR2 must end as not equivalent (exit 1), not merely undecided. The top's
+# final netlist with one clock gate clone on another gate's enable must be
+# refused by the joining of the clones.
 EQUIVALENCE_FAILS := $(EQUIVALENCE_BUILD)/fails
 EQUIVALENCE_FAULT := $(EQUIVALENCE_BUILD)/$(TILE_DESIGN).fault.v
+EQUIVALENCE_CLONE_FAULT := $(EQUIVALENCE_BUILD)/$(ENGINE_DESIGN).clone_fault.v
 
-equivalence-fails: $(TILE_FINAL)
+equivalence-fails: $(TILE_FINAL) $(ENGINE_EQUIVALENCE_NETLIST)
 	@mkdir -p $(EQUIVALENCE_BUILD)
 	$(EQUIVALENCE_TOOL) fault $(TILE_EQUIVALENCE_NETLIST) $(EQUIVALENCE_FAULT) --register u_multiplier
 	@$(call equivalence_setup,$(EQUIVALENCE_FAILS),$(TILE_DESIGN),$(TILE_RTL),,,$(EQUIVALENCE_FAULT),clk,$(TILE_BUILD)/synth/stages,$(TILE_EQUIVALENCE_WALL))
@@ -94,3 +101,9 @@ equivalence-fails: $(TILE_FINAL)
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIVALENCE_FAILS)/eqcheck.out || \
 	  { echo "equivalence-fails: no difference reported"; exit 1; }
 	@echo "equivalence-fails: the check failed on the changed gate, as it must"
+	$(EQUIVALENCE_TOOL) clone-fault $(ENGINE_EQUIVALENCE_NETLIST) $(EQUIVALENCE_CLONE_FAULT) \
+	  --join-clones $(ENGINE_CLONE_PATTERN)
+	@if $(EQUIVALENCE_TOOL) strip $(EQUIVALENCE_CLONE_FAULT) $(EQUIVALENCE_BUILD)/joined.fault.v \
+	    --top $(ENGINE_DESIGN) $(ENGINE_EQUIVALENCE_JOIN); then \
+	  echo "equivalence-fails: clones with unequal enables were joined"; exit 1; \
+	else echo "equivalence-fails: clones with unequal enables were refused, as they must be"; fi

@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import gzip
+import itertools
 import re
 import sys
 from pathlib import Path
@@ -36,7 +38,151 @@ def strip_outputs(args):
             sys.exit("equivalence: no output declaration of %s" % name)
     ports_text = "module %s (%s);" % (args.top, ",\n    ".join(ports))
     text = text[:match.start()] + ports_text + text[match.end():]
+    if args.join_clones:
+        text = join_clones(text, args.join_clones, args.liberty)
     Path(args.output).write_text(text)
+
+
+# ----------------------------------------------------------------------------
+# Clock gate clones joined again
+# ----------------------------------------------------------------------------
+# The layout splits some clock gates into clones (flow/engine/feeder_gates.tcl),
+# which eqcheck leaves open. The clones of one gate are joined back into the
+# gate of the RTL before the proof, and only where each input of every clone
+# comes through buffers alone from the same net as in the first clone.
+def buffer_roots(text):
+    drivers = {}
+    for master, name, pins in CELL.findall(text):
+        if master.startswith("BUF"):
+            connections = dict((pin, net.strip()) for pin, net in PIN.findall(pins))
+            if "Y" in connections and "A" in connections:
+                drivers[connections["Y"]] = connections["A"]
+
+    def root(net):
+        seen = set()
+        while net in drivers:
+            if net in seen:
+                sys.exit("equivalence: buffer loop at %s" % net)
+            seen.add(net)
+            net = drivers[net]
+        return net
+    return root
+
+
+def cell_functions(liberty_files):
+    functions = {}
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as library:
+            cell = None
+            pin = None
+            for line in library:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin and cell not in functions:
+                    functions[cell] = (pin, match.group(1))
+    return functions
+
+
+# Two nets carry one function if their cones, cut at every cell without a
+# Liberty function, agree on all values of the nets where they are cut
+def same_function(text, functions, first, second, widest=16):
+    drivers = {}
+    for master, name, pins in CELL.findall(text):
+        if master in functions and not master.startswith(("ICG", "SDF", "DFF", "DHL", "DLL")):
+            connections = dict((pin, net.strip()) for pin, net in PIN.findall(pins))
+            output, function = functions[master]
+            if output in connections:
+                drivers[connections[output]] = (function, connections)
+
+    support = []
+
+    def collect(net, seen):
+        if net in seen:
+            return
+        seen.add(net)
+        if net in drivers:
+            for pin, source in drivers[net][1].items():
+                if re.search(r"\b%s\b" % pin, drivers[net][0]):
+                    collect(source, seen)
+        elif net not in support:
+            support.append(net)
+    collect(first, set())
+    collect(second, set())
+    if len(support) > widest:
+        return False
+
+    def value(net, values):
+        if net not in drivers:
+            return values[net]
+        function, connections = drivers[net]
+        expression = re.sub(r"\b(\w+)\b", lambda pin: "v[%r]" % pin.group(1)
+                            if pin.group(1) in connections else pin.group(1), function)
+        expression = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+        inputs = dict((pin, value(source, values)) for pin, source in connections.items()
+                      if re.search(r"\b%s\b" % pin, function))
+        return eval(expression, {}, {"v": inputs})
+
+    for bits in itertools.product((False, True), repeat=len(support)):
+        values = dict(zip(support, bits))
+        if value(first, values) != value(second, values):
+            return False
+    return True
+
+
+def join_clones(text, pattern, liberty_files):
+    clone = re.compile(pattern)
+    root = buffer_roots(text)
+    functions = cell_functions(liberty_files)
+    groups = {}
+    for cell in CELL.finditer(text):
+        master, name, pins = cell.groups()
+        match = clone.match(name.strip())
+        if match:
+            groups.setdefault(match.group(1), []).append(
+                (cell, master, dict((pin, net.strip()) for pin, net in PIN.findall(pins))))
+    if not groups:
+        sys.exit("equivalence: no clock gate clone matches %s" % pattern)
+
+    renames = {}
+    removed = []
+    for gate, clones in sorted(groups.items()):
+        first = clones[0][2]
+        for cell, master, pins in clones:
+            if master != clones[0][1]:
+                sys.exit("equivalence: clone %s is a %s, not a %s" % (cell.group(2).strip(), master, clones[0][1]))
+            for pin in ("CLK", "ENA", "SE"):
+                ours, theirs = root(pins.get(pin, "")), root(first.get(pin, ""))
+                if ours != theirs and (pin == "CLK" or not same_function(text, functions, ours, theirs)):
+                    sys.exit("equivalence: clone %s takes %s from %s, not from %s" % (
+                        cell.group(2).strip(), pin, ours, theirs))
+        for cell, master, pins in clones[1:]:
+            renames[pins["GCLK"]] = first["GCLK"]
+            removed.append(cell.span())
+        renames[clones[0][0].group(2).strip()] = gate
+
+    for start, end in sorted(removed, reverse=True):
+        text = text[:start] + text[end:]
+
+    def rename(match):
+        net = match.group(2).strip()
+        if net in renames:
+            return ".%s(%s )" % (match.group(1), renames[net])
+        return match.group(0)
+    text = PIN.sub(rename, text)
+    for old, new in renames.items():
+        if not old.endswith("gclk"):
+            text = text.replace(" %s " % old, " %s " % new, 1)
+    print("equivalence: %d clock gate clones joined into %d gates" % (
+        sum(len(clones) for clones in groups.values()), len(groups)))
+    return text
 
 
 # ----------------------------------------------------------------------------
@@ -104,6 +250,27 @@ def write_job(args):
     Path(args.output).write_text("\n".join(lines) + "\n")
 
 
+# The second clone of the first gate that --join-clones matches takes its
+# enable from the first clone of another gate
+def plant_clone_fault(args):
+    text = Path(args.netlist).read_text()
+    clone = re.compile(args.join_clones)
+    groups = {}
+    for cell in CELL.finditer(text):
+        match = clone.match(cell.group(2).strip())
+        if match:
+            groups.setdefault(match.group(1), []).append(cell)
+    gates = sorted(groups)
+    if len(gates) < 2 or len(groups[gates[0]]) < 2:
+        sys.exit("equivalence: too few clock gate clones to plant a fault")
+    victim = groups[gates[0]][1]
+    enable = dict(PIN.findall(groups[gates[1]][0].group(3)))["ENA"].strip()
+    pins = re.sub(r"\.ENA\([^()]*\)", ".ENA(%s )" % enable, victim.group(3), count=1)
+    start, end = victim.span(3)
+    Path(args.output).write_text(text[:start] + pins + text[end:])
+    print("equivalence fault: %s takes ENA from %s" % (victim.group(2).strip(), enable))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -113,6 +280,8 @@ def main():
     strip.add_argument("output")
     strip.add_argument("--top", required=True)
     strip.add_argument("--port", action="append", default=[])
+    strip.add_argument("--join-clones", metavar="PATTERN")
+    strip.add_argument("--liberty", nargs="*", default=[])
     strip.set_defaults(run=strip_outputs)
 
     fault = commands.add_parser("fault")
@@ -120,6 +289,12 @@ def main():
     fault.add_argument("output")
     fault.add_argument("--register", required=True)
     fault.set_defaults(run=plant_fault)
+
+    clone_fault = commands.add_parser("clone-fault")
+    clone_fault.add_argument("netlist")
+    clone_fault.add_argument("output")
+    clone_fault.add_argument("--join-clones", required=True, metavar="PATTERN")
+    clone_fault.set_defaults(run=plant_clone_fault)
 
     job = commands.add_parser("job")
     job.add_argument("output")
