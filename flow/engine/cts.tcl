@@ -66,11 +66,17 @@ set_propagated_clock [all_clocks]
 # The output gate stays where the builder put it: its registers drive a
 # tile, and its branch is balanced against the tile's port registers.
 puts "Feeder active clones moved to their shadow clone's leaf: [feeder_gates::pair_leaves $feeder_clones]"
-puts "Feeder clone buffers taken out: [feeder_gates::even_pairs $feeder_clones $cts_feeder_gate_cell]"
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_modes
+estimate_parasitics -placement
+
+set feeder_planned [feeder_gates::arrivals $feeder_clones SS]
+puts "Feeder clone buffers taken out: [feeder_gates::even_pairs $feeder_clones $cts_feeder_gate_cell]"
+estimate_parasitics -placement
+set feeder_built [feeder_gates::arrivals $feeder_clones SS]
+puts "Feeder clone pairs given a buffer above: [feeder_gates::restore $feeder_clones $feeder_planned $feeder_built $cts_delay_buffer $cts_feeder_least_loss]"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

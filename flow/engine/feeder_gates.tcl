@@ -122,11 +122,10 @@ proc feeder_gates::pair_leaves {clones} {
 
 # The builder sizes each clone and may buffer below it, each pair member
 # apart. Its buffers below the clones are taken out, and both members take
-# one cell, kept by dont_touch, so that a bit's two branches match.
+# one cell, so that a bit's two branches match.
 proc feeder_gates::even_pairs {clones master} {
   set block [ord::get_db_block]
   set removed 0
-  set names {}
   foreach pair $clones {
     foreach name $pair {
       set net [[[$block findInst $name] findITerm GCLK] getNet]
@@ -160,9 +159,85 @@ proc feeder_gates::even_pairs {clones master} {
         }
       }
       replace_cell $name $master
-      lappend names $name
     }
   }
-  set_dont_touch [get_cells $names]
   return $removed
+}
+
+# Late clock arrival at the first register of each clone, in one scene
+proc feeder_gates::arrivals {clones scene} {
+  set block [ord::get_db_block]
+  set times [dict create]
+  foreach pair $clones {
+    foreach name $pair {
+      set pin ""
+      set nets [list [[[$block findInst $name] findITerm GCLK] getNet]]
+      while {$pin eq "" && [llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
+            set pin "[$inst getName]/CLK"
+            break
+          }
+          if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      if {$pin eq ""} {
+        error "feeder_gates: $name clocks no register"
+      }
+      set pin [string map {[ \\[ ] \\]} $pin]
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+      if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "feeder_gates: no clock arrival at $pin"
+      }
+      dict set times $name $late
+    }
+  }
+  return $times
+}
+
+# Taking out the builder's buffers below a clone makes its registers early
+# against the tree that was balanced for them. Where a pair lost more than
+# half a buffer on average, one buffer goes in above both clones, so that
+# the pair keeps one clock net and its registers their planned arrival.
+# Every clone is then kept by dont_touch, so that repair sizes no member of
+# a pair alone.
+proc feeder_gates::restore {clones planned built buffer_cell least_loss} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set inserted 0
+  foreach pair $clones {
+    lassign $pair shadow_name active_name
+    set loss [expr {([dict get $planned $shadow_name] + [dict get $planned $active_name] \
+      - [dict get $built $shadow_name] - [dict get $built $active_name]) / 2.0}]
+    if {$loss < $least_loss} {
+      continue
+    }
+    set shadow [$block findInst $shadow_name]
+    set active [$block findInst $active_name]
+    set leaf [[$shadow findITerm CLK] getNet]
+    set buffer [odb::dbInst_create $block $master ${shadow_name}_clock]
+    set net [odb::dbNet_create $block ${shadow_name}_clock.y]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    foreach gate [list $shadow $active] {
+      set clock [$gate findITerm CLK]
+      $clock disconnect
+      $clock connect $net
+    }
+    lassign [$shadow getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr inserted
+  }
+  foreach pair $clones {
+    foreach name $pair {
+      [$block findInst $name] setDoNotTouch 1
+    }
+  }
+  return $inserted
 }

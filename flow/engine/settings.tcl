@@ -160,6 +160,10 @@ set cts_tile_gate_cell ICGx4_ASAP7_75t_L
 set cts_feeder_group     24
 set cts_feeder_gate_cell ICGx5_ASAP7_75t_L
 
+# Arrival lost by a clone pair, in ps at SS, past which it gets a buffer:
+# half the delay of the delay buffer below
+set cts_feeder_least_loss 11
+
 # Delay stage at the root of the aclk tree, about 24 ps at SS
 set cts_delay_buffer   BUFx4_ASAP7_75t_L
 
