@@ -49,12 +49,18 @@ proc layout_estimate_rules {rcx_rules} {
 # Routed design
 # ----------------------------------------------------------------------------
 # Rounds of repair on extracted wires, each routed again and kept only if it
-# gains; late long nets first move to faster layers
-proc layout_repair_routed {rcx_rules setup_margin hold_margin route_args} {
+# gains; late long nets first move to faster layers. With exact extraction
+# every net is priced in full, as in the final stage, rather than the nets
+# near the limits and a sample.
+proc layout_repair_routed {rcx_rules setup_margin hold_margin route_args {exact_extraction 0}} {
+  set extract_args [list -ext_model_file $rcx_rules]
+  if {$exact_extraction} {
+    lappend extract_args -exact
+  }
   repair_routed_timing \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -hold_args [list -hold_missed_only] \
-    -extract_args [list -ext_model_file $rcx_rules] \
+    -extract_args $extract_args \
     -route_args $route_args
 }
