@@ -59,7 +59,9 @@ if {[llength $edits] > 0} {
 # repair on the extracted wires follow, each routed again.
 extract_parasitics -for_timing -ext_model_file $route_rcx_rules
 set_thread_count $::env(ROUTE_THREADS)
-layout_repair_routed $route_rcx_rules $route_setup_margin $route_hold_margin $route_args
+# Exact extraction, since the selective one read a generator path 9.5 ps
+# better than the final stage did (-0.9 ps at SS in the build of f1cd2f0)
+layout_repair_routed $route_rcx_rules $route_setup_margin $route_hold_margin $route_args 1
 set_thread_count $::env(THREADS)
 
 # With nothing routed again the wires are those of the route stage, and so
