@@ -86,8 +86,9 @@ $(EQUIVALENCE_BUILD)/$(ENGINE_DESIGN).%.v: $(ENGINE_BUILD)/%/$(ENGINE_DESIGN).od
 # ----------------------------------------------------------------------------
 # The tile's final netlist with an AND2 before a multiplier flop turned into
 # an OR2 must end as not equivalent (exit 1), not merely undecided. The top's
-# final netlist with one clock gate clone on another gate's enable must be
-# refused by the joining of the clones.
+# final netlist with one clock gate clone on another gate's enable, on
+# another gate's clock or with another test enable must be refused by the
+# joining of the clones.
 EQUIVALENCE_FAILS := $(EQUIVALENCE_BUILD)/fails
 EQUIVALENCE_FAULT := $(EQUIVALENCE_BUILD)/$(TILE_DESIGN).fault.v
 EQUIVALENCE_CLONE_FAULT := $(EQUIVALENCE_BUILD)/$(ENGINE_DESIGN).clone_fault.v
@@ -101,9 +102,12 @@ equivalence-fails: $(TILE_FINAL) $(ENGINE_EQUIVALENCE_NETLIST)
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIVALENCE_FAILS)/eqcheck.out || \
 	  { echo "equivalence-fails: no difference reported"; exit 1; }
 	@echo "equivalence-fails: the check failed on the changed gate, as it must"
-	$(EQUIVALENCE_TOOL) clone-fault $(ENGINE_EQUIVALENCE_NETLIST) $(EQUIVALENCE_CLONE_FAULT) \
-	  --join-clones $(ENGINE_CLONE_PATTERN)
-	@if $(EQUIVALENCE_TOOL) strip $(EQUIVALENCE_CLONE_FAULT) $(EQUIVALENCE_BUILD)/joined.fault.v \
-	    --top $(ENGINE_DESIGN) $(ENGINE_EQUIVALENCE_JOIN); then \
-	  echo "equivalence-fails: clones with unequal enables were joined"; exit 1; \
-	else echo "equivalence-fails: clones with unequal enables were refused, as they must be"; fi
+	@for fault in ENA:ENA CLK:GCLK SE:ENA; do \
+	  $(EQUIVALENCE_TOOL) clone-fault $(ENGINE_EQUIVALENCE_NETLIST) $(EQUIVALENCE_CLONE_FAULT) \
+	    --join-clones $(ENGINE_CLONE_PATTERN) --pin $${fault%:*} --source $${fault#*:} || exit 1; \
+	  if $(EQUIVALENCE_TOOL) strip $(EQUIVALENCE_CLONE_FAULT) $(EQUIVALENCE_BUILD)/joined.fault.v \
+	      --top $(ENGINE_DESIGN) $(ENGINE_EQUIVALENCE_JOIN); then \
+	    echo "equivalence-fails: clones with unequal $${fault%:*} were joined"; exit 1; \
+	  fi; \
+	  echo "equivalence-fails: clones with unequal $${fault%:*} were refused, as they must be"; \
+	done

@@ -251,7 +251,7 @@ def write_job(args):
 
 
 # The second clone of the first gate that --join-clones matches takes its
-# enable from the first clone of another gate
+# pin --pin from the pin --source of the first clone of another gate
 def plant_clone_fault(args):
     text = Path(args.netlist).read_text()
     clone = re.compile(args.join_clones)
@@ -264,11 +264,14 @@ def plant_clone_fault(args):
     if len(gates) < 2 or len(groups[gates[0]]) < 2:
         sys.exit("equivalence: too few clock gate clones to plant a fault")
     victim = groups[gates[0]][1]
-    enable = dict(PIN.findall(groups[gates[1]][0].group(3)))["ENA"].strip()
-    pins = re.sub(r"\.ENA\([^()]*\)", ".ENA(%s )" % enable, victim.group(3), count=1)
+    source = dict(PIN.findall(groups[gates[1]][0].group(3)))[args.source].strip()
+    pins, count = re.subn(r"\.%s\([^()]*\)" % args.pin, lambda match: ".%s(%s )" % (args.pin, source),
+                          victim.group(3), count=1)
+    if count != 1:
+        sys.exit("equivalence: clone %s has no pin %s" % (victim.group(2).strip(), args.pin))
     start, end = victim.span(3)
     Path(args.output).write_text(text[:start] + pins + text[end:])
-    print("equivalence fault: %s takes ENA from %s" % (victim.group(2).strip(), enable))
+    print("equivalence fault: %s takes %s from %s" % (victim.group(2).strip(), args.pin, source))
 
 
 def main():
@@ -294,6 +297,8 @@ def main():
     clone_fault.add_argument("netlist")
     clone_fault.add_argument("output")
     clone_fault.add_argument("--join-clones", required=True, metavar="PATTERN")
+    clone_fault.add_argument("--pin", choices=("CLK", "ENA", "SE"), required=True)
+    clone_fault.add_argument("--source", choices=("CLK", "ENA", "SE", "GCLK"), required=True)
     clone_fault.set_defaults(run=plant_clone_fault)
 
     job = commands.add_parser("job")
