@@ -447,8 +447,12 @@ clones, one pair for each group of at most 24 neighbouring bits
 gate's enable and test enable, stand side by side on one leaf of the tree,
 take the same cell and drive their bits' registers with no buffer between.
 A bit's copy therefore crosses no unshared clock branch but its two
-clones, and its hold needs no delay. Each clone passes exactly the edges
-of the gate that it copies.
+clones, and its hold needs little or no delay. Where taking out the
+builder's buffers below a pair made its registers more than 11 ps early at
+SS against the balanced tree, one buffer goes in above both clones. Each
+clone passes exactly the edges of the gate that it copies. The table above
+counts the gates of the RTL; the layout holds 512 clones of the feeders'
+shadow and active gates besides their 8 output gates.
 
 The tile gates and the local register gates open and close at fixed
 edges. Counted as in section 4.2 from the read of a beat at edge 0, and
