@@ -15,7 +15,10 @@ cases through it and reported only faults that a failing case shows. A
 second reading of the plan and the requirements added cases C1 to C5. The
 plan was corrected before the RTL was written, and the specification
 (``doc/spec.rst``) and the interface (``doc/interface.rst``) carry the
-corrected rules.
+corrected rules. The layout change of run 11, which splits the feeders'
+shadow and active clock gates into clone pairs (specification section
+5.4), was read against the requirements and the specification by a reader
+with no part in it, which added cases L1 to L4.
 
 2 Findings
 ==========
@@ -118,6 +121,26 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - medium
      - Each tile counts at the full-load power of its own run, and the mesh over the tile rows is sized for it.
      - sign-off ``ir`` of ``fme_engine``, with the tile current from the tile's run, and ``make power-windows`` for the tile's full-load power
+   * - L1
+     - With the clones the feeders' gating point moves below their trees: 568 ungated tree buffers and 590 ungated gate clock pins against 387 and 94, which was estimated at 3 to 5 mW more idle power at the top.
+     - medium
+     - None in the design. Idle power is measured on the layout with the clones and must stay within 15% of full load (section 5.4).
+     - ``make power-windows`` on the build of run 11
+   * - L2
+     - The copy from shadow to active still took hold buffers on 31 of 4,800 bits, where a pair's two clones parted by a few ps after legalizing and routing.
+     - low
+     - The specification says the copy needs little or no hold delay, and the hold buffers on the active registers are counted in each build.
+     - ``make hold-stages`` (kind ``feeder_active``), run 11
+   * - L3
+     - A joining of the clones that checked only the enable would pass a clone moved onto another gate's clock or given another test enable.
+     - medium
+     - The joining checks clock, enable and test enable of every clone, and its failing-input target plants each of the three faults.
+     - ``make equivalence-fails``
+   * - L4
+     - No run times the test enable of the 512 clones: the functional mode holds ``scan_en`` and the shift mode turns the gates' test-enable checks off.
+     - low
+     - None. The margin at the shift rate of 200 MHz is large, and the item is listed open with the scan simulation that runs without cell delays.
+     - not covered (listed open)
 
 3 Figures found in agreement
 ============================
