@@ -8,7 +8,9 @@ FLAT_ENGINE_SPEF    := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).spef
 FLAT_TILE_NETLIST   := $(TILE_BUILD)/final/$(TILE_DESIGN).v
 FLAT_TILE_SPEF      := $(TILE_BUILD)/final/$(TILE_DESIGN).spef
 FLAT_TILE_REPORT    := $(TILE_BUILD)/final/$(TILE_DESIGN).final.rpt
-FLAT_MODES          := func=$(ENGINE_SDC) shift=$(ENGINE_SHIFT_SDC)
+FLAT_REFERENCE      := $(FLAT_BUILD)/reference.txt
+FLAT_SDC_DIR        := $(FLAT_BUILD)/sdc
+FLAT_MODES          := func=$(FLAT_SDC_DIR)/$(ENGINE_DESIGN).func.sdc shift=$(FLAT_SDC_DIR)/$(ENGINE_DESIGN).shift.sdc
 FLAT_CORNERS        := SS FF
 FLAT_THREADS        := 4
 
@@ -20,8 +22,21 @@ flat_timing = python3 scripts/flat_timing.py --run "$(PNR_RUN)" --out $(1) \
 
 .PHONY: flat-timing flat-timing-fails
 
-flat-timing: $(ENGINE_FINAL) $(TILE_FINAL)
+flat-timing: $(ENGINE_FINAL) $(TILE_FINAL) $(FLAT_REFERENCE)
 	$(call flat_timing,$(FLAT_BUILD),$(FLAT_MODES),$(FLAT_CORNERS))
+
+# The top's budgets count from the register nearest the mean clock arrival.
+# Read flat, that mean would also take in the tiles' registers and pick
+# another register (13.7 ps earlier at SS in the build of 5d911e6), so the
+# flat sessions read copies of the constraints that name the reference pins
+# of the top's own reading, with the tiles as views.
+$(FLAT_REFERENCE): scripts/flat_reference.tcl $(ENGINE_FINAL) $(ENGINE_SDC) $(ENGINE_SHIFT_SDC)
+	@mkdir -p $(FLAT_SDC_DIR)
+	$(ENGINE_TIMED_ENV) FLAT_REFERENCE=$@ $(ENGINE_RUN) $(PNR_RUN) scripts/flat_reference.tcl \
+	  > $(FLAT_BUILD)/reference.log 2>&1 || { tail -5 $(FLAT_BUILD)/reference.log; exit 1; }
+	python3 scripts/flat_sdc.py --reference $@ \
+	  func=$(ENGINE_SDC)=$(FLAT_SDC_DIR)/$(ENGINE_DESIGN).func.sdc \
+	  shift=$(ENGINE_SHIFT_SDC)=$(FLAT_SDC_DIR)/$(ENGINE_DESIGN).shift.sdc
 
 # The check must fail on two bad inputs, each timed in functional mode at SS
 # alone: u_tile5 given the first half of the tile's SPEF, cut at a net, and
