@@ -17,10 +17,6 @@ source flow/tile/scenes.tcl
 read_modes
 set_wire_rc -clock -layer $place_clock_layer
 
-# The tree stage's hold repair is meant to be the only one that pads real
-# misses, so its estimates foretell the routed extraction
-layout_estimate_rules $route_rcx_rules
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
