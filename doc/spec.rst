@@ -826,7 +826,8 @@ routed-checks       no router marker, no gcell edge short of tracks, and no nega
                     WNS in any scene of either level's final report
 flat-timing         the top with every tile's final netlist and SPEF, one mode and
                     corner a session: setup at SS, hold at SS and FF, and the slack at
-                    every tile port of all eight instances
+                    every tile port of all eight instances; the budgets count from the
+                    reference registers of the top's own reading with the tiles as views
 scan-sim            a pseudo-random sequence through every chain of both levels, each
                     of the length that its stitch gives, inverted at odd lengths
 reset-x-sim         both final netlists from an unknown state: no control output
@@ -836,7 +837,13 @@ layout-figures      SLVT share at most 32% at each level, clock arrival of the t
                     its port registers
 power-windows       idle standard-cell power at most 15% of full load at each level,
                     from the workload's activity on the final netlists
-equivalence         both final netlists equal to the RTL with ``scan_en`` at 0
+port-budget         the least arrival that the top delivers at each tile input class
+                    at FF, TT and SS, against the mean clock of the tile's registers
+hold-stages         hold buffers added by each stage of both levels, by the kind of
+                    end that they pad
+equivalence         both final netlists equal to the RTL with ``scan_en`` at 0, the
+                    top's feeder gate clones joined into their gates where every
+                    input agrees
 handoff-sdc-check   each hand-off SDC read in sta alone gives the final stage's worst
                     slack at SS within 1 ps, and every endpoint is constrained (shift
                     mode from its copy for OpenSTA)
