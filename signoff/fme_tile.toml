@@ -33,22 +33,41 @@ name = "fakeram_256x128"
 # Port budgets
 # ----------------------------------------------------------------------------
 # The top keeps a register at each end of every path across the tile's edge
-# and leaves the tile 330 ps of external delay each way.
+# and leaves the tile 330 ps of external delay each way. The minimum input
+# delays are what the top delivers at FF less 8 ps (specification 10.2):
+# 17 ps on the write-back shift, tightened below for the other inputs.
 [[timing.port]]
 name      = ["*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.330]
+modes     = ["func", "shift"]
+input_ns  = [0.017, 0.330]
 output_ns = [0.0, 0.330]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
-name      = ["*"]
-modes     = ["shift"]
+name      = ["rst_n"]
+modes     = ["func", "shift"]
+input_ns  = [0.015, 0.330]
+
+[[timing.port]]
+name      = ["op_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.012, 0.330]
+
+[[timing.port]]
+name      = ["bc_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.010, 0.330]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func", "shift"]
+input_ns  = [0.008, 0.330]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.330]
-output_ns = [0.0, 0.330]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 5
 
 # ----------------------------------------------------------------------------
 # Scan
