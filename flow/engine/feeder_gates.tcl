@@ -78,13 +78,17 @@ proc feeder_gates::split {feeder size} {
     }
   }
 
+  # The clones take their gate's name as the database holds it, with its
+  # brackets escaped as in every name from the netlist; a database read back
+  # from the DEF finds no instance whose name holds bare brackets, and the
+  # sign-off then left 788 nets of the clones without parasitics.
   set clones {}
   set group_number 0
   foreach group [feeder_gates::groups $pairs $size] {
     set x [expr {round([tcl::mathop::+ {*}[lmap pair $group {lindex $pair 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap pair $group {lindex $pair 2}]] / double([llength $group]))}]
-    set shadow_name "$feeder.u_shadow_gate.u_icg_$group_number"
-    set active_name "$feeder.u_active_gate.u_icg_$group_number"
+    set shadow_name "[$shadow_gate getName]_$group_number"
+    set active_name "[$active_gate getName]_$group_number"
     set shadow_net [feeder_gates::clone $block $shadow_gate $shadow_name $x $y]
     set active_net [feeder_gates::clone $block $active_gate $active_name $x $y]
     foreach pair $group {
