@@ -13,9 +13,10 @@ with the AXI4-Lite clock ``aclk`` at half that rate. The ports, registers
 and transfer rules are given in *Zlinka-FME engine interface*, and the
 design in the specification.
 
-Every figure below names the run that made it: run 09, the signed-off
-build of commit 069adf5, run 10, the release 1.0 of that build, or ``make
-handoff`` on that build. The tables marked as generated are rewritten from
+Every figure below names the run that made it: run 11, the signed-off
+build of commit 91e23cf and release 1.1, or ``make handoff`` on that
+build. Release 1.0 (commit 069adf5) has its figures in runs 09 and 10.
+The tables marked as generated are rewritten from
 the hand-off folder by ``make integration-tables`` after ``make handoff``,
 and the other figures are taken from the run records.
 
@@ -111,7 +112,11 @@ Reference is the register that the port budgets count from (section 5).
 Flops are the top's own registers, port registers those that take an
 input port or drive an output port, and SRAMs the clock pins of the twelve
 SRAMs. Every register of the top, the monomial generator's included, sits
-on the balanced tree, and no branch is delayed on purpose.
+on the balanced tree, and no branch is delayed on purpose. Each feeder's
+shadow and active clock gates are split into 32 clone pairs, each pair on
+one leaf and with one buffer above it where the tree needed it
+(specification, section 5.4), and the generator's result gate shares its
+pair gate's leaf.
 
 .. begin generated: engine-clocks
 
@@ -120,15 +125,15 @@ on the balanced tree, and no branch is delayed on purpose.
 ========  ======  =========  ===========  ==============  ==============  =====
 Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
 ========  ======  =========  ===========  ==============  ==============  =====
-``clk``   SS      409.4      407.4        389.2 to 445.8  399.5           404.9
-``clk``   TT      306.9      304.1        288.3 to 335.8  297.5           302.0
-``clk``   FF      248.4      245.7        230.2 to 273.5  239.9           243.4
-``aclk``  SS      410.3      410.9        408.0 to 413.0  410.9           none
-``aclk``  TT      303.4      303.4        300.3 to 305.2  303.4           none
-``aclk``  FF      240.6      240.2        236.6 to 241.8  240.2           none
+``clk``   SS      393.0      401.1        384.3 to 447.0  399.1           400.0
+``clk``   TT      290.1      298.3        283.1 to 334.6  298.4           298.0
+``clk``   FF      232.5      240.7        226.0 to 271.9  242.1           240.6
+``aclk``  SS      400.2      400.5        398.9 to 402.5  400.5           none
+``aclk``  TT      293.9      294.6        293.1 to 295.9  294.6           none
+``aclk``  FF      231.4      232.3        230.8 to 233.7  232.3           none
 ========  ======  =========  ===========  ==============  ==============  =====
 
-Source: ``make handoff`` on the build of commit 069adf5, ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit f2ab594, ``fme_engine.clocks.txt``.
 
 .. end generated: engine-clocks
 
@@ -143,12 +148,12 @@ inside the top.
 ======  =========  ==============  ==============  ============================
 Corner  Reference  Port registers  Flops, range    Tile ``clk`` pins at the top
 ======  =========  ==============  ==============  ============================
-SS      159.4      154.5           152.1 to 161.5  257.5 to 263.4
-TT      114.9      110.7           108.6 to 118.0  196.2 to 202.7
-FF      90.1       86.4            83.6 to 94.0    160.1 to 168.7
+SS      160.5      155.6           153.1 to 162.8  238.6 to 257.0
+TT      115.7      111.5           109.4 to 119.0  177.5 to 191.9
+FF      90.7       86.9            84.5 to 94.9    143.9 to 155.7
 ======  =========  ==============  ==============  ============================
 
-Source: ``make handoff`` on the build of commit 069adf5, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit f2ab594, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
 
 .. end generated: tile-clocks
 
@@ -243,9 +248,11 @@ path for setup there (their hold stays checked; specification, section
 mode. The shift mode times them in full.
 
 Inside the top each tile port has 330 ps outside the tile in both modes,
-which the top's own flow meets. Flat timing across both levels met
-setup by +24.1 ps at SS and hold by +17.3 ps at FF at every tile port, and
-+14.2 ps and +10.2 ps over every register of the block (run 09).
+which the top's own flow meets, and each tile input a minimum delay
+that the top delivers (specification, section 10.2). Flat timing across
+both levels met setup by +26.9 ps at SS and hold by +13.9 ps at FF at
+every tile port, and +11.2 ps and +8.2 ps over every register of the
+block (run 11).
 
 6 Power
 =======
@@ -258,13 +265,13 @@ straps under it, with no resistance of the chip's own grid or bumps.
 
 Static IR drop is at most 3% per rail across both levels, shared as listed
 below. Each SRAM is counted at 5 mW and each tile at its own run's
-10.79 mW.
+10.76 mW.
 
 =====  =========  ========  ======
 Level  Limit      Measured  Run
 =====  =========  ========  ======
-tile   0.4%       0.235%    09
-top    2.6%       1.14%     09
+tile   0.4%       0.234%    11
+top    2.6%       1.43%     11
 =====  =========  ========  ======
 
 The power on the bench's sustained workload is given below, at TT from the
@@ -275,11 +282,11 @@ sign-off's figure averages the whole workload run.
 =========================================  ===========  ===========  ======
 Figure                                     Full load    Idle         Run
 =========================================  ===========  ===========  ======
-standard cells of one tile                 11.760 mW    0.056 mW     09
-the top's power-windows figure             122.39 mW    8.41 mW      09
-idle share, tile and top                   -            0.47%,       09
-                                                        6.87%
-sign-off power of the top                  223.42 mW    -            09
+standard cells of one tile                 11.726 mW    0.056 mW     11
+the top's power-windows figure             124.81 mW    11.27 mW     11
+idle share, tile and top                   -            0.48%,       11
+                                                        9.03%
+sign-off power of the top                  225.64 mW    -            11
 SRAMs in the drop analysis                 12 x 5 mW    -            08
 =========================================  ===========  ===========  ======
 
@@ -329,13 +336,13 @@ top    30       ``aclk``                              344
 top    31       ``aclk``                              343
 =====  =======  ====================================  =====
 
-Source: stitch lines of ``place.log`` of both levels in the build of commit 069adf5.
+Source: stitch lines of ``place.log`` of both levels in the build of commit f2ab594.
 
 .. end generated: scan-chains
 
 The 34 chains of the scan simulation are the top's 32 and the tile's own
 two. Shift was checked only in static timing and in simulation without
-cell delays (run 09).
+cell delays (run 11).
 
 The ICG's Liberty view passes the rising clock edge by an arc without a
 condition, and the falling edge also by an arc under ``ENA + !ENA*SE``.
@@ -363,27 +370,29 @@ flanges (specification, section 8.2), every one R0 or mirrored.
 
 The following was not checked, or rests on a sample or an estimate.
 
-- The DRC deck draws 231 of the top's 1,152 windows a run. Five draws on
-  the layout of run 09 (the sign-off's own and seeds 1 to 4) found no
-  marker, and together they covered 386 windows that their files place
-  and up to 121 more over the tiles and SRAMs (run 09). The tile's deck drew 36 of its 42 windows (run 09).
-  The other windows were not checked.
+- The DRC deck draws 231 of the top's 1,152 windows a run. On release
+  1.1 only the sign-off's own draw ran, and found no marker (run 11). Five
+  draws on the layout of release 1.0 (run 09) covered 386 windows that
+  their files place and up to 121 more over the tiles and SRAMs. The
+  tile's deck drew 36 of its 42 windows (run 11). The other windows were
+  not checked.
 - The kit has no LVS deck and no antenna rules. LVS traced metal to the
   cells' pins without extracting devices.
-- Shift mode was timed statically and simulated without cell delays.
-  ``fme_engine.shift.sdc`` read alone in OpenSTA leaves 36,711 endpoints
-  of the top unconstrained and reads hold at +35.58 ps at SS, where the
-  flow's timer reads +31.8 ps (``make handoff-sdc-check`` on the build of
-  commit 069adf5, run 10), so OpenSTA must read ``fme_engine.shift.sta.sdc``
-  instead (section 7).
-- The top's functional SDC read in OpenSTA gives setup 1.65 ps better
-  than the flow's final report (run 10), because OpenSTA reads the output
-  budgets more loosely (section 5). It is listed in ``signoff/pending``.
-- 56 of 68,566 compare points of the monomial generator rest on random
+- Shift mode was timed statically and simulated without cell delays, and
+  no run times the test enables of the feeders' 512 gate clones.
+  ``fme_engine.shift.sdc`` read alone in OpenSTA leaves the registers
+  behind the clock gates unconstrained (36,711 endpoints of the top on the
+  build of commit 069adf5), so OpenSTA must read
+  ``fme_engine.shift.sta.sdc`` instead (section 7).
+- The top's functional SDC read in OpenSTA gives setup 0.64 ps better
+  than the flow's final report (run 11), because OpenSTA reads the output
+  budgets more loosely (section 5).
+- The top's shift copy for OpenSTA leaves 951 endpoints unconstrained,
+  most of them scan inputs of the feeders' registers behind the gate
+  clones (run 11). The cause is not traced, and the item is listed in
+  ``signoff/pending``; those endpoints are timed by the flow and the
+  sign-off only.
+- 55 of 68,566 compare points of the monomial generator rest on random
   simulation in the sign-off's check. The equivalence proof covers them
-  with ``scan_en`` at 0 and glitches unjudged (run 09).
-- Three output-stream pins (``out_last``, ``out_ready``, ``out_valid``)
-  stand 0.2 um west of the tile row's east edge on the south edge, just
-  outside the span that the project's floorplan check gives the stream,
-  and are listed in ``signoff/pending``.
+  with ``scan_en`` at 0 and glitches unjudged (run 11).
 - Figures through the SRAMs are estimates (section 8).

@@ -47,6 +47,14 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 09   fme_engine  final        +12.7      0         +12.3      0         0      13,889.1     91,867
 09   fme_engine  flat         +14.2      0         +10.2      -         -      -            -
 09   fme_engine  sign-off     +18.9      -         +11.7      0         0      13,534       91,867
+11   fme_tile    clock tree   +18.9      0         +8.2       -         -      2,208.0      12,070
+11   fme_tile    final        +24.0      0         +8.4       0         0      2,208.5      12,078
+11   fme_tile    sign-off     +27.7      -         +5.9       0         0      2,188.9      12,078
+11   fme_engine  clock tree   +8.7       0         +7.3       -         -      13,442.4     84,649
+11   fme_engine  route        +5.4       0         +3.2       0         0      13,502.3     85,394
+11   fme_engine  final        +11.2      0         +8.2       0         0      13,504.5     85,430
+11   fme_engine  flat         +11.2      0         +8.2       -         -      -            -
+11   fme_engine  sign-off     +13.5      -         +5.6       0         0      13,149.1     85,430
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. The sign-off rows take the
@@ -69,3 +77,6 @@ The records are:
   stage, DRC draws, and one signed-off ``make signoff`` of both levels
 - ``10-release.rst``: release 1.0 of the build of run 09, its release
   sign-off and hand-off
+- ``11-release-1.1.rst``: feeder gate clones, hold repair in one place,
+  tile input budgets and floorplan pins, with the signed-off build, the
+  release sign-off and the hand-off of release 1.1
