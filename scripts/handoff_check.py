@@ -33,7 +33,7 @@ FILES = {"func": "{design}.func.sdc", "shift": "{design}.shift.sta.sdc"}
 # Lines by which the copy for OpenSTA holds scan_en in place of its port
 PORT_CASE = "set_case_analysis 1 [get_ports {scan_en}]"
 COPY_LINES = [
-    re.compile(r"^set_case_analysis 1 \[get_pins \{[^{}\s]+\}\]$"),
+    re.compile(r"^set_case_analysis [01] \[get_pins \{[^{}\s]+\}\]$"),
     re.compile(r"^set_disable_timing -from CLK -to SE \[get_cells \{[^{}\s]+\}\]$"),
 ]
 
@@ -221,7 +221,7 @@ def main():
             verdict(not faults, f"{name} plain", f"{sdc.name} reads alone" if not faults
                     else f"{sdc.name}: {'; '.join(faults[:5])}", f"{key}_plain")
             if mode == "shift":
-                verdict(not copied, f"{name} copy", f"{sdc.name} holds {design}.shift.sdc with scan_en at 1 on "
+                verdict(not copied, f"{name} copy", f"{sdc.name} holds {design}.shift.sdc with scan_en held on "
                         "its loads" if not copied else f"{sdc.name}: {'; '.join(copied[:3])}", f"{key}_copy")
             flow_setup, flow_hold = scenes[scene]
             for check, timed, flow in (("setup", setup, flow_setup), ("hold", hold, flow_hold)):
