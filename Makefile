@@ -171,7 +171,8 @@ include scripts/hold_stages.mk
 # Continuous integration
 # ============================================================================
 ci: model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signoff-function engine-final floorplan-checks \
-    check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails
+    check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails \
+    handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails
 
 # ============================================================================
 # Run records
