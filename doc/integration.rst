@@ -15,7 +15,9 @@ design in the specification.
 
 Every figure below names the run that made it: run 11, the signed-off
 build of commit 91e23cf and release 1.1, or ``make handoff`` on that
-build. Release 1.0 (commit 069adf5) has its figures in runs 09 and 10.
+build. The release hand-off was written on a checkout of that build moved
+to commit e4544b8, which changes no input of any layout stage, only the
+hand-off's shift copy for OpenSTA. Release 1.0 (commit 069adf5) has its figures in runs 09 and 10.
 The tables marked as generated are rewritten from
 the hand-off folder by ``make integration-tables`` after ``make handoff``,
 and the other figures are taken from the run records.
@@ -133,7 +135,7 @@ Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
 ``aclk``  FF      231.4      232.3        230.8 to 233.7  232.3           none
 ========  ======  =========  ===========  ==============  ==============  =====
 
-Source: ``make handoff`` on the build of commit f2ab594, ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit e4544b8, ``fme_engine.clocks.txt``.
 
 .. end generated: engine-clocks
 
@@ -153,7 +155,7 @@ TT      115.7      111.5           109.4 to 119.0  177.5 to 191.9
 FF      90.7       86.9            84.5 to 94.9    143.9 to 155.7
 ======  =========  ==============  ==============  ============================
 
-Source: ``make handoff`` on the build of commit f2ab594, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit e4544b8, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
 
 .. end generated: tile-clocks
 
@@ -336,7 +338,7 @@ top    30       ``aclk``                              344
 top    31       ``aclk``                              343
 =====  =======  ====================================  =====
 
-Source: stitch lines of ``place.log`` of both levels in the build of commit f2ab594.
+Source: stitch lines of ``place.log`` of both levels in the build of commit e4544b8.
 
 .. end generated: scan-chains
 
@@ -352,7 +354,13 @@ through the gates and leaves every register behind one untimed.
 ``L.shift.sta.sdc`` therefore holds ``scan_en`` at 1 on each of its other
 loads (every scan flop's ``SE`` and, at the top, the tiles' ``scan_en``
 pins) and turns off the checks of the gates' test enables, as their
-constant does. Shift mode must be timed in OpenSTA from that file.
+constant does. The loads are found by walking the enable's tree through
+buffers and inverters, so a load behind an odd number of inverters would
+be held at 0; on release 1.1 none is. Shift mode must be timed in OpenSTA
+from that file. Read so, it leaves no endpoint of either level
+unconstrained, and its setup and hold equal the flow's shift figures
+within 0.2 ps (``make handoff-sdc-check`` on the hand-off of commit
+e4544b8, run 11).
 
 8 SRAMs
 =======
@@ -387,11 +395,6 @@ The following was not checked, or rests on a sample or an estimate.
 - The top's functional SDC read in OpenSTA gives setup 0.64 ps better
   than the flow's final report (run 11), because OpenSTA reads the output
   budgets more loosely (section 5).
-- The top's shift copy for OpenSTA leaves 951 endpoints unconstrained,
-  most of them scan inputs of the feeders' registers behind the gate
-  clones (run 11). The cause is not traced, and the item is listed in
-  ``signoff/pending``; those endpoints are timed by the flow and the
-  sign-off only.
 - 55 of 68,566 compare points of the monomial generator rest on random
   simulation in the sign-off's check. The equivalence proof covers them
   with ``scan_en`` at 0 and glitches unjudged (run 11).

@@ -213,17 +213,33 @@ tile shift setup / hold, sta copy       +4357.34 / +11.46 ps, flow
                                         +4357.3 / +11.5 ps, 0 unconstrained
 top shift setup / hold, sta copy        +3388.38 / +18.23 ps, flow
                                         +3388.2 / +18.3 ps
-top shift constrained, sta copy         951 endpoints unconstrained (open)
+top shift constrained, sta copy         951 endpoints unconstrained as
+                                        first written, 0 with the walk
+                                        through inverters (e4544b8)
 ======================================  ===================================
 
 On this build the top's functional gap is 0.64 ps, inside the 1 ps bar,
 since its worst output is no longer the flow's worst path; the cause above
-still holds, and its pending row is removed. The top's shift copy leaves
-951 endpoints unconstrained: 542 scan inputs of the feeders' active
-registers, 53 of their shadow registers and 356 on the coefficient path
-and the tile inputs that it drives. None were left on the build of
-069adf5, the feeders' gate clones are new, and the cause was not traced in
-this run; the item is listed in ``signoff/pending``.
+still holds, and its pending row is removed.
+
+The top's shift copy, as first written, left 951 endpoints unconstrained:
+542 scan inputs of the feeders' active registers, 53 of their shadow
+registers and 356 on the coefficient path and the tile inputs that it
+drives. The copy finds the loads of ``scan_en`` by walking its tree
+through buffers, and stopped at the first inverter. Repair had put
+inverter pairs into the tree, for example ``rebuffer24436`` and
+``rebuffer24438`` (``INVx1``) ahead of the enable of
+``g_feeder[7].u_feeder.u_active_gate.u_icg_3``; the copy held the first
+inverter's input at 1, the constant reached the clones' ``SE`` pins
+through the pair, and OpenSTA dropped their rising arcs, so every register
+behind those 33 gates and the chain links that they launch went untimed.
+The walk now goes through inverters as well, holds a load behind an odd
+number of them at 0 (none on this build) and stops with an error if a
+gate's test enable is inverted (fbcc7c7). On the same build the copy
+lifts 594 gates where it lifted 561, and ``make handoff-sdc-check`` reads
+0 unconstrained endpoints with the same setup and hold as before
+(+3388.38 / +18.23 ps); the pending row is removed, and the check is now
+part of ``make ci`` (e4544b8).
 
 6 Release 1.1
 =============
@@ -272,16 +288,32 @@ clone of 332f959, which differs from 91e23cf by the clones' names alone,
 in 32.1 minutes.
 
 Each level then ran ``signoff run signoff/NAME.toml --release -j 4`` on
-the same build, with the record committed::
+the same build, with the record committed. The first release run of the
+tile, on f2ab594, passed 27 checks without the lock, since that checkout
+had no locked copy beside it. Both levels ran again on the same build
+with the checkout moved to e4544b8, which changes no input of any layout
+stage, and with the locked copy beside it::
 
+  PASS  lock         3 of 3 items passed, 0 s
   PASS  record       19 of 19 items passed, 0 s
-  SIGNOFF PASS fme_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS fme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The tile's release took 10.5 minutes. The top's release sign-off was not
-run: the recorded run ended 84 minutes after its start, and a second
-whole run of the top (about 90 minutes) did not fit in the time left. The
-top's release therefore stays open, with every check of the recorded run
-passed on the same build.
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  ir           2 of 2 items passed, 4138 s
+  PASS  drc          3 of 3 items passed, 4288 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fme_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release took 11.7 minutes and the top's 73.7 minutes, with
+the same figures as the recorded run (top setup +13.5 ps, hold +5.6 ps,
+225.64 mW; tile +27.7 / +5.9 ps, 10.76 mW). ``make handoff
+HANDOFF_RELEASE=1`` then wrote the 28 files of the hand-off from the
+committed tree of e4544b8, and ``make handoff-sdc-check`` passed every
+item (section 5). ``.ci/run`` passed on a clean clone of e4544b8 in 35.7
+minutes, beside the top's release run; its build gave the same netlists,
+SPEF and Liberty views, byte for byte, as the release build, and only the
+GDS files differ, in the dates of their library and cell headers alone
+(every differing record of both files is a BGNLIB or BGNSTR record).
 
 The figures of release 1.0 and release 1.1 are given in the following
 table. Timing is the flow's final report (router's extraction) unless a
