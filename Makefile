@@ -164,6 +164,7 @@ signoff-engine: tile engine-final engine-abstract
 # GDS, LEF, Liberty, netlist, SPEF of each corner and constraints of each
 # mode with the port budgets resolved, for each level (scripts/handoff.mk)
 include scripts/handoff.mk
+include scripts/scan_enable.mk
 include scripts/drc_windows.mk
 include scripts/hold_stages.mk
 
@@ -172,7 +173,8 @@ include scripts/hold_stages.mk
 # ============================================================================
 ci: model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signoff-function engine-final floorplan-checks \
     check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails \
-    handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails
+    handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails \
+    scan-enable-timing scan-enable-timing-fails
 
 # ============================================================================
 # Run records

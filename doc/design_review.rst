@@ -139,8 +139,8 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
    * - L4
      - No run times the test enable of the 512 clones: the functional mode holds ``scan_en`` and the shift mode turns the gates' test-enable checks off.
      - low
-     - None. The margin at the shift rate of 200 MHz is large, and the item is listed open with the scan simulation that runs without cell delays.
-     - not covered (listed open)
+     - None in the design. ``make scan-enable-timing`` reads the shift SDC with ``scan_en`` free and times setup and hold at every load of the enable, each clock gate's test enable included.
+     - ``make scan-enable-timing``, run 11: the top's 594 test enables at +900.2 ps setup at SS and +172.6 ps hold at FF
 
 3 Figures found in agreement
 ============================

@@ -362,6 +362,29 @@ unconstrained, and its setup and hold equal the flow's shift figures
 within 0.2 ps (``make handoff-sdc-check`` on the hand-off of commit
 e4544b8, run 11).
 
+Neither mode times the switch of ``scan_en`` itself, since each holds it
+constant. ``make scan-enable-timing`` reads each level's shift SDC with
+the enable free, so that it is a timed input with its shift budget (1 ns
+at the top's port, 330 ps at the tile's), and takes setup and hold at
+every load at the end of its tree. On the hand-off of release 1.1:
+
+==========  ======  ======================  ==========  ==========
+Level       Corner  Loads                   Setup       Hold
+==========  ======  ======================  ==========  ==========
+fme_tile    SS      25 gates, 2,978 flops   +3,757.1    +29.6
+fme_tile    FF      25 gates, 2,978 flops   +4,111.3    +21.1
+fme_engine  SS      594 gates, 21,524       +773.7      +117.9
+                    flops, 8 tiles
+fme_engine  FF      594 gates, 21,524       +2,240.9    +60.2
+                    flops, 8 tiles
+==========  ======  ======================  ==========  ==========
+
+Slack in ps, the least over all loads of the level. The top's enable
+tree is deep: at SS it takes about 2.1 ns from the port to its last
+loads, through some 20 buffers that repair put in, so the chip must
+bring ``scan_en`` to the top's port within its 1 ns budget and leave the
+shift clock's period of 5 ns; a faster shift clock needs a new budget.
+
 8 SRAMs
 =======
 
@@ -386,8 +409,8 @@ The following was not checked, or rests on a sample or an estimate.
   not checked.
 - The kit has no LVS deck and no antenna rules. LVS traced metal to the
   cells' pins without extracting devices.
-- Shift mode was timed statically and simulated without cell delays, and
-  no run times the test enables of the feeders' 512 gate clones.
+- Shift mode was timed statically and simulated without cell delays. The
+  switch of ``scan_en`` was timed statically only (section 7).
   ``fme_engine.shift.sdc`` read alone in OpenSTA leaves the registers
   behind the clock gates unconstrained (36,711 endpoints of the top on the
   build of commit 069adf5), so OpenSTA must read

@@ -847,6 +847,10 @@ equivalence         both final netlists equal to the RTL with ``scan_en`` at 0, 
 handoff-sdc-check   each hand-off SDC read in sta alone gives the final stage's worst
                     slack at SS within 1 ps, and every endpoint is constrained (shift
                     mode from its copy for OpenSTA)
+scan-enable-timing  the hand-off's shift SDC read in sta with ``scan_en`` free, at SS
+                    and FF: setup and hold at every load of the enable's tree (clock
+                    gates' test enables, scan flops' ``SE``, the tiles' ``scan_en``),
+                    each with a check and positive slack
 drc-windows         every sampled drc run of the top passed on one layout; the union
                     of the windows that the runs covered
 floorplan-checks    the placed layouts against the outline, pin sides, macro places,

@@ -241,6 +241,20 @@ lifts 594 gates where it lifted 561, and ``make handoff-sdc-check`` reads
 (+3388.38 / +18.23 ps); the pending row is removed, and the check is now
 part of ``make ci`` (e4544b8).
 
+Neither mode timed the switch of ``scan_en`` (design review L4). The new
+``make scan-enable-timing`` reads each level's hand-off shift SDC in sta
+with the enable's case analysis taken out, at SS and FF, walks the
+enable's tree through buffers and inverters, and fails unless every load
+has a setup and a hold check with positive slack. On the release
+hand-off every load passed: the tile's 25 gates and 2,978 flops at
++3,757.1 ps setup (SS) and +21.1 ps hold (FF), and the top's 594 gates,
+21,524 flops and 8 tile pins at +773.7 ps setup (SS) and +60.2 ps hold
+(FF); the top's test enables alone at +900.2 and +172.6 ps. The top's
+tree takes about 2.1 ns at SS from the port to its last loads, through
+some 20 buffers that repair put in. Its failing-input target plants an
+enable 4,990 ps after the clock in the tile's SDC, and the check failed
+on all 25 gates and 2,978 flops.
+
 6 Release 1.1
 =============
 
