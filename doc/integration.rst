@@ -401,10 +401,11 @@ flanges (specification, section 8.2), every one R0 or mirrored.
 
 The following was not checked, or rests on a sample or an estimate.
 
-- The DRC deck draws 231 of the top's 1,152 windows a run. On release
-  1.1 only the sign-off's own draw ran, and found no marker (run 11). Five
-  draws on the layout of release 1.0 (run 09) covered 386 windows that
-  their files place and up to 121 more over the tiles and SRAMs. The
+- The DRC deck draws 231 of the top's 1,152 windows a run. Four draws on
+  release 1.1 (the release sign-off's own and seeds 1 to 3) found no
+  judged marker in 367 windows that their files place and up to 92 more
+  over the tiles and SRAMs (run 11). Five draws on the layout of release
+  1.0 (run 09) covered 386 and up to 121 more. The
   tile's deck drew 36 of its 42 windows (run 11). The other windows were
   not checked.
 - The kit has no LVS deck and no antenna rules. LVS traced metal to the

@@ -329,6 +329,27 @@ SPEF and Liberty views, byte for byte, as the release build, and only the
 GDS files differ, in the dates of their library and cell headers alone
 (every differing record of both files is a BGNLIB or BGNSTR record).
 
+The deck draws 231 of the top's 1,152 windows a run. Beside the release
+hand-off, three more seeds ran on the release layout, each with its own
+output folder (``signoff run signoff/fme_engine.toml --only drc --seed N
+-j 4 --out build/drc/seed-N``, side by side, 39 to 41 minutes
+each), and ``scripts/drc_windows.py`` counted them with the release
+sign-off's own draw:
+
+==================  =======  =======  ===========  =======  ==============
+Run                 Windows  Placed   Over macros  Judged   Stock markers
+==================  =======  =======  ===========  =======  ==============
+release draw        231      208      23           0        123,109
+seed 1              231      203      28           0        122,780
+seed 2              231      210      21           0        121,990
+seed 3              231      211      20           0        124,047
+union               -        367      up to 92     0        -
+==================  =======  =======  ===========  =======  ==============
+
+Every run passed with no judged marker. The union covers 367 placed
+windows (31.9% of the die) and up to 92 more over the tiles and SRAMs;
+the other windows were not checked.
+
 The figures of release 1.0 and release 1.1 are given in the following
 table. Timing is the flow's final report (router's extraction) unless a
 row says sign-off, power-windows figures are the workload at TT, and cells
