@@ -253,7 +253,9 @@ hand-off every load passed: the tile's 25 gates and 2,978 flops at
 tree takes about 2.1 ns at SS from the port to its last loads, through
 some 20 buffers that repair put in. Its failing-input target plants an
 enable 4,990 ps after the clock in the tile's SDC, and the check failed
-on all 25 gates and 2,978 flops.
+on all 25 gates and 2,978 flops. ``.ci/run``, which now runs both
+targets after the hand-off, passed on a clean clone of a645bee in 45.8
+minutes with the same figures.
 
 6 Release 1.1
 =============
