@@ -219,16 +219,18 @@ rising edge after it rises. While the aclk domain is in reset,
 4.1 Register map
 ----------------
 
-The registers are listed by byte address.
+The registers of release 1.2 are listed by byte address. Section 4.3 gives
+the map of releases 1.0 and 1.1.
 
 =======  ==========  ====  ==========  =============================================================
 Offset   Name        Acc   Reset       Content
 =======  ==========  ====  ==========  =============================================================
-0x00     ID          RO    0x464D0505  bits 31:8 0x464D05, bits 7:0 LANES (5)
+0x00     ID          RO    0x464D0515  bits 31:8 0x464D05, bits 7:4 REVISION (1), bits 3:0 LANES (5)
 0x04     STATUS      RW1C  0x00000000  bit 0 BUSY (RO), bit 1 CORE_RESET, bit 2 SATURATED,
-                                       bit 3 DONE, bit 4 FRAMING, bits 10:8 queue count (RO),
-                                       bit 11 QUEUE_FULL (RO)
-0x08     IRQ_ENABLE  RW    0           bits 4:1 enable for CORE_RESET, SATURATED, DONE, FRAMING
+                                       bit 3 DONE, bit 4 FRAMING, bit 5 ILLEGAL_OP,
+                                       bits 10:8 queue count (RO), bit 11 QUEUE_FULL (RO)
+0x08     IRQ_ENABLE  RW    0           bits 5:1 enable for CORE_RESET, SATURATED, DONE, FRAMING,
+                                       ILLEGAL_OP
 0x0C     COMPLETED   RO    0           bits 15:0 descriptors completed, modulo 2^16
 0x10     DESC0       RW    0           descriptor word 0 (section 5)
 0x14     DESC1       RW    0           descriptor word 1
@@ -241,8 +243,8 @@ Offset   Name        Acc   Reset       Content
 0x7C     SCALE15     RW    0           bits 5:0 write-back shift of level 15
 =======  ==========  ====  ==========  =============================================================
 
-``axil_irq`` is high while any of STATUS bits 4:1 is set with its enable.
-Writing 1 to bits 4:1 of STATUS clears them; writing 0 leaves them. A
+``axil_irq`` is high while any of STATUS bits 5:1 is set with its enable.
+Writing 1 to bits 5:1 of STATUS clears them; writing 0 leaves them. A
 SCALE register keeps only bits 5:0 and reads 0 above. DESC registers keep
 all 32 bits.
 
@@ -257,7 +259,14 @@ BUSY is 1 while the queue holds a descriptor, the sequencer runs
 one, or output words wait for the output stream. SATURATED is set by any
 saturated result, DONE when a descriptor completes (section 5.2), FRAMING
 when an input transfer's ``in_last`` disagrees with the length the
-descriptor gives.
+descriptor gives. ILLEGAL_OP is set when a descriptor whose OP is 6 to 15
+completes, on the same ``aclk`` edge at which COMPLETED counts it and DONE
+is set. Such a descriptor completes at once as in release 1.1, so the
+flag changes neither the queue nor the output order.
+
+REVISION is the revision of this register map. It is 1 in release 1.2,
+and the same bits read 0 in releases 1.0 and 1.1, whose ``LANES`` is at
+most 5, so a single read of ID tells the releases apart.
 
 4.2 Descriptor queue
 --------------------
@@ -266,6 +275,27 @@ A write to PUSH copies DESC0 to DESC3 into a queue of four. It gets SLVERR,
 and nothing is queued, when the queue is full or ``rst_n`` is low. A push
 while CORE_RESET is set is queued, but the sequencer takes no descriptor
 from the queue while CORE_RESET is set.
+
+
+4.3 Register maps of the releases
+---------------------------------
+
+Releases 1.0 and 1.1 have the map of section 4.1 without the three fields
+of release 1.2 listed below. Their other registers and fields, and every
+rule of this section, are the same.
+
+=======  ==========  ==========================  ==========================
+Offset   Field       Releases 1.0 and 1.1        Release 1.2
+=======  ==========  ==========================  ==========================
+0x00     ID          0x464D0505, bits 7:0 LANES  0x464D0515, bits 7:4
+                                                 REVISION, bits 3:0 LANES
+0x04     STATUS      bit 5 reads 0, writes       bit 5 ILLEGAL_OP (RW1C)
+                     ignored
+0x08     IRQ_ENABLE  bits 4:1, bit 5 reads 0     bits 5:1
+=======  ==========  ==========================  ==========================
+
+In releases 1.0 and 1.1 ``axil_irq`` is high while any of STATUS bits 4:1
+is set with its enable, and a descriptor with OP 6 to 15 sets only DONE.
 
 5 Descriptors
 =============
@@ -276,6 +306,7 @@ A descriptor is four 32-bit words. Fields not listed are ignored.
 Word   Bits   Field     Content
 =====  =====  ========  =======================================================
 0      3:0    OP        0 LOAD, 1 P2M, 2 M2M, 3 M2L, 4 L2L, 5 L2P; others complete at once
+                        and set ILLEGAL_OP (release 1.2)
 0      7:4    LEVEL     SCALE register that gives the write-back shift
 0      9:8    TARGET    LOAD: 0 brick, 1 pdata; L2P: pass (0 potential, 1 x, 2 y, 3 z)
 1      7:0    ADDRESS   LOAD: first address
@@ -395,7 +426,10 @@ their reset values (CORE_RESET among them, which is then clear) and empties
 the queue. A descriptor
 that is running finishes with the copy the sequencer made, and its output
 transfer is sent. A completion that comes after the reset has ended is
-counted as usual, and one during the reset is not.
+counted as usual, and one during the reset is not. ILLEGAL_OP follows
+COMPLETED: a descriptor with OP 6 to 15 sets it exactly when COMPLETED
+counts it. A reset of ``clk`` alone keeps ILLEGAL_OP and its enable, and
+a reset of ``aclk`` alone clears both.
 
 Events between the domains use toggles, and each receiver copies the
 sender's toggle without acting on it while either reset is low, so a reset

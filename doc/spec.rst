@@ -861,3 +861,136 @@ A miss that ``signoff/pending`` lists under its own key is printed as
 open and does not fail its target. Each target has a ``-fails`` twin
 that plants a fault in a copy of the input and passes only if the check
 fails on it.
+
+13 Release 1.2: undefined-opcode flag
+=====================================
+
+Release 1.1 completes a descriptor whose OP is 6 to 15 at once and sets
+DONE, so firmware cannot tell a corrupted or mis-written descriptor from
+one that ran. Release 1.2 adds an error flag for it. The change is made
+as a functional ECO on the final layout of release 1.1, after the chip's
+floorplan is frozen, so the outline, pins, macros, power grid, clock trees
+and every placed cell of release 1.1 stay where they are. Release 1.1
+remains buildable from ``rtl/`` and the flow as they stand, and release
+1.2 is built from it with the patches in ``eco/undefined_op/``.
+
+13.1 Function
+-------------
+
+The interface section *Register map* gives the map of release 1.2. Three
+fields are added, and nothing else changes at the ports or registers.
+
+===================  ==============================================================
+Field                Release 1.2
+===================  ==============================================================
+STATUS bit 5         ILLEGAL_OP (RW1C), set when a descriptor with OP 6 to 15 is
+                     counted in COMPLETED
+IRQ_ENABLE bit 5     enable of ILLEGAL_OP onto ``axil_irq``
+ID bits 7:4          register map revision, 1 (0 in releases 1.0 and 1.1)
+===================  ==============================================================
+
+Such a descriptor still completes at once and counts in COMPLETED, so the
+queue, the output order and the timing of DONE are those of release 1.1.
+The revision sits in bits of ID that read 0 in releases 1.0 and 1.1
+(``LANES`` is at most 5), so one read of ID tells the releases apart
+without touching an address that release 1.1 does not map.
+
+The sequencer holds a toggle, ``illegal_toggle``, that changes in the
+cycle after it decides to complete a descriptor at once if that
+descriptor's OP is 6 to 15, which is the cycle in which ``done_count``
+counts it. The toggle therefore reaches the ``aclk`` domain together with
+the completion, and ILLEGAL_OP is set on the same ``aclk`` edge at which
+COMPLETED counts the descriptor. Two such events are at least two
+``clk`` cycles apart, since the sequencer passes through SEQ_IDLE and
+SEQ_DECODE for each descriptor, so the toggle needs no pending state
+(section 5.1). In the ``aclk`` domain the receiver copies it every cycle into
+``illegal_seen`` and sets the flag on a difference while the core is not
+in reset, as for SATURATED and FRAMING. A set wins over a clear in the
+same cycle.
+
+13.2 Crossing and resets
+------------------------
+
+The toggle is one more crossing from ``clk`` to ``aclk`` of section 5.1,
+a toggle timed as a synchronous path of one ``clk`` period. The resets
+act on the new registers as on the other flags.
+
+==================  ===========================================  =========================================
+Register            Reset of clk alone                           Reset of aclk alone
+==================  ===========================================  =========================================
+``illegal_toggle``  cleared; no event is raised, since the        runs on
+                    receiver does not act while the core is in
+                    reset
+ILLEGAL_OP          kept                                         cleared
+IRQ_ENABLE bit 5    kept                                         cleared
+``illegal_seen``    copies the toggle                            copies the toggle
+==================  ===========================================  =========================================
+
+An undefined descriptor that completes while the ``aclk`` domain is in
+reset is neither counted nor flagged, and one that completes after the
+reset has ended is counted and flagged. A descriptor can complete in the
+``clk`` cycle before a core reset, and is then counted and flagged
+together or not at all, since both events cross in the same cycle.
+
+13.3 Layout change
+------------------
+
+The change adds four registers and their logic to the top. It is written
+as a small netlist change by hand, about 40 cells, in the ECO stage
+``flow/engine/undefined_op.tcl``. A synthesis of the patched RTL would
+rename and restructure the nets around the change, and matching its cones
+back to the frozen netlist would move far more logic than the function
+needs. The hand-written change uses only outputs of existing registers,
+input ports and two existing D inputs, and the equivalence checker proves
+the result equal to the patched RTL.
+
+=========================  ==============================================================
+Part                       Change
+=========================  ==============================================================
+``u_sequencer``            ``illegal_toggle`` and 4 gates, from ``instant_done``, ``op``
+                           bits 3:1 and the core reset
+``u_control``, flag        ``illegal_seen``, ``flag_illegal`` and about 20 gates of the
+                           write decode of STATUS and IRQ_ENABLE, from the write channel's
+                           registers
+``u_control``, enable      ``irq_enable[5]`` and its load
+``u_control``, read        STATUS and IRQ_ENABLE bit 5 and ID bit 4 joined into the D
+                           inputs of ``axil_rdata[5]`` and ``axil_rdata[4]`` by one gate
+                           each, decoded from ``axil_araddr``
+``axil_irq``               one OR gate before the port's output buffer
+=========================  ==============================================================
+
+The ECO stage starts from the final database of release 1.1 and keeps
+every one of its cells in place. It proceeds as follows.
+
+1. Cells and connections are added as the table above gives them. Each
+   new register is a scan flop (``SDFHx1``) on the clock leaf of a
+   neighbour of the same domain: ``illegal_toggle`` on that of
+   ``instant_done``, ``illegal_seen`` on that of ``framing_seen``,
+   ``flag_illegal`` on that of ``flag_framing``, and ``irq_enable[5]`` on
+   that of ``irq_enable[4]``. Each takes ``scan_en`` from the net that
+   feeds its neighbour's, and is stitched into its neighbour's chain
+   directly after it, so one ``clk`` chain and up to three ``aclk``
+   chains grow by one flop each. The core reset is taken from the copy
+   in its buffer tree that lies nearest the sequencer's new logic.
+2. Each new cell is placed at the centre of the pins it connects. Only
+   the fill cells under the new cells are removed, every other cell is
+   locked during legalization, and nothing of release 1.1 moves.
+3. The nets whose pins changed are rerouted incrementally, and setup and
+   hold are repaired on the new paths alone. The gaps left are filled
+   again, and the stage writes the netlist, the parasitics, the DEF, the
+   GDS and the hand-off views.
+
+The ECO's own targets are goals in ``signoff/fme_engine_eco1.toml`` on
+the frozen figures against release 1.1. Every other limit is that of
+release 1.1.
+
+=================  ==========  ====================================================================
+Figure             Bound       Reason
+=================  ==========  ====================================================================
+cells_moved        0           the floorplan and placement are frozen
+cells_removed      0           fill cells aside, whose removal is written in the configuration
+cells_added        at most 60  43 logic cells, and up to 17 delay and buffer cells of repair
+nets_rerouted      at most 120 about 90 nets whose pins change (new nets, the tapped register
+                               outputs and ports, four clock leaves, four scan enables, four
+                               chain links), and a margin for neighbours that the router moves
+=================  ==========  ====================================================================
