@@ -167,6 +167,7 @@ include scripts/handoff.mk
 include scripts/scan_enable.mk
 include scripts/drc_windows.mk
 include scripts/hold_stages.mk
+include scripts/eco_tree.mk
 
 # ============================================================================
 # Continuous integration
