@@ -18,7 +18,10 @@ plan was corrected before the RTL was written, and the specification
 corrected rules. The layout change of run 11, which splits the feeders'
 shadow and active clock gates into clone pairs (specification section
 5.4), was read against the requirements and the specification by a reader
-with no part in it, which added cases L1 to L4.
+with no part in it, which added cases L1 to L4. The change of release 1.2
+(specification section 13, the interface's register map and the plan of
+the functional ECO) was read in the same way before its RTL was written,
+which added cases E1 to E7.
 
 2 Findings
 ==========
@@ -141,6 +144,41 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - low
      - None in the design. ``make scan-enable-timing`` reads the shift SDC with ``scan_en`` free and times setup and hold at every load of the enable, each clock gate's test enable included.
      - ``make scan-enable-timing``, run 11: the top's 594 test enables at +900.2 ps setup at SS and +172.6 ps hold at FF
+   * - E1
+     - The first plan put the revision in ID bits 7:4. Firmware of release 1.1 takes ``LANES`` from ID bits 7:0, reads 21 on release 1.2, and derives a store layout with K = 0.
+     - high
+     - ID keeps its value. The revision is STATUS bits 31:28, which read 0 in release 1.1 (interface sections 4.1 and 4.3).
+     - bench run ``revision`` of the patched bench (ID and STATUS at both lanes), ``make eco-bench-fails`` on the release 1.1 RTL
+   * - E2
+     - Firmware of release 1.1 that writes all ones to IRQ_ENABLE and then takes a descriptor with OP 7 gets ILLEGAL_OP with its enable on release 1.2. A handler that clears STATUS bits 4:1 alone leaves ``axil_irq`` high.
+     - medium
+     - None in the design, since the enable must be writable. Interface section 4.3 and the integration notes state the rule for such firmware.
+     - bench run ``illegal_irq`` of the patched bench, with IRQ_ENABLE written all ones
+   * - E3
+     - The plan said that up to three ``aclk`` chains grow by one. ``flag_framing`` and ``irq_enable[4]`` are both on chain 30, so it grows by two, and the scan shift check, which takes its lengths from the stitch log, would be given the old lengths.
+     - medium
+     - The ECO stage traces every chain of the top in its final database and writes the lengths in the stitch log's form. The scan shift check reads them for the ECO's layout.
+     - ``make eco-scan-sim`` and ``eco-scan-sim-fails``
+   * - E4
+     - The plan named no test of the flag against the requirements' cases: each reset alone in mid-traffic, an access in the first cycle after each reset ends, events back to back at both ``aclk`` phases, and a clear in the cycle the flag is set.
+     - medium
+     - The patched bench gains one run for each (specification section 13.4), each seen to fail on the release 1.1 RTL.
+     - ``make eco-bench``, ``eco-lanes2`` and ``eco-bench-fails``
+   * - E5
+     - A join of the read data decoded from ``axil_araddr`` alone would change ``axil_rdata`` while ``rvalid`` is high and the master holds an address for the next read, and would load bit 28 during a reset.
+     - low
+     - The join is enabled by the read's load condition (``arvalid``, no read pending, out of reset), as the D input's existing hold term requires.
+     - the sign-off's ``equiv`` and ``rtl`` checks of ``fme_engine_eco1``, and ``make eco-equivalence``
+   * - E6
+     - The plan said that the clock trees stay, but four leaves gain a register, which the frozen ``clock_tree`` kind fails, and the removal of fill under the new cells fails the ``placement`` kind unless it is listed.
+     - low
+     - The configuration keeps ports, pins, pin order, outline and placement, and lists the fill cells under ``except`` with the reason.
+     - the sign-off's ``frozen`` check of ``fme_engine_eco1``
+   * - E7
+     - The bound of 120 rerouted nets left about 18 nets of margin once the repair cells' nets are counted, against a router that rips up untouched neighbours.
+     - low
+     - The bound is 150, with the count behind it in specification section 13.3.
+     - the sign-off's ``frozen`` figures of ``fme_engine_eco1``
 
 3 Figures found in agreement
 ============================

@@ -225,10 +225,11 @@ the map of releases 1.0 and 1.1.
 =======  ==========  ====  ==========  =============================================================
 Offset   Name        Acc   Reset       Content
 =======  ==========  ====  ==========  =============================================================
-0x00     ID          RO    0x464D0515  bits 31:8 0x464D05, bits 7:4 REVISION (1), bits 3:0 LANES (5)
-0x04     STATUS      RW1C  0x00000000  bit 0 BUSY (RO), bit 1 CORE_RESET, bit 2 SATURATED,
+0x00     ID          RO    0x464D0505  bits 31:8 0x464D05, bits 7:0 LANES (5)
+0x04     STATUS      RW1C  0x10000000  bit 0 BUSY (RO), bit 1 CORE_RESET, bit 2 SATURATED,
                                        bit 3 DONE, bit 4 FRAMING, bit 5 ILLEGAL_OP,
-                                       bits 10:8 queue count (RO), bit 11 QUEUE_FULL (RO)
+                                       bits 10:8 queue count (RO), bit 11 QUEUE_FULL (RO),
+                                       bits 31:28 REVISION (RO, 1)
 0x08     IRQ_ENABLE  RW    0           bits 5:1 enable for CORE_RESET, SATURATED, DONE, FRAMING,
                                        ILLEGAL_OP
 0x0C     COMPLETED   RO    0           bits 15:0 descriptors completed, modulo 2^16
@@ -265,8 +266,8 @@ is set. Such a descriptor completes at once as in release 1.1, so the
 flag changes neither the queue nor the output order.
 
 REVISION is the revision of this register map. It is 1 in release 1.2,
-and the same bits read 0 in releases 1.0 and 1.1, whose ``LANES`` is at
-most 5, so a single read of ID tells the releases apart.
+and the same bits read 0 in releases 1.0 and 1.1, so a single read of
+STATUS tells the releases apart.
 
 4.2 Descriptor queue
 --------------------
@@ -287,15 +288,17 @@ rule of this section, are the same.
 =======  ==========  ==========================  ==========================
 Offset   Field       Releases 1.0 and 1.1        Release 1.2
 =======  ==========  ==========================  ==========================
-0x00     ID          0x464D0505, bits 7:0 LANES  0x464D0515, bits 7:4
-                                                 REVISION, bits 3:0 LANES
-0x04     STATUS      bit 5 reads 0, writes       bit 5 ILLEGAL_OP (RW1C)
-                     ignored
+0x04     STATUS      bit 5 and bits 31:28 read   bit 5 ILLEGAL_OP (RW1C),
+                     0, writes ignored           bits 31:28 REVISION (1)
 0x08     IRQ_ENABLE  bits 4:1, bit 5 reads 0     bits 5:1
 =======  ==========  ==========================  ==========================
 
 In releases 1.0 and 1.1 ``axil_irq`` is high while any of STATUS bits 4:1
 is set with its enable, and a descriptor with OP 6 to 15 sets only DONE.
+Firmware written for release 1.1 that writes 1 to IRQ_ENABLE bit 5 (a
+write of all ones, say) enables ILLEGAL_OP on release 1.2, and a handler
+that clears only STATUS bits 4:1 then leaves ``axil_irq`` high. Such
+firmware must write 0 to IRQ_ENABLE bits 31:5, or clear STATUS bit 5 too.
 
 5 Descriptors
 =============

@@ -886,14 +886,16 @@ Field                Release 1.2
 STATUS bit 5         ILLEGAL_OP (RW1C), set when a descriptor with OP 6 to 15 is
                      counted in COMPLETED
 IRQ_ENABLE bit 5     enable of ILLEGAL_OP onto ``axil_irq``
-ID bits 7:4          register map revision, 1 (0 in releases 1.0 and 1.1)
+STATUS bits 31:28    REVISION (RO), the register map's revision, 1
 ===================  ==============================================================
 
 Such a descriptor still completes at once and counts in COMPLETED, so the
 queue, the output order and the timing of DONE are those of release 1.1.
-The revision sits in bits of ID that read 0 in releases 1.0 and 1.1
-(``LANES`` is at most 5), so one read of ID tells the releases apart
-without touching an address that release 1.1 does not map.
+The revision sits in bits of STATUS that read 0 in releases 1.0 and 1.1,
+so one read of STATUS tells the releases apart. ID keeps its value, since
+firmware of release 1.1 takes ``LANES`` from its bits 7:0, and no address
+that release 1.1 leaves unmapped is used, since a read of one would end
+in SLVERR.
 
 The sequencer holds a toggle, ``illegal_toggle``, that changes in the
 cycle after it decides to complete a descriptor at once if that
@@ -953,14 +955,17 @@ Part                       Change
                            write decode of STATUS and IRQ_ENABLE, from the write channel's
                            registers
 ``u_control``, enable      ``irq_enable[5]`` and its load
-``u_control``, read        STATUS and IRQ_ENABLE bit 5 and ID bit 4 joined into the D
-                           inputs of ``axil_rdata[5]`` and ``axil_rdata[4]`` by one gate
-                           each, decoded from ``axil_araddr``
+``u_control``, read        STATUS and IRQ_ENABLE bit 5, and STATUS bit 28, joined into the
+                           D inputs of ``axil_rdata[5]`` and ``axil_rdata[28]`` by one gate
+                           each, enabled by a decode of ``axil_araddr`` and the read's
+                           load condition (``arvalid``, no read pending, out of reset)
 ``axil_irq``               one OR gate before the port's output buffer
 =========================  ==============================================================
 
 The ECO stage starts from the final database of release 1.1 and keeps
-every one of its cells in place. It proceeds as follows.
+every one of its cells in place. The clock trees keep their cells and
+places, and four of their leaves gain one register each. It proceeds as
+follows.
 
 1. Cells and connections are added as the table above gives them. Each
    new register is a scan flop (``SDFHx1``) on the clock leaf of a
@@ -969,9 +974,12 @@ every one of its cells in place. It proceeds as follows.
    ``flag_illegal`` on that of ``flag_framing``, and ``irq_enable[5]`` on
    that of ``irq_enable[4]``. Each takes ``scan_en`` from the net that
    feeds its neighbour's, and is stitched into its neighbour's chain
-   directly after it, so one ``clk`` chain and up to three ``aclk``
-   chains grow by one flop each. The core reset is taken from the copy
-   in its buffer tree that lies nearest the sequencer's new logic.
+   directly ahead of it. Chain 16 (``clk``) and chain 31 (``aclk``) grow
+   by one flop and chain 30 (``aclk``) by two, and since every link
+   inverts, the stage writes the new lengths for the scan shift check.
+   Each reset is taken from the copy in its buffer tree that lies nearest
+   the new logic, with an inverter where that copy has the other
+   polarity.
 2. Each new cell is placed at the centre of the pins it connects. Only
    the fill cells under the new cells are removed, every other cell is
    locked during legalization, and nothing of release 1.1 moves.
@@ -989,8 +997,14 @@ Figure             Bound       Reason
 =================  ==========  ====================================================================
 cells_moved        0           the floorplan and placement are frozen
 cells_removed      0           fill cells aside, whose removal is written in the configuration
-cells_added        at most 60  43 logic cells, and up to 17 delay and buffer cells of repair
-nets_rerouted      at most 120 about 90 nets whose pins change (new nets, the tapped register
-                               outputs and ports, four clock leaves, four scan enables, four
-                               chain links), and a margin for neighbours that the router moves
+cells_added        at most 60  about 43 logic cells, and up to 17 delay and buffer cells of repair
+nets_rerouted      at most 150 about 86 nets whose pins change (43 new nets, the tapped register
+                               outputs, reset copies and ports, two D inputs, the interrupt,
+                               four clock leaves, four scan enables, four chain links), up to 17
+                               nets of repair cells, and a margin for neighbours that the router
+                               rips up and routes again
 =================  ==========  ====================================================================
+
+The sign-off's ``frozen`` check keeps the ports, the pins, their order and
+edges, the outline and the placement. The netlist, the logic and the clock
+trees change by design and are not kept.
