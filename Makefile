@@ -14,6 +14,8 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/tile.mk
 include flow/engine.mk
+include scripts/eco_tree.mk
+include flow/engine_eco.mk
 include tools/equivalence.mk
 include scripts/gate_sims.mk
 include scripts/layout_figures.mk
@@ -167,7 +169,6 @@ include scripts/handoff.mk
 include scripts/scan_enable.mk
 include scripts/drc_windows.mk
 include scripts/hold_stages.mk
-include scripts/eco_tree.mk
 
 # ============================================================================
 # Continuous integration
