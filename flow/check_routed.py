@@ -2,15 +2,18 @@
 # ============================================================================
 # check_routed.py : routed level against router DRC and slack
 # ============================================================================
-"""Usage: check_routed.py DESIGN BUILD_DIR PENDING
+"""Usage: check_routed.py DESIGN BUILD_DIR PENDING [--log LOG ...] [--drc-report FILE] [--final-dir DIR]
 
 Reads the logs of the route and ECO stages, the ECO stage's DRC report and
-the final stage's timing summary of one level. Fails on a router violation, on global-route overflow and on a
+the final stage's timing summary of one level. The options name other
+routing logs, in the order they ran, another DRC report and another final
+folder in place of those in BUILD_DIR. Fails on a router violation, on global-route overflow and on a
 negative setup or hold WNS in any scene, unless signoff/pending holds a row
 for it: DESIGN_router_drc, DESIGN_flow_setup or
 DESIGN_flow_hold. A missing file or an unread line fails too.
 """
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -25,27 +28,27 @@ def pending_keys(path):
     return keys
 
 
-def routed_logs(build):
-    """Route stage's log, then the ECO stage's, in the order they ran."""
-    return [(build / "route" / "route.log").read_text(), (build / "eco" / "eco.log").read_text()]
+def routed_logs(paths):
+    """Routing logs in the order they ran"""
+    return [path.read_text() for path in paths]
 
 
-def router_violations(build, design):
+def router_violations(logs, report_path):
     counts = []
-    for log in routed_logs(build):
+    for log in routed_logs(logs):
         counts += re.findall(r"Number of violations = (\d+)\.", log)
     if not counts:
         raise ValueError("the routed logs hold no violation count of the router")
-    report = (build / "eco" / f"{design}.drc.rpt").read_text()
+    report = report_path.read_text()
     markers = len(re.findall(r"^\s*violation type:", report, re.MULTILINE))
     return int(counts[-1]), markers
 
 
-def overflow(build):
+def overflow(logs):
     """Last global-route overflow: tracks over the adjusted capacity, and
     gcell edges whose demand exceeds the tracks that they physically have."""
     last = None
-    for line in "\n".join(routed_logs(build)).splitlines():
+    for line in "\n".join(routed_logs(logs)).splitlines():
         total = re.match(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", line)
         short = re.search(r"GRT-9038\] Overflow(?: of the first routes)?: (\d+) tracks on \d+ gcell edges, "
                           r"(\d+) edges short of tracks", line)
@@ -86,8 +89,19 @@ def final_slack(final_dir, design):
 
 
 def main():
-    design, build, pending = sys.argv[1], Path(sys.argv[2]), sys.argv[3]
-    keys = pending_keys(pending)
+    parser = argparse.ArgumentParser(description="routed level against router DRC and slack")
+    parser.add_argument("design")
+    parser.add_argument("build", type=Path)
+    parser.add_argument("pending")
+    parser.add_argument("--log", type=Path, action="append", help="routing log, in the order the stages ran")
+    parser.add_argument("--drc-report", type=Path)
+    parser.add_argument("--final-dir", type=Path)
+    args = parser.parse_args()
+    design, build = args.design, args.build
+    logs = args.log or [build / "route" / "route.log", build / "eco" / "eco.log"]
+    drc_report = args.drc_report or build / "eco" / f"{design}.drc.rpt"
+    final_dir = args.final_dir or build / "final"
+    keys = pending_keys(args.pending)
     failed = 0
 
     def verdict(ok, name, detail, key):
@@ -101,15 +115,15 @@ def main():
             failed += 1
 
     try:
-        count, markers = router_violations(build, design)
+        count, markers = router_violations(logs, drc_report)
         verdict(count == 0 and markers == 0, f"{design} router DRC",
                 f"{count} in the router's last pass, {markers} in its report",
                 f"{design}_router_drc")
-        adjusted, short = overflow(build)
+        adjusted, short = overflow(logs)
         verdict(short == 0, f"{design} global-route overflow",
                 f"{short} gcell edges short of tracks, {adjusted} tracks over the adjusted capacity",
                 f"{design}_router_drc")
-        scenes = final_slack(build / "final", design)
+        scenes = final_slack(final_dir, design)
     except (OSError, ValueError) as error:
         print(f"FAIL {design}: {error}")
         sys.exit(1)

@@ -288,9 +288,18 @@ $(ENGINE_VIEW_DIR)/$(ENGINE_DESIGN).lef: $(ENGINE_VIEW_DIR)/$(ENGINE_DESIGN).SS.
 # ----------------------------------------------------------------------------
 .PHONY: routed-checks check-routed-fails
 
-routed-checks: $(TILE_FINAL) $(ENGINE_FINAL)
+# Top's routing logs in the order they ran, its last DRC report and its
+# final folder
+ROUTED_ENGINE_FINAL := $(ENGINE_FINAL)
+ROUTED_ENGINE_LOGS  := $(ENGINE_BUILD)/route/route.log $(ENGINE_BUILD)/eco/eco.log
+ROUTED_ENGINE_DRC   := $(ENGINE_BUILD)/eco/$(ENGINE_DESIGN).drc.rpt
+ROUTED_ENGINE_DIR   := $(ENGINE_BUILD)/final
+
+routed-checks: $(TILE_FINAL) $(ROUTED_ENGINE_FINAL)
 	python3 flow/check_routed.py $(TILE_DESIGN) $(TILE_BUILD) signoff/pending
-	python3 flow/check_routed.py $(ENGINE_DESIGN) $(ENGINE_BUILD) signoff/pending
+	python3 flow/check_routed.py $(ENGINE_DESIGN) $(ENGINE_BUILD) signoff/pending \
+	  $(foreach log,$(ROUTED_ENGINE_LOGS),--log $(log)) --drc-report $(ROUTED_ENGINE_DRC) \
+	  --final-dir $(ROUTED_ENGINE_DIR)
 
 # The check must fail on a copy of the routed tile's results with one router
 # marker added and the slow corner's setup WNS made negative.
