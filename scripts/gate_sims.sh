@@ -5,6 +5,8 @@
 # Usage: SIM_RUN="..." GATE_SIM_FLAGS="..." gate_sims.sh CHECK LEVEL OUT_DIR
 # CHECK is scan or reset-x, or scan-bypass or reset-x-cut, which pass only
 # when the check fails on a broken copy of the netlist. LEVEL is tile or engine.
+# GATE_ENGINE_NETLIST and GATE_ENGINE_STITCH_LOG name another top's final
+# netlist and the log that lists its chains.
 set -euo pipefail
 
 check=$1
@@ -15,9 +17,9 @@ out=$3
 : "${FLOW_HOME:=/opt/orfs/flow}"
 
 tile_netlist=build/tile/final/fme_tile.v
-engine_netlist=build/engine/final/fme_engine.v
+engine_netlist=${GATE_ENGINE_NETLIST:-build/engine/final/fme_engine.v}
 tile_stitch_log=build/tile/place/place.log
-engine_stitch_log=build/engine/place/place.log
+engine_stitch_log=${GATE_ENGINE_STITCH_LOG:-build/engine/place/place.log}
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 fail() {
