@@ -4,12 +4,11 @@
 
 source flow/common/kit.tcl
 source flow/engine/settings.tcl
-set build $::env(BUILD_DIR)
 set output $::env(FLAT_REFERENCE)
 set_thread_count $::env(THREADS)
 
 # The final stage's reading of the constraints, with the tiles as views
-read_db $build/final/$design.odb
+read_db $::env(FLAT_DATABASE)
 source flow/engine/scenes.tcl
 set ::clock_tree_built 1
 read_modes

@@ -3,6 +3,7 @@
 # ============================================================================
 
 FLAT_BUILD          := build/flat_timing
+FLAT_ENGINE_FINAL   := $(ENGINE_FINAL)
 FLAT_ENGINE_NETLIST := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).v
 FLAT_ENGINE_SPEF    := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).spef
 FLAT_TILE_NETLIST   := $(TILE_BUILD)/final/$(TILE_DESIGN).v
@@ -22,7 +23,7 @@ flat_timing = python3 scripts/flat_timing.py --run "$(PNR_RUN)" --out $(1) \
 
 .PHONY: flat-timing flat-timing-fails
 
-flat-timing: $(ENGINE_FINAL) $(TILE_FINAL) $(FLAT_REFERENCE)
+flat-timing: $(FLAT_ENGINE_FINAL) $(TILE_FINAL) $(FLAT_REFERENCE)
 	$(call flat_timing,$(FLAT_BUILD),$(FLAT_MODES),$(FLAT_CORNERS))
 
 # The top's budgets count from the register nearest the mean clock arrival.
@@ -30,9 +31,9 @@ flat-timing: $(ENGINE_FINAL) $(TILE_FINAL) $(FLAT_REFERENCE)
 # another register (13.7 ps earlier at SS in the build of 5d911e6), so the
 # flat sessions read copies of the constraints that name the reference pins
 # of the top's own reading, with the tiles as views.
-$(FLAT_REFERENCE): scripts/flat_reference.tcl $(ENGINE_FINAL) $(ENGINE_SDC) $(ENGINE_SHIFT_SDC)
+$(FLAT_REFERENCE): scripts/flat_reference.tcl $(FLAT_ENGINE_FINAL) $(ENGINE_SDC) $(ENGINE_SHIFT_SDC)
 	@mkdir -p $(FLAT_SDC_DIR)
-	$(ENGINE_TIMED_ENV) FLAT_REFERENCE=$@ $(ENGINE_RUN) $(PNR_RUN) scripts/flat_reference.tcl \
+	$(ENGINE_TIMED_ENV) FLAT_DATABASE=$(FLAT_ENGINE_FINAL) FLAT_REFERENCE=$@ $(ENGINE_RUN) $(PNR_RUN) scripts/flat_reference.tcl \
 	  > $(FLAT_BUILD)/reference.log 2>&1 || { tail -5 $(FLAT_BUILD)/reference.log; exit 1; }
 	python3 scripts/flat_sdc.py --reference $@ \
 	  func=$(ENGINE_SDC)=$(FLAT_SDC_DIR)/$(ENGINE_DESIGN).func.sdc \
@@ -45,7 +46,7 @@ FLAT_FAILS     := $(FLAT_BUILD)/fails
 FLAT_HALF_SPEF := $(FLAT_FAILS)/$(TILE_DESIGN).half.spef
 FLAT_FAST_SDC  := $(FLAT_FAILS)/$(ENGINE_DESIGN).fast.sdc
 
-flat-timing-fails: $(ENGINE_FINAL) $(TILE_FINAL)
+flat-timing-fails: $(FLAT_ENGINE_FINAL) $(TILE_FINAL)
 	@mkdir -p $(FLAT_FAILS)
 	awk -v half=$$(($$(wc -l < $(FLAT_TILE_SPEF)) / 2)) 'NR > half && /^\*D_NET/ { exit } { print }' \
 	  $(FLAT_TILE_SPEF) > $(FLAT_HALF_SPEF)

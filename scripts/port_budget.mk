@@ -13,14 +13,14 @@ port_budget = python3 scripts/port_budget.py --run "$(PNR_RUN)" --out $(1) \
 
 .PHONY: port-budget port-budget-fails
 
-port-budget: $(ENGINE_FINAL) $(TILE_FINAL)
+port-budget: $(FLAT_ENGINE_FINAL) $(TILE_FINAL)
 	$(call port_budget,$(BUDGET_BUILD),$(ENGINE_SDC))
 
 # The check must fail on a report cut short and on one with a line it cannot
 # read, both copied from the last run's FF report.
 BUDGET_FAILS := $(BUDGET_BUILD)/fails
 
-port-budget-fails: $(ENGINE_FINAL) $(TILE_FINAL)
+port-budget-fails: $(FLAT_ENGINE_FINAL) $(TILE_FINAL)
 	@test -f $(BUDGET_BUILD)/FF/budget.txt || { echo "port-budget-fails: run port-budget first"; exit 1; }
 	@rm -rf $(BUDGET_FAILS) && mkdir -p $(BUDGET_FAILS)/cut/FF $(BUDGET_FAILS)/garbled/FF
 	head -n 400 $(BUDGET_BUILD)/FF/budget.txt > $(BUDGET_FAILS)/cut/FF/budget.txt
