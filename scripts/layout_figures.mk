@@ -8,6 +8,7 @@ FIGURES_THREADS := 4
 FIGURES_SCRATCH ?= $(FIGURES_BUILD)/fails
 
 FIGURES_TILE_SPEF   := $(TILE_BUILD)/final/$(TILE_DESIGN).spef
+FIGURES_ENGINE_DB   := $(ENGINE_FINAL)
 FIGURES_ENGINE_SPEF := $(ENGINE_BUILD)/final/$(ENGINE_DESIGN).spef
 FIGURES_TILE_VIEW   := $(TILE_VIEW_DIR)/$(TILE_DESIGN).$(FIGURES_CORNER).lib
 
@@ -26,12 +27,12 @@ figures_verdict = grep -E '^(PASS|FAIL|OPEN|INFO) ' $(2)/$(1).$(FIGURES_CORNER).
 
 .PHONY: layout-figures layout-figures-fails
 
-layout-figures: $(TILE_FINAL) $(ENGINE_FINAL) $(FIGURES_TILE_VIEW)
+layout-figures: $(TILE_FINAL) $(FIGURES_ENGINE_DB) $(FIGURES_TILE_VIEW)
 	@mkdir -p $(FIGURES_BUILD)
 	@rm -f $(FIGURES_BUILD)/*.$(FIGURES_CORNER).log $(FIGURES_BUILD)/*.$(FIGURES_CORNER).insertion \
 	  $(FIGURES_BUILD)/summary.txt
 	@$(call layout_figures,tile,$(TILE_FINAL),$(FIGURES_TILE_SPEF),$(FIGURES_BUILD)); \
-	  $(call layout_figures,engine,$(ENGINE_FINAL),$(FIGURES_ENGINE_SPEF),$(FIGURES_BUILD)); \
+	  $(call layout_figures,engine,$(FIGURES_ENGINE_DB),$(FIGURES_ENGINE_SPEF),$(FIGURES_BUILD)); \
 	  { $(call figures_verdict,tile,$(FIGURES_BUILD)); $(call figures_verdict,engine,$(FIGURES_BUILD)); } \
 	  > $(FIGURES_BUILD)/summary.txt
 	@echo "layout figures at $(FIGURES_CORNER): $$(grep -c '^PASS' $(FIGURES_BUILD)/summary.txt) passed," \
