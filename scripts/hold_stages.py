@@ -3,7 +3,8 @@
 # hold_stages.py : hold buffers by stage and padded endpoint
 # ============================================================================
 # Reads the DEF that each layout stage wrote and counts the hold buffers
-# (instances named holdN by the repair) that each stage added and removed.
+# (instances named holdN by the repair, or eco_hold_* by the repair of a
+# functional ECO) that each stage added and removed.
 # Each new buffer is followed down its chain of hold buffers to the pins it
 # pads, and counted under the first kind of this list that these pins hold:
 #
@@ -15,9 +16,14 @@
 #   output_port     a port of the level
 #   other           any other cell pin
 #
+# A stage that wrote no DEF is given by its log (a file ending in .log),
+# which must hold one line "ECO hold buffers: N". Its buffers are the new
+# eco_hold_* instances of the next stage's DEF, which must number exactly N.
+#
 # It fails on a missing or unreadable DEF, a DEF without its COMPONENTS or
 # NETS section, a section whose count differs from its header, and a hold
-# buffer whose output net or padded pin cannot be found.
+# buffer whose output net or padded pin cannot be found. It fails too on a
+# log without its count line, and on a log stage that no DEF follows.
 #
 #   hold_stages.py [--out FILE] [--list FILE] LEVEL:STAGE=DEF [LEVEL:STAGE=DEF ...]
 # ============================================================================
@@ -28,7 +34,9 @@ import os
 import re
 import sys
 
-HOLD_NAME  = re.compile(r"^hold\d+$")
+HOLD_NAME  = re.compile(r"^(hold\d+|eco_hold_\w+)$")
+LOG_PREFIX = "eco_hold_"
+LOG_COUNT  = re.compile(r"^ECO hold buffers: (\d+)\s*$", re.MULTILINE)
 PIN_PAIR   = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 KINDS      = ["feeder_active", "scan_input", "tile_input", "sram_input",
               "flop_data", "output_port", "other"]
@@ -116,6 +124,17 @@ def read_def(path):
     return masters, nets
 
 
+def read_log_count(path):
+    """Hold buffers that a stage without a DEF reports in its log"""
+    if not os.path.isfile(path):
+        raise DefError(f"{path}: no such file")
+    with open(path, errors="replace") as handle:
+        counts = LOG_COUNT.findall(handle.read())
+    if len(counts) != 1:
+        raise DefError(f"{path}: {len(counts)} lines 'ECO hold buffers: N', one due")
+    return int(counts[0])
+
+
 # ----------------------------------------------------------------------------
 # Endpoint kinds
 # ----------------------------------------------------------------------------
@@ -188,24 +207,46 @@ def main():
     lines = []
     listing = []
     sources = []
+    width = max([8] + [len(stage) + 2 for stages in runs.values() for stage, _ in stages])
     try:
         for level, stages in runs.items():
             lines.append(f"Level {level}")
-            header = f"  {'stage':<8}{'total':>8}{'new':>8}{'removed':>9}" + "".join(f"{kind:>15}" for kind in KINDS)
+            header = f"  {'stage':<{width}}{'total':>8}{'new':>8}{'removed':>9}" + "".join(f"{kind:>15}" for kind in KINDS)
             lines.append(header)
             previous = set()
+            logged = None
+
+            def row(stage, total, added, removed, masters, nets):
+                kinds = padded_kinds(sorted(added), masters, nets)
+                counts = collections.Counter(kind for kind, _ in kinds.values())
+                listing.extend(f"{level} {stage} {buffer} {kind} {pin}" for buffer, (kind, pin) in sorted(kinds.items()))
+                lines.append(f"  {stage:<{width}}{total:>8}{len(added):>8}{removed:>9}"
+                             + "".join(f"{counts.get(kind, 0):>15}" for kind in KINDS))
+
             for stage, path in stages:
+                sources.append(f"  {level} {stage}: {os.path.abspath(path)}")
+                if path.endswith(".log"):
+                    if logged is not None:
+                        raise DefError(f"{path}: follows the log stage {logged[0]}, a DEF is due")
+                    logged = (stage, path, read_log_count(path))
+                    continue
                 masters, nets = read_def(path)
                 buffers = {name for name in masters if HOLD_NAME.match(name)}
                 added = buffers - previous
                 removed = previous - buffers
-                kinds = padded_kinds(sorted(added), masters, nets)
-                counts = collections.Counter(kind for kind, _ in kinds.values())
-                listing += [f"{level} {stage} {buffer} {kind} {pin}" for buffer, (kind, pin) in sorted(kinds.items())]
-                lines.append(f"  {stage:<8}{len(buffers):>8}{len(added):>8}{len(removed):>9}"
-                             + "".join(f"{counts.get(kind, 0):>15}" for kind in KINDS))
-                sources.append(f"  {level} {stage}: {os.path.abspath(path)}")
+                if logged is not None:
+                    log_stage, log_path, count = logged
+                    by_log = {name for name in added if name.startswith(LOG_PREFIX)}
+                    if len(by_log) != count:
+                        raise DefError(f"{log_path}: {count} hold buffers, but {path} holds "
+                                       f"{len(by_log)} new {LOG_PREFIX}* instances")
+                    row(log_stage, len(previous) + count, by_log, 0, masters, nets)
+                    added -= by_log
+                    logged = None
+                row(stage, len(buffers), added, len(removed), masters, nets)
                 previous = buffers
+            if logged is not None:
+                raise DefError(f"{logged[1]}: no stage DEF follows the log stage {logged[0]}")
             lines.append("")
     except DefError as error:
         sys.exit(f"hold_stages: FAIL {error}")
