@@ -168,6 +168,7 @@ include scripts/scan_enable.mk
 include scripts/drc_windows.mk
 include scripts/hold_stages.mk
 include scripts/eco_tree.mk
+include scripts/eco_checks.mk
 
 # ============================================================================
 # Continuous integration
