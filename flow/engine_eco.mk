@@ -9,7 +9,7 @@ ECO_STAGE     := $(ECO_BUILD)/functional/$(ENGINE_DESIGN).odb
 ECO_FINAL     := $(ECO_BUILD)/final/$(ENGINE_DESIGN).odb
 ECO_GDS       := $(ECO_BUILD)/final/$(ENGINE_DESIGN).gds
 ECO_LAYOUT    := $(ECO_BUILD)/final/$(ENGINE_DESIGN).png
-ECO_NETLIST   := $(ECO_BUILD)/synth/$(ENGINE_DESIGN).v
+ECO_SYNTH_NETLIST   := $(ECO_BUILD)/synth/$(ENGINE_DESIGN).v
 ECO_VIEW_DIR  := $(ECO_BUILD)/views
 ECO_VIEWS     := $(ECO_VIEW_DIR)/$(ENGINE_DESIGN).lef \
                  $(foreach corner,SS TT FF,$(ECO_VIEW_DIR)/$(ENGINE_DESIGN).$(corner).lib)
@@ -18,7 +18,7 @@ ECO_ENV       := $(ENGINE_TIMED_ENV) BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_STAR
 
 .PHONY: eco-synth eco-layout eco-final eco-abstract
 
-eco-synth:    $(ECO_NETLIST)
+eco-synth:    $(ECO_SYNTH_NETLIST)
 eco-layout:   $(ECO_STAGE)
 eco-final:    $(ECO_FINAL) $(ECO_GDS) $(ECO_LAYOUT)
 eco-abstract: $(ECO_VIEWS)
@@ -33,7 +33,7 @@ $(ECO_BUILD)/synth/inputs.sha256: $(ECO_TREE)/designs/fme_engine.json $(ENGINE_T
 	$(call engine_stamp,$(SYNTH_SCRIPT) flow/common/kit.tcl flow/common/reports.tcl $(ECO_RTL) \
 	  $(ENGINE_SDC) $(ENGINE_SRAM_LIB) $(ENGINE_TILE_LIB))
 
-$(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sha256
+$(ECO_SYNTH_NETLIST): $(ECO_BUILD)/synth/inputs.sha256
 	rm -f $@
 	SYNTH_MACRO_LIBS="$(ENGINE_SRAM_LIB) $(ENGINE_TILE_LIB)" SYNTH_BLACKBOXES=$(TILE_DESIGN) \
 	  $(ENGINE_RUN) $(SYNTH_RUN) $(ENGINE_DESIGN) $(@D) $(ENGINE_SDC) $(ENGINE_THREADS) \
