@@ -460,10 +460,15 @@ foreach row [$block getRows] {
   }
   lappend rows $row
 }
+# Cells of each row in the window, keyed by the row's lower edge
 set fill_masters $final_fill_cells
-set occupants {}
+set new_cell_names [dict create]
+foreach inst $eco_cells {
+  dict set new_cell_names [$inst getName] 1
+}
+set row_cells [dict create]
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $eco_cells $inst] >= 0 || ![$inst isPlaced]} {
+  if {![$inst isPlaced] || [dict exists $new_cell_names [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -472,23 +477,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set fill [expr {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0}]
-  lappend occupants [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $fill $inst]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $fill $inst]
 }
 
 # Spans of one row covered by fill alone, as {x0 x1 fill_instances}
-proc fill_spans {row occupants} {
-  set box [$row getBBox]
-  set cells {}
-  foreach occupant $occupants {
-    lassign $occupant x0 y0 x1 y1 fill inst
-    if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
-      lappend cells $occupant
-    }
-  }
+proc fill_spans {cells} {
   set spans {}
   set current {}
-  foreach occupant [lsort -integer -index 0 $cells] {
-    lassign $occupant x0 y0 x1 y1 fill inst
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x0 x1 fill inst
     if {!$fill || ($current ne "" && $x0 != [lindex $current 1])} {
       if {$current ne ""} {
         lappend spans $current
@@ -509,6 +506,11 @@ proc fill_spans {row occupants} {
   return $spans
 }
 
+set row_spans [dict create]
+dict for {row_y cells} $row_cells {
+  dict set row_spans $row_y [fill_spans $cells]
+}
+
 set removed_fill 0
 set placed_distance 0
 foreach inst [lsort -command {apply {{a b} {
@@ -523,9 +525,11 @@ foreach inst [lsort -command {apply {{a b} {
   set best {}
   foreach row $rows {
     set site_width [[$row getSite] getWidth]
-    set row_x [lindex [$row getOrigin] 0]
-    set row_y [lindex [$row getOrigin] 1]
-    foreach span [fill_spans $row $occupants] {
+    lassign [$row getOrigin] row_x row_y
+    if {![dict exists $row_spans $row_y]} {
+      continue
+    }
+    foreach span [dict get $row_spans $row_y] {
       lassign $span x0 x1 fills
       if {$x1 - $x0 < $width} {
         continue
@@ -551,22 +555,24 @@ foreach inst [lsort -command {apply {{a b} {
   }
   lassign $best cost row x fills
   set y [lindex [$row getOrigin] 1]
-  set height [[$inst getMaster] getHeight]
 
   # Fill under the cell goes; the rest of each removed filler is refilled later
-  foreach fill $fills {
-    set box [$fill getBBox]
-    if {[$box xMax] > $x && [$box xMin] < $x + $width} {
-      set index [lsearch -exact -index 5 $occupants $fill]
-      set occupants [lreplace $occupants $index $index]
-      odb::dbInst_destroy $fill
+  set cells {}
+  foreach cell [dict get $row_cells $y] {
+    lassign $cell x0 x1 fill other
+    if {$fill && $x1 > $x && $x0 < $x + $width} {
+      odb::dbInst_destroy $other
       incr removed_fill
+    } else {
+      lappend cells $cell
     }
   }
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  lappend occupants [list $x $y [expr {$x + $width}] [expr {$y + $height}] 0 $inst]
+  lappend cells [list $x [expr {$x + $width}] 0 $inst]
+  dict set row_cells $y $cells
+  dict set row_spans $y [fill_spans $cells]
   set placed_distance [expr {max($placed_distance, $cost)}]
 }
 puts [format "ECO placement: %d cells, %d fill cells removed, at most %.1f um from a target" \
