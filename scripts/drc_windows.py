@@ -17,7 +17,11 @@
 # markers are counted as the deck wrote them, the kit's stock ones (which
 # the sign-off counts apart and allows) among them.
 #
-#   drc_windows.py --def TOP.def [--window-um 10] [--json OUT] RUN_DIR...
+# With --changed, a file of boxes in microns (lines 'cell|net NAME X0 Y0 X1
+# Y1', as the ECO stage writes them), it also lists the windows that hold
+# a new cell or a rerouted wire and says which of them no run checked.
+#
+#   drc_windows.py --def TOP.def [--window-um 10] [--json OUT] [--changed BOXES] RUN_DIR...
 # ============================================================================
 
 import argparse
@@ -122,11 +126,39 @@ def drc_result(run_dir):
     return check["status"], figures, layouts[0]
 
 
+def changed_windows(path, grid):
+    """Grid cells that the boxes of a change overlap."""
+    x0, y0, step_x, step_y, columns, rows = grid
+    cells = set()
+    count = 0
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 6 or fields[0] not in ("cell", "net"):
+                fail(f"{path}:{number} does not parse: {line.strip()}")
+            try:
+                left, bottom, right, top = (float(value) for value in fields[2:])
+            except ValueError:
+                fail(f"{path}:{number} does not parse: {line.strip()}")
+            count += 1
+            for column in range(max(0, math.floor((left - x0) / step_x)),
+                                min(columns, math.floor((right - x0) / step_x) + 1)):
+                for row in range(max(0, math.floor((bottom - y0) / step_y)),
+                                 min(rows, math.floor((top - y0) / step_y) + 1)):
+                    cells.add((column, row))
+    if count == 0:
+        fail(f"{path} holds no box")
+    return count, cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--window-um", type=float, default=10.0)
     parser.add_argument("--json")
+    parser.add_argument("--changed")
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
 
@@ -175,11 +207,22 @@ def main():
     total = columns * rows
     print(f"union: {len(union)} located windows of {total} ({100.0 * len(union) / total:.1f}%), "
           f"and up to {unplaced_total} more over the macros; grid {columns} x {rows}")
+    summary = {"grid": [columns, rows], "union": len(union), "total": total,
+               "over_macros": unplaced_total, "covered": sorted(union), "runs": results}
+    if arguments.changed:
+        boxes, changed = changed_windows(arguments.changed, grid)
+        unchecked = sorted(changed - union)
+        print(f"changed: {boxes} boxes over {len(changed)} windows, "
+              f"{len(changed) - len(unchecked)} of them checked")
+        for column, row in unchecked:
+            print(f"unchecked: window ({column}, {row}) at "
+                  f"x {x0 + column * grid[2]:.1f} to {x0 + (column + 1) * grid[2]:.1f} um, "
+                  f"y {y0 + row * grid[3]:.1f} to {y0 + (row + 1) * grid[3]:.1f} um")
+        summary["changed"] = sorted(changed)
+        summary["changed_unchecked"] = unchecked
     if arguments.json:
         with open(arguments.json, "w") as output:
-            json.dump({"grid": [columns, rows], "union": len(union), "total": total,
-                       "over_macros": unplaced_total,
-                       "covered": sorted(union), "runs": results}, output, indent=1)
+            json.dump(summary, output, indent=1)
     if len(digests) != 1:
         fail(f"the runs read {len(digests)} different layouts")
     if failed:
