@@ -125,7 +125,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
          axi_read(REG_STATUS, 0, 0, 1'b1, status, response);
          if (response !== OKAY)
            fail("read in the first cycle after an aclk reset refused");
-@@ -2624,6 +2646,790 @@
+@@ -2624,6 +2646,806 @@
        end
      endtask
  
@@ -913,13 +913,30 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 +      end
 +    endtask
 +
++
++    // ==========================================================================
++    // Test: every ILLEGAL_OP sequence in one run
++    // ==========================================================================
++    // The sign-off takes at most twelve runs of a bench, so the design description lists this one
++    // run and each sequence stays available under its own name.
++
++    task automatic test_illegal();
++      test_illegal_ops();
++      test_illegal_clear();
++      test_illegal_irq();
++      test_illegal_traffic();
++      test_illegal_core_reset();
++      test_illegal_axil_reset();
++      test_revision();
++    endtask
  
    endclass
  
-@@ -2666,6 +3472,13 @@
+@@ -2666,6 +3488,14 @@
        "core_reset":   begin watchdog_cycles = 150000 * STEPS / 5; tests.test_core_reset(); end
        "axil_reset":   begin watchdog_cycles = 100000 * STEPS / 5; tests.test_axil_reset(); end
        "registers":    begin watchdog_cycles = 100000 * STEPS / 5; tests.test_registers(); end
++      "illegal":      begin watchdog_cycles = 400000 * STEPS / 5; tests.test_illegal(); end
 +      "illegal_ops":  begin watchdog_cycles = 100000 * STEPS / 5; tests.test_illegal_ops(); end
 +      "illegal_traffic": begin watchdog_cycles = 150000 * STEPS / 5; tests.test_illegal_traffic(); end
 +      "illegal_clear": begin watchdog_cycles = 60000 * STEPS / 5; tests.test_illegal_clear(); end
