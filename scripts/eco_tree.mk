@@ -40,7 +40,12 @@ $(ECO_TREE)/designs/fme_engine.json: $(ECO_BUILD)/tree.sha256
 # Model and bench of release 1.2
 # ============================================================================
 ECO_VERIFY := build/verify/eco
-ECO_RUNS   := illegal_ops illegal_traffic illegal_clear illegal_irq revision illegal_core_reset illegal_axil_reset
+
+# The design description lists the new sequences as the one run illegal, since
+# the sign-off takes at most twelve runs; each also runs under its own name
+ECO_RUN       := illegal
+ECO_SEQUENCES := illegal_ops illegal_clear illegal_irq illegal_traffic illegal_core_reset illegal_axil_reset \
+                 revision
 
 .PHONY: eco-model-test eco-bench eco-lanes2 eco-bench-fails
 
@@ -63,8 +68,8 @@ eco-lanes2: eco-tree
 	  json.dump(d, open('$(ECO_VERIFY)/lanes2/design.json', 'w'))"
 	SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh $(ECO_VERIFY)/lanes2/design.json $(ECO_VERIFY)/lanes2/bench
 
-# The new runs on the RTL of release 1.1: a second copy takes every patch but
-# the RTL's, and each run must end in a bench failure
+# The new run and each of its sequences on the RTL of release 1.1: a second
+# copy takes every patch but the RTL's, and each must end in a bench failure
 ECO_UNPATCHED := $(ECO_BUILD)/unpatched
 
 eco-bench-fails: eco-tree
@@ -74,9 +79,8 @@ eco-bench-fails: eco-tree
 	  patch -d $(ECO_UNPATCHED)/tree -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 -c "import json; d = json.load(open('$(ECO_UNPATCHED)/tree/designs/fme_engine.json')); \
 	  tree = '$(ECO_UNPATCHED)/tree/'; \
-	  runs = ['+test=' + name for name in '$(ECO_RUNS)'.split()]; \
-	  missing = [run for run in runs if run not in d['bench']['plusargs']]; \
-	  assert not missing, 'runs not in the design description: %s' % missing; \
+	  assert '+test=$(ECO_RUN)' in d['bench']['plusargs'], 'run $(ECO_RUN) not in the design description'; \
+	  runs = ['+test=' + name for name in '$(ECO_RUN) $(ECO_SEQUENCES)'.split()]; \
 	  d['files'] = [tree + f for f in d['files']]; \
 	  d['bench']['files'] = [tree + f for f in d['bench']['files']]; \
 	  d['bench']['plusargs'] = runs; \
@@ -84,9 +88,9 @@ eco-bench-fails: eco-tree
 	SIM_RUN="$(SIM_RUN)" scripts/bench_runs.sh $(ECO_UNPATCHED)/design.json $(ECO_UNPATCHED)/bench \
 	  > $(ECO_UNPATCHED)/bench.log 2>&1 || true
 	cat $(ECO_UNPATCHED)/bench.log
-	@for name in $(ECO_RUNS); do \
+	@for name in $(ECO_RUN) $(ECO_SEQUENCES); do \
 	  grep -q "^FAIL  test=$$name " $(ECO_UNPATCHED)/bench.log || { echo "run $$name passed on release 1.1"; exit 1; }; \
 	  grep -q 'BENCH FAIL' $(ECO_UNPATCHED)/bench/test=$$name.log || { echo "run $$name did not reach a bench check"; exit 1; }; \
 	  echo "$$name fails on release 1.1: $$(grep -B1 -m1 'BENCH FAIL' $(ECO_UNPATCHED)/bench/test=$$name.log | head -n 1)"; \
 	done
-	@echo "every new run fails on the RTL of release 1.1, as it must"
+	@echo "the new run and each of its sequences fail on the RTL of release 1.1, as they must"
