@@ -1,4 +1,3 @@
-diff -ruN a/model/fme_model.py b/model/fme_model.py
 --- a/model/fme_model.py
 +++ b/model/fme_model.py
 @@ -32,6 +32,15 @@
@@ -17,13 +16,18 @@ diff -ruN a/model/fme_model.py b/model/fme_model.py
  
  def to_signed(value, bits):
      value &= (1 << bits) - 1
-@@ -463,6 +472,43 @@
+@@ -463,6 +472,48 @@
          return sum(sum(row) for row in self.saturated)
  
  
-+def register_map_id(lanes, revision=REVISION):
-+    """ID register: bits 7:4 the map revision, 0 before release 1.2."""
-+    return (ID_BASE << 8) | ((revision & 15) << 4) | (lanes & 15)
++def register_map_id(lanes):
++    """ID register: LANES in bits 7:0, the same in every release."""
++    return (ID_BASE << 8) | (lanes & 255)
++
++
++def status_revision(revision=REVISION):
++    """STATUS bits 31:28: the map revision, 0 before release 1.2."""
++    return (revision & 15) << 28
 +
 +
 +def undefined_op(op):
@@ -61,7 +65,7 @@ diff -ruN a/model/fme_model.py b/model/fme_model.py
  def translations(op):
      """Translations a descriptor issues (BATCHES)."""
      return {OP_P2M: 8, OP_M2M: 8, OP_M2L: 189, OP_L2L: 1, OP_L2P: 8}.get(op, 0)
-@@ -537,6 +583,7 @@
+@@ -537,6 +588,7 @@
          self.batches = 0
          self.saturated = False
          self.framing = False
@@ -69,7 +73,7 @@ diff -ruN a/model/fme_model.py b/model/fme_model.py
  
      def _take(self, stream, beats):
          """The next input transfer of the given length, checking in_last."""
-@@ -565,6 +612,8 @@
+@@ -565,6 +617,8 @@
                  self.transfers.append(result)
                  self.batches += translations(desc.op)
                  self.saturated |= result.saturated_count > 0
@@ -78,10 +82,9 @@ diff -ruN a/model/fme_model.py b/model/fme_model.py
              self.completed += 1
          remaining = list(stream)
          return remaining
-diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -356,6 +356,59 @@
+@@ -356,6 +356,60 @@
  
  
  # ----------------------------------------------------------------------------
@@ -91,14 +94,15 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +class RegisterMap(unittest.TestCase):
 +
 +    def test_id_values(self):
-+        self.assertEqual(model.register_map_id(5), 0x464D0515)
-+        self.assertEqual(model.register_map_id(2), 0x464D0512)
-+        self.assertEqual(model.register_map_id(5, revision=0), 0x464D0505)
++        self.assertEqual(model.register_map_id(5), 0x464D0505)
++        self.assertEqual(model.register_map_id(2), 0x464D0502)
 +
-+    def test_revision_bits_free_before(self):
-+        for lanes in range(2, 6):
-+            self.assertEqual(model.register_map_id(lanes, revision=0) & 0xF0, 0)
-+            self.assertNotEqual(model.register_map_id(lanes), model.register_map_id(lanes, revision=0))
++    def test_revision_in_status(self):
++        self.assertEqual(model.status_revision(), 0x10000000)
++        self.assertEqual(model.status_revision(0), 0)
++        flags = model.STATUS_CORE_RESET | model.STATUS_SATURATED | model.STATUS_DONE
++        flags |= model.STATUS_FRAMING | model.STATUS_ILLEGAL_OP
++        self.assertEqual(model.status_revision() & (flags | 0xF01), 0)
 +
 +    def test_undefined_codes(self):
 +        self.assertEqual([op for op in range(16) if model.undefined_op(op)], list(range(6, 16)))

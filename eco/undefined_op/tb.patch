@@ -1,7 +1,6 @@
-diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 --- a/tb/fme_tb.sv
 +++ b/tb/fme_tb.sv
-@@ -31,10 +31,12 @@
+@@ -31,9 +31,11 @@
    localparam int ST_SATURATED  = 2;
    localparam int ST_DONE       = 3;
    localparam int ST_FRAMING    = 4;
@@ -9,13 +8,11 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
    localparam int ST_QUEUE_FULL = 11;
  
 -  localparam logic [31:0] STATUS_MASK = 32'h0000_0F1F;
--  localparam logic [31:0] ID_VALUE    = {24'h464D05, 8'(LANES)};
 +  localparam logic [31:0] STATUS_MASK = 32'h0000_0F3F;
 +  localparam logic [31:0] IRQ_MASK    = 32'h0000_003E;
-+  localparam logic [31:0] ID_VALUE    = {24'h464D05, 4'(REVISION), 4'(LANES)};
+   localparam logic [31:0] ID_VALUE    = {24'h464D05, 8'(LANES)};
  
    // A domain is in reset from the second rising edge after its reset input falls, so its ports may
-   // show traffic in the two cycles before that edge and never after it
 @@ -226,6 +228,7 @@
    longint exp_batches   = 0;
    bit     exp_saturated = 1'b0;
@@ -125,7 +122,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
          axi_read(REG_STATUS, 0, 0, 1'b1, status, response);
          if (response !== OKAY)
            fail("read in the first cycle after an aclk reset refused");
-@@ -2624,6 +2646,806 @@
+@@ -2624,6 +2646,808 @@
        end
      endtask
  
@@ -605,19 +602,21 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 +      logic [31:0] data;
 +      logic [1:0] response;
 +      restart(aclk_phase);
++      reg_read(REG_STATUS, status);
++      note($sformatf("STATUS %h", status));
++      if (status[31:28] !== 4'(REVISION))
++        fail($sformatf("STATUS %h: REVISION %0d, expected %0d (interface 4.1)", status, status[31:28], REVISION));
++      if (status[27:12] !== 16'h0)
++        fail($sformatf("STATUS %h: bits 27:12 not zero", status));
++      reg_write(REG_STATUS, 32'hF000_0000);
++      reg_expect(REG_STATUS, revision_bits(REVISION), 32'hF000_0000, "REVISION after a write of ones");
++
++      // ID keeps the value of release 1.1, LANES in bits 7:0
 +      reg_read(REG_ID, data);
-+      note($sformatf("ID %h", data));
-+      if (data !== id_value(REVISION, LANES))
-+        fail($sformatf("ID %h, expected %h (interface 4.1)", data, id_value(REVISION, LANES)));
-+      if (data[7:4] !== 4'd1 || data[3:0] !== 4'(LANES) || data[31:8] !== 24'h464D05)
-+        fail($sformatf("ID %h: REVISION %0d LANES %0d", data, data[7:4], data[3:0]));
-+      if (data === id_value(0, LANES))
-+        fail("ID reads the value of release 1.1");
++      if (data !== ID_VALUE || data[7:0] !== 8'(LANES))
++        fail($sformatf("ID %h, expected %h (interface 4.1)", data, ID_VALUE));
 +      reg_write_resp(REG_ID, 32'h0000_0000, SLVERR);
 +      reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a refused write");
-+
-+      // Nothing else moves: STATUS reads 0 above QUEUE_FULL, as in release 1.1
-+      reg_expect(REG_STATUS, 32'h0000_0000, 32'hFFFF_F000, "STATUS bits 31:12");
 +
 +      // Through a core reset and an aclk reset, read in the first cycle after each
 +      @(posedge clk);
@@ -625,9 +624,9 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 +      wait_clk(12);
 +      @(posedge aclk);
 +      drive_core_reset(1'b1);
-+      axi_read(REG_ID, 0, 0, 1'b1, data, response);
-+      if (data !== ID_VALUE || response !== OKAY)
-+        fail($sformatf("ID %h response %b in the first cycle after a core reset", data, response));
++      axi_read(REG_STATUS, 0, 0, 1'b1, data, response);
++      if (data[31:28] !== 4'(REVISION) || response !== OKAY)
++        fail($sformatf("STATUS %h response %b in the first cycle after a core reset", data, response));
 +      clear_status(32'h0000_0002);
 +      axil_reset_pulse(1'b1, status);
 +      axi_read(REG_ID, 0, 0, 1'b0, data, response);
@@ -638,9 +637,9 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
 +      axi_quiet();
 +      repeat (10) @(posedge aclk);
 +      drive_axil_reset(1'b1);
-+      axi_read(REG_ID, 0, 0, 1'b1, data, response);
-+      if (data !== ID_VALUE || response !== OKAY)
-+        fail($sformatf("ID %h response %b in the first cycle after an aclk reset", data, response));
++      axi_read(REG_STATUS, 0, 0, 1'b1, data, response);
++      if (data[31:28] !== 4'(REVISION) || response !== OKAY)
++        fail($sformatf("STATUS %h response %b in the first cycle after an aclk reset", data, response));
 +      check_state("after both resets");
 +    endtask
 +
@@ -932,7 +931,7 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
  
    endclass
  
-@@ -2666,6 +3488,14 @@
+@@ -2666,6 +3490,14 @@
        "core_reset":   begin watchdog_cycles = 150000 * STEPS / 5; tests.test_core_reset(); end
        "axil_reset":   begin watchdog_cycles = 100000 * STEPS / 5; tests.test_axil_reset(); end
        "registers":    begin watchdog_cycles = 100000 * STEPS / 5; tests.test_registers(); end
@@ -947,10 +946,9 @@ diff -ruN a/tb/fme_tb.sv b/tb/fme_tb.sv
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
      note($sformatf("%0d cycles, %0d input beats, %0d output transfers", cycle, in_beats_taken, out_transfers));
-diff -ruN a/tb/fme_tb_model_pkg.sv b/tb/fme_tb_model_pkg.sv
 --- a/tb/fme_tb_model_pkg.sv
 +++ b/tb/fme_tb_model_pkg.sv
-@@ -571,4 +571,19 @@
+@@ -571,4 +571,20 @@
      return op >= OP_P2M && op <= OP_L2P;
    endfunction
  
@@ -958,10 +956,11 @@ diff -ruN a/tb/fme_tb_model_pkg.sv b/tb/fme_tb_model_pkg.sv
 +  // Register map revision
 +  // ==========================================================================
 +
++  // STATUS bits 31:28, 0 before release 1.2
 +  localparam int REVISION = 1;
 +
-+  function automatic logic [31:0] id_value(input int revision, input int lanes);
-+    return {24'h464D05, 4'(revision), 4'(lanes)};
++  function automatic logic [31:0] revision_bits(input int revision);
++    return {4'(revision), 28'd0};
 +  endfunction
 +
 +  // Operation codes that complete at once and set ILLEGAL_OP
