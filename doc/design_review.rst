@@ -172,7 +172,7 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
    * - E6
      - The plan said that the clock trees stay, but four leaves gain a register, which the frozen ``clock_tree`` kind fails, and the removal of fill under the new cells fails the ``placement`` kind unless it is listed.
      - low
-     - The configuration keeps ports, pins, pin order, outline and placement, and lists the fill cells under ``except`` with the reason.
+     - The configuration keeps ports, pins, pin order, outline and placement. The comparison leaves fill out of its counts, so the fill removed under the new cells needs no entry (specification section 13.3).
      - the sign-off's ``frozen`` check of ``fme_engine_eco1``
    * - E7
      - The bound of 120 rerouted nets left about 18 nets of margin once the repair cells' nets are counted, against a router that rips up untouched neighbours.

@@ -996,7 +996,8 @@ release 1.1.
 Figure             Bound       Reason
 =================  ==========  ====================================================================
 cells_moved        0           the floorplan and placement are frozen
-cells_removed      0           fill cells aside, whose removal is written in the configuration
+cells_removed      0           fill cells, which the comparison does not count, are removed under
+                               the new cells alone
 cells_added        at most 60  about 43 logic cells, and up to 17 delay and buffer cells of repair
 nets_rerouted      at most 150 about 86 nets whose pins change (43 new nets, the tapped register
                                outputs, reset copies and ports, two D inputs, the interrupt,

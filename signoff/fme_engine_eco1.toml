@@ -17,12 +17,11 @@ gds   = "build/engine_eco1/final/fme_engine.gds"
 # Frozen layout of release 1.1
 # ----------------------------------------------------------------------------
 # The netlist, its logic and four clock leaves change by design. Fill cells
-# are removed only under the new cells, and the gaps left are filled again.
+# are removed only under the new cells, and the gaps left are filled again;
+# the comparison leaves fill out of its counts.
 [frozen]
-start  = "build/engine/final/fme_engine.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill cells carry no logic and no metal but the rails; those under the new cells are removed to make room for them, which moves no other cell"
+start = "build/engine/final/fme_engine.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[goal]]
 figure = "cells_moved"

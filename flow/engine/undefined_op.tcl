@@ -95,11 +95,12 @@ proc port_net {name} {
   eco_fail "port $name has no input buffer"
 }
 
+# A net and the cell that drives it must not share a name in the netlist
 proc new_net {name} {
   global eco_nets
-  set net [odb::dbNet_create [ord::get_db_block] eco_$name]
+  set net [odb::dbNet_create [ord::get_db_block] eco_${name}_net]
   if {$net eq "NULL"} {
-    eco_fail "net eco_$name exists"
+    eco_fail "net eco_${name}_net exists"
   }
   lappend eco_nets $net
   return $net
@@ -256,7 +257,8 @@ proc new_register {name master neighbour} {
   set clock [pin_net $neighbour_inst CLK]
   set enable [pin_net $neighbour_inst SE]
   set chain_in [pin_net $neighbour_inst SI]
-  set qn [new_net ${name}_qn]
+  set short [string map {[ _ ] {}} [regsub {\$_.*$} [lindex [split $name .] end] {}]]
+  set qn [new_net ${short}_qn]
   set inst [new_cell $name $master [list CLK $clock SE $enable SI $chain_in QN $qn]]
   set neighbour_si [$neighbour_inst findITerm SI]
   $neighbour_si disconnect
