@@ -150,15 +150,23 @@ own-checks-fails: check-routed-fails flat-timing-fails scan-sim-fails reset-x-si
 SIGNOFF_FLAGS ?=
 SIGNOFF_WHOLE_JOBS ?= 4
 
-.PHONY: signoff-tile signoff-engine
+.PHONY: signoff-tile signoff-engine signoff-eco
 
-signoff: signoff-tile signoff-engine own-checks equivalence
+signoff: signoff-tile signoff-engine own-checks equivalence signoff-eco eco-own-checks eco-equivalence
 
 signoff-tile: tile
 	signoff run signoff/fme_tile.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-engine: tile engine-final engine-abstract
 	signoff run signoff/fme_engine.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
+
+# Release 1.2: the functional ECO on the release 1.1 top. Within make
+# signoff it follows the top's own run, so that two sign-offs of the top
+# never share the memory.
+SIGNOFF_ECO_AFTER := $(if $(filter signoff,$(MAKECMDGOALS)),signoff-engine)
+
+signoff-eco: tile eco-tree eco-synth eco-final eco-abstract | $(SIGNOFF_ECO_AFTER)
+	signoff run signoff/fme_engine_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Hand-off views
@@ -177,7 +185,8 @@ include scripts/eco_checks.mk
 ci: model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signoff-function engine-final floorplan-checks \
     check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails \
     handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails \
-    scan-enable-timing scan-enable-timing-fails
+    scan-enable-timing scan-enable-timing-fails \
+    eco-model-test eco-bench eco-lanes2 eco-bench-fails eco-final eco-equivalence
 
 # ============================================================================
 # Run records

@@ -1009,3 +1009,51 @@ nets_rerouted      at most 150 about 86 nets whose pins change (43 new nets, the
 The sign-off's ``frozen`` check keeps the ports, the pins, their order and
 edges, the outline and the placement. The netlist, the logic and the clock
 trees change by design and are not kept.
+
+13.4 Verification of the change
+-------------------------------
+
+The patches in ``eco/undefined_op`` also change the testbench and the
+model. The patched bench keeps every run of section 12 with the expected
+values of release 1.2, and adds the run ``illegal``, whose sequences also
+run under their own names. The sign-off takes at most twelve runs, so
+the design description lists them as the one run.
+
+==================  ====================================================================
+Sequence            Checks
+==================  ====================================================================
+illegal_ops         every OP from 6 to 15 between legal descriptors: the flag is set
+                    with the completion, COMPLETED counts each, the outputs are unchanged
+illegal_traffic     undefined descriptors in the queue behind LOAD, M2L and L2L traffic
+illegal_clear       writing 1 clears the flag and 0 leaves it, and a set wins over a
+                    clear in the same cycle
+illegal_irq         ``axil_irq`` follows the flag and its enable, with IRQ_ENABLE
+                    written all ones and with each other flag
+revision            REVISION in STATUS, ID unchanged, also read in the first cycle after
+                    each reset ends
+illegal_core_reset  a reset of ``clk`` alone in mid-traffic keeps the flag and the
+                    enable, and an undefined descriptor after it is flagged
+illegal_axil_reset  a reset of ``aclk`` alone in mid-traffic clears both, an undefined
+                    descriptor completing after it is counted and flagged, and an
+                    access in the first cycle after it ends
+==================  ====================================================================
+
+The following targets run them and hold the ECO's layout to the checks
+of section 12.
+
+=====================  ==============================================================
+Target                 Checks
+=====================  ==============================================================
+eco-model-test         the model's tests on the patched copy, the register map among
+                       them
+eco-bench, eco-lanes2  every run of the patched bench at ``LANES`` 5 and 2
+eco-bench-fails        ``illegal`` and each of its sequences fail on the RTL of release
+                       1.1 with the patched bench
+eco-equivalence        the ECO's final netlist equal to the patched RTL at ``scan_en`` 0
+eco-own-checks         the checks of section 12 on the ECO's layout: routed checks, flat
+                       timing, scan shift with the new chain lengths, reset from an
+                       unknown state, layout figures, power windows, port budgets and
+                       hold buffers by stage, the ECO stage among them
+eco-drc-windows        the windows that hold a new cell or a rerouted wire, checked or
+                       not by the drc runs on the ECO's layout
+=====================  ==============================================================
