@@ -6,7 +6,8 @@
 
 Reads each level's hand-off SDC of each mode in sta, with the hand-off
 netlist and SS parasitics, and sets its worst setup and hold slack beside the
-final stage's report (SS for func, shift_SS for shift). Shift mode is read
+final stage's report (SS for func, shift_SS for shift), which --final
+DESIGN=DIR takes from DIR in place of BUILD/LEVEL/final. Shift mode is read
 from the copy for OpenSTA (DESIGN.shift.sta.sdc), which must hold the shift
 SDC's lines but the case analysis of scan_en, in its place only case analysis
 of pins and clock gate test checks turned off. A figure more than the
@@ -50,6 +51,8 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, type=Path)
     parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--final", action="append", default=[],
+                        help="DESIGN=DIR reads the level's final stage from DIR")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="3")
@@ -174,6 +177,9 @@ def main():
     arguments = parse_arguments()
     keys = pending_keys(arguments.pending)
     overrides = dict(item.split("=", 1) for item in arguments.sdc)
+    finals = {design: Path(folder) for design, folder in (item.split("=", 1) for item in arguments.final)}
+    if set(finals) - set(LEVELS):
+        raise SystemExit(f"FAIL --final names no level: {' '.join(sorted(set(finals) - set(LEVELS)))}")
     failed = 0
 
     def verdict(ok, name, detail, key):
@@ -188,11 +194,12 @@ def main():
 
     for design in arguments.level or list(LEVELS):
         level = arguments.handoff / design
-        report = arguments.build / LEVELS[design] / "final" / f"{design}.final.rpt"
+        final = finals.get(design, arguments.build / LEVELS[design] / "final")
+        report = final / f"{design}.final.rpt"
         spef = level / f"{design}.SS.spef"
         try:
             scenes = flow_slack(report)
-            same = sha256(spef) == sha256(arguments.build / LEVELS[design] / "final" / f"{design}.spef")
+            same = sha256(spef) == sha256(final / f"{design}.spef")
         except (OSError, ValueError) as error:
             print(f"FAIL {design}: {error}")
             failed += 1
