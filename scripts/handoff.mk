@@ -10,11 +10,12 @@ HANDOFF_THREADS ?= 3
 HANDOFF_RUN     := taskset -c $(HANDOFF_CPUS)
 HANDOFF_STA     := $(HANDOFF_RUN) sta
 
-# $(call handoff_timing,LEVEL,ENVIRONMENT) writes the level's resolved SDC,
-# SPEF of each corner, Liberty list and clock insertion into its folder
+# $(call handoff_timing,LEVEL,ENVIRONMENT[,FOLDER,LOGS]) writes the level's
+# resolved SDC, SPEF of each corner, Liberty list and clock insertion into
+# its folder, by default that of release 1.1
 handoff_timing = $(2) THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) \
-  HANDOFF_DIR=$(HANDOFF_BUILD)/$(if $(filter tile,$(1)),$(TILE_DESIGN),$(ENGINE_DESIGN)) \
-  $(HANDOFF_RUN) $(PNR_RUN) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1
+  HANDOFF_DIR=$(or $(3),$(HANDOFF_BUILD))/$(if $(filter tile,$(1)),$(TILE_DESIGN),$(ENGINE_DESIGN)) \
+  $(HANDOFF_RUN) $(PNR_RUN) scripts/handoff_timing.tcl > $(or $(4),$(HANDOFF_LOGS))/$(1).log 2>&1
 
 .PHONY: handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails
 
@@ -39,6 +40,31 @@ handoff: tile engine-final engine-abstract
 	$(HANDOFF_MANIFEST) $(HANDOFF_BUILD)
 
 # ----------------------------------------------------------------------------
+# Views of release 1.2
+# ----------------------------------------------------------------------------
+# The tile of release 1.1 and the top of the functional ECO, in a folder of
+# their own so that release 1.1's hand-off is kept. The manifest names the
+# release, and HANDOFF_RELEASE=1 refuses a changed tree as above.
+ECO_HANDOFF_BUILD := build/handoff-eco
+ECO_HANDOFF_CHECK := build/handoff-eco_check
+ECO_HANDOFF_LOGS  := build/handoff-eco_logs
+ECO_HANDOFF_MANIFEST := $(HANDOFF_MANIFEST) --name "release 1.2" --goal eco-handoff \
+  --note "The top is the functional ECO of release 1.2 on the layout of release 1.1, and the tile is that of release 1.1."
+ECO_HANDOFF_GOAL  := HANDOFF_GOAL=eco-handoff
+
+.PHONY: eco-handoff eco-handoff-sdc-check
+
+eco-handoff: tile eco-final eco-abstract
+	$(ECO_HANDOFF_MANIFEST) --check $(ECO_HANDOFF_BUILD)
+	@rm -rf $(ECO_HANDOFF_BUILD) && mkdir -p $(ECO_HANDOFF_BUILD)/$(TILE_DESIGN) $(ECO_HANDOFF_BUILD)/$(ENGINE_DESIGN) \
+	  $(ECO_HANDOFF_LOGS)
+	cp $(TILE_GDS) $(TILE_BUILD)/final/$(TILE_DESIGN).v $(TILE_VIEWS) $(ECO_HANDOFF_BUILD)/$(TILE_DESIGN)/
+	cp $(ECO_GDS) $(ECO_BUILD)/final/$(ENGINE_DESIGN).v $(ECO_VIEWS) $(ECO_HANDOFF_BUILD)/$(ENGINE_DESIGN)/
+	$(call handoff_timing,tile,$(TILE_ENV) $(ECO_HANDOFF_GOAL),$(ECO_HANDOFF_BUILD),$(ECO_HANDOFF_LOGS))
+	$(call handoff_timing,engine,$(ECO_ENV) $(ECO_HANDOFF_GOAL),$(ECO_HANDOFF_BUILD),$(ECO_HANDOFF_LOGS))
+	$(ECO_HANDOFF_MANIFEST) $(ECO_HANDOFF_BUILD)
+
+# ----------------------------------------------------------------------------
 # Constraints in sta against the flow's report
 # ----------------------------------------------------------------------------
 handoff_check = python3 scripts/handoff_check.py --handoff $(HANDOFF_BUILD) --build build \
@@ -46,6 +72,13 @@ handoff_check = python3 scripts/handoff_check.py --handoff $(HANDOFF_BUILD) --bu
 
 handoff-sdc-check:
 	$(call handoff_check,$(HANDOFF_CHECK))
+
+# Release 1.2's top against the ECO's final stage
+eco_handoff_check = python3 scripts/handoff_check.py --handoff $(ECO_HANDOFF_BUILD) --build build \
+  --final $(ENGINE_DESIGN)=$(ECO_BUILD)/final --sta "$(HANDOFF_STA)" --threads $(HANDOFF_THREADS) --out $(1) $(2)
+
+eco-handoff-sdc-check:
+	$(call eco_handoff_check,$(ECO_HANDOFF_CHECK))
 
 # The check must fail on a copy of the tile's functional SDC in which the
 # input budget of bc_valid grows from 330 to 660 ps, on the project's own
