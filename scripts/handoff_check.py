@@ -7,7 +7,9 @@
 Reads each level's hand-off SDC of each mode in sta, with the hand-off
 netlist and SS parasitics, and sets its worst setup and hold slack beside the
 final stage's report (SS for func, shift_SS for shift), which --final
-DESIGN=DIR takes from DIR in place of BUILD/LEVEL/final. Shift mode is read
+DESIGN=DIR takes from DIR in place of BUILD/LEVEL/final. The SS SPEF must
+equal the final stage's byte for byte, or with --spef-by-name once every
+index of both name maps is replaced by its name. Shift mode is read
 from the copy for OpenSTA (DESIGN.shift.sta.sdc), which must hold the shift
 SDC's lines but the case analysis of scan_en, in its place only case analysis
 of pins and clock gate test checks turned off. A figure more than the
@@ -20,6 +22,7 @@ constrained).
 
 import argparse
 import hashlib
+import itertools
 import re
 import shlex
 import subprocess
@@ -56,6 +59,7 @@ def parse_arguments():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="3")
+    parser.add_argument("--spef-by-name", action="store_true")
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--level", action="append", choices=sorted(LEVELS))
@@ -173,6 +177,40 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# An index of a SPEF file's name map where it is used
+SPEF_INDEX = re.compile(r"\*\d+")
+
+
+def named_lines(path):
+    """The SPEF file's lines, every index of its name map replaced by its name."""
+    names = {}
+    with open(path) as file:
+        for line in file:
+            yield line
+            if line.rstrip("\n") == "*NAME_MAP":
+                break
+        for line in file:
+            fields = line.split(maxsplit=1)
+            if len(fields) != 2 or not SPEF_INDEX.fullmatch(fields[0]):
+                break
+            names[fields[0]] = fields[1].rstrip("\n")
+        if not names:
+            raise ValueError(f"{path} has no name map")
+        yield line
+        for line in file:
+            try:
+                yield SPEF_INDEX.sub(lambda found: names[found.group(0)], line)
+            except KeyError as error:
+                raise ValueError(f"{path}: index {error} not in the name map")
+
+
+def same_by_name(first, second):
+    for left, right in itertools.zip_longest(named_lines(first), named_lines(second)):
+        if left != right:
+            return False
+    return True
+
+
 def main():
     arguments = parse_arguments()
     keys = pending_keys(arguments.pending)
@@ -200,12 +238,17 @@ def main():
         try:
             scenes = flow_slack(report)
             same = sha256(spef) == sha256(final / f"{design}.spef")
+            named = not same and arguments.spef_by_name and same_by_name(spef, final / f"{design}.spef")
         except (OSError, ValueError) as error:
             print(f"FAIL {design}: {error}")
             failed += 1
             continue
-        verdict(same, f"{design} SS parasitics", "hand-off SPEF equal to the final stage's" if same
-                else "hand-off SPEF differs from the final stage's", f"{design}_handoff_spef")
+        if named:
+            verdict(True, f"{design} SS parasitics", "hand-off SPEF equal to the final stage's with the name "
+                    "maps resolved, their indices differ", f"{design}_handoff_spef")
+        else:
+            verdict(same, f"{design} SS parasitics", "hand-off SPEF equal to the final stage's" if same
+                    else "hand-off SPEF differs from the final stage's", f"{design}_handoff_spef")
 
         for mode in arguments.mode or list(SCENES):
             name = f"{design} {mode}"
