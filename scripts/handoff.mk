@@ -52,7 +52,7 @@ ECO_HANDOFF_MANIFEST := $(HANDOFF_MANIFEST) --name "release 1.2" --goal eco-hand
   --note "The top is the functional ECO of release 1.2 on the layout of release 1.1, and the tile is that of release 1.1."
 ECO_HANDOFF_GOAL  := HANDOFF_GOAL=eco-handoff
 
-.PHONY: eco-handoff eco-handoff-sdc-check
+.PHONY: eco-handoff eco-handoff-sdc-check eco-handoff-sdc-check-fails
 
 eco-handoff: tile eco-final eco-abstract
 	$(ECO_HANDOFF_MANIFEST) --check $(ECO_HANDOFF_BUILD)
@@ -73,12 +73,36 @@ handoff_check = python3 scripts/handoff_check.py --handoff $(HANDOFF_BUILD) --bu
 handoff-sdc-check:
 	$(call handoff_check,$(HANDOFF_CHECK))
 
-# Release 1.2's top against the ECO's final stage
+# Release 1.2's top against the ECO's final stage. The ECO stage writes its
+# SPEF in the session that removed 182 fill cells, and the database read
+# back numbers the added nets and cells from a lower index, so the two
+# SPEF files are compared with their name maps resolved.
 eco_handoff_check = python3 scripts/handoff_check.py --handoff $(ECO_HANDOFF_BUILD) --build build \
-  --final $(ENGINE_DESIGN)=$(ECO_BUILD)/final --sta "$(HANDOFF_STA)" --threads $(HANDOFF_THREADS) --out $(1) $(2)
+  --final $(ENGINE_DESIGN)=$(2) --spef-by-name --sta "$(HANDOFF_STA)" --threads $(HANDOFF_THREADS) \
+  --out $(1) $(3)
 
 eco-handoff-sdc-check:
-	$(call eco_handoff_check,$(ECO_HANDOFF_CHECK))
+	$(call eco_handoff_check,$(ECO_HANDOFF_CHECK),$(ECO_BUILD)/final)
+
+# The comparison by name must fail on a copy of the ECO's final SPEF in which
+# the total capacitance of one net grows by 1 fF
+ECO_HANDOFF_FAILS := $(ECO_HANDOFF_CHECK)/fails
+ECO_HANDOFF_BAD   := $(ECO_HANDOFF_FAILS)/final
+
+eco-handoff-sdc-check-fails:
+	@rm -rf $(ECO_HANDOFF_FAILS) && mkdir -p $(ECO_HANDOFF_BAD)
+	cp $(ECO_BUILD)/final/$(ENGINE_DESIGN).final.rpt $(ECO_HANDOFF_BAD)/
+	sed -E '0,/^\*D_NET \*1 0\.000/s/^(\*D_NET \*1 )0\.000/\10.001/' $(ECO_BUILD)/final/$(ENGINE_DESIGN).spef \
+	  > $(ECO_HANDOFF_BAD)/$(ENGINE_DESIGN).spef
+	@test "$$(cmp -l $(ECO_BUILD)/final/$(ENGINE_DESIGN).spef $(ECO_HANDOFF_BAD)/$(ENGINE_DESIGN).spef | wc -l)" = 1 || \
+	  { echo "eco-handoff-sdc-check-fails: the copy does not change exactly one digit"; exit 1; }
+	@if $(call eco_handoff_check,$(ECO_HANDOFF_FAILS),$(ECO_HANDOFF_BAD),--level $(ENGINE_DESIGN) --mode func) \
+	  > $(ECO_HANDOFF_FAILS)/check.log 2>&1; then \
+	  cat $(ECO_HANDOFF_FAILS)/check.log; echo "eco-handoff-sdc-check-fails: the check passed a changed SPEF"; exit 1; fi
+	@grep -E '^(PASS|FAIL|OPEN)' $(ECO_HANDOFF_FAILS)/check.log
+	@grep -q '^FAIL $(ENGINE_DESIGN) SS parasitics: hand-off SPEF differs' $(ECO_HANDOFF_FAILS)/check.log || \
+	  { echo "eco-handoff-sdc-check-fails: no fault named for the changed SPEF"; exit 1; }
+	@echo "eco-handoff-sdc-check-fails: the check failed on a changed SPEF, as it must"
 
 # The check must fail on a copy of the tile's functional SDC in which the
 # input budget of bc_valid grows from 330 to 660 ps, on the project's own
@@ -141,3 +165,11 @@ handoff-release-fails:
 
 integration-tables:
 	python3 scripts/integration_tables.py doc/integration.rst $(HANDOFF_BUILD) build
+
+# The same tables of release 1.2's hand-off, in a copy of the notes beside
+# its check, with the top's chains as the ECO stage restitched them
+.PHONY: eco-integration-tables
+
+eco-integration-tables:
+	python3 scripts/integration_tables.py doc/integration.rst $(ECO_HANDOFF_BUILD) build \
+	  --stitch-log $(ECO_STAGE_LOG) --output $(ECO_HANDOFF_CHECK)/integration.rst
