@@ -1041,19 +1041,26 @@ illegal_axil_reset  a reset of ``aclk`` alone in mid-traffic clears both, an und
 The following targets run them and hold the ECO's layout to the checks
 of section 12.
 
-=====================  ==============================================================
-Target                 Checks
-=====================  ==============================================================
-eco-model-test         the model's tests on the patched copy, the register map among
-                       them
-eco-bench, eco-lanes2  every run of the patched bench at ``LANES`` 5 and 2
-eco-bench-fails        ``illegal`` and each of its sequences fail on the RTL of release
-                       1.1 with the patched bench
-eco-equivalence        the ECO's final netlist equal to the patched RTL at ``scan_en`` 0
-eco-own-checks         the checks of section 12 on the ECO's layout: routed checks, flat
-                       timing, scan shift with the new chain lengths, reset from an
-                       unknown state, layout figures, power windows, port budgets and
-                       hold buffers by stage, the ECO stage among them
-eco-drc-windows        the windows that hold a new cell or a rerouted wire, checked or
-                       not by the drc runs on the ECO's layout
-=====================  ==============================================================
+======================  ==============================================================
+Target                  Checks
+======================  ==============================================================
+eco-model-test          the model's tests on the patched copy, the register map among
+                        them
+eco-bench, eco-lanes2   every run of the patched bench at ``LANES`` 5 and 2
+eco-bench-fails         ``illegal`` and each of its sequences fail on the RTL of release
+                        1.1 with the patched bench
+eco-equivalence         the ECO's final netlist equal to the patched RTL at ``scan_en`` 0
+eco-own-checks          the checks of section 12 on the ECO's layout: routed checks, flat
+                        timing, scan shift with the new chain lengths, reset from an
+                        unknown state, layout figures, power windows, port budgets and
+                        hold buffers by stage, the ECO stage among them
+eco-drc-windows         the windows that hold a new cell or a rerouted wire, checked or
+                        not by the drc runs on the ECO's layout
+eco-handoff             release 1.2's hand-off in ``build/handoff-eco/``: the tile of
+                        release 1.1 and the ECO's top, with a manifest that names the
+                        release
+eco-handoff-sdc-check   the checks of handoff-sdc-check on it, the top against the
+                        ECO's final stage, whose SPEF is compared with both name maps
+                        resolved
+eco-scan-enable-timing  the checks of scan-enable-timing on it
+======================  ==============================================================
