@@ -16,6 +16,23 @@ fme_engine,setup_slack_ns,0.013525
 fme_engine,synth_cells,60114
 fme_engine,timed_endpoints,95144
 fme_engine,wire_length_um,1.16947e+06
+fme_engine_eco1,bench_idle_end_ns,34312.8
+fme_engine_eco1,bench_idle_start_ns,32311.8
+fme_engine_eco1,bench_load_end_ns,32125.1
+fme_engine_eco1,bench_load_start_ns,601.301
+fme_engine_eco1,bench_m2l_cycles_per_batch,125
+fme_engine_eco1,cell_area_um2,13154
+fme_engine_eco1,core_area_um2,111730
+fme_engine_eco1,die_area_um2,112446
+fme_engine_eco1,excepted_endpoints,16
+fme_engine_eco1,exceptions,3
+fme_engine_eco1,hold_slack_ns,0.005576
+fme_engine_eco1,period_ns,0.66665
+fme_engine_eco1,power_mw,225.647
+fme_engine_eco1,setup_slack_ns,0.013525
+fme_engine_eco1,synth_cells,59253
+fme_engine_eco1,timed_endpoints,95160
+fme_engine_eco1,wire_length_um,1.16997e+06
 fme_tile,bench_idle_end_ns,34312.8
 fme_tile,bench_idle_start_ns,32311.8
 fme_tile,bench_load_end_ns,32125.1
