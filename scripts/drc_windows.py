@@ -107,10 +107,11 @@ def markers(lyrdb_path):
     return len(items.findall("item"))
 
 
-def drc_result(run_dir):
+def drc_result(run_dir, def_path):
     """The drc check's status and figures, and the DEF that its GDS was
     streamed from (the GDS's own bytes differ from build to build by the
-    dates in its headers alone)."""
+    dates in its headers alone). A run that also read the start of a
+    frozen comparison names two DEF files, and the one given is taken."""
     path = os.path.join(run_dir, "report.json")
     if not os.path.exists(path):
         fail(f"no report.json in {run_dir}")
@@ -120,7 +121,11 @@ def drc_result(run_dir):
     if not check or "status" not in check:
         fail(f"no drc check in {path}")
     figures = {name: value.get("value") for name, value in check.get("figures", {}).items()}
-    layouts = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")]
+    inputs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    if len(inputs) > 1:
+        inputs = {name: digest for name, digest in inputs.items()
+                  if os.path.normpath(name) == os.path.normpath(def_path)}
+    layouts = list(inputs.values())
     if len(layouts) != 1:
         fail(f"{path} names {len(layouts)} DEF inputs")
     return check["status"], figures, layouts[0]
@@ -191,7 +196,7 @@ def main():
             if not os.path.exists(lyrdb_path):
                 fail(f"{gds_path} has no report {lyrdb_path}")
             found += markers(lyrdb_path)
-        verdict, figures, layout = drc_result(run_dir)
+        verdict, figures, layout = drc_result(run_dir, arguments.def_path)
         digests.add(layout)
         union |= cells
         unplaced_total += unplaced
