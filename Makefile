@@ -205,3 +205,15 @@ runs/pictures/fme_tile.%.png: $(TILE_BUILD)/%/$(TILE_DESIGN).png
 runs/pictures/fme_engine.%.png: $(ENGINE_BUILD)/%/$(ENGINE_DESIGN).png
 	@mkdir -p $(@D)
 	convert $< -resize 1000x -colors 32 PNG8:$@
+
+# Release 1.2: the ECO's final layout, whole and its west flange (x 0 to
+# 100 um, y 160 to 237 um of the 474 x 237 um die), where the change lies
+runs/pictures/fme_engine_eco1.final.png: $(ECO_LAYOUT)
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -colors 32 PNG8:$@
+
+runs/pictures/fme_engine_eco1.change.png: $(ECO_LAYOUT)
+	@mkdir -p $(@D)
+	convert $< -gravity NorthWest -crop 21.1%x32.5%+0+0 +repage -resize 800x -colors 64 PNG8:$@
+
+record-pictures: runs/pictures/fme_engine_eco1.final.png runs/pictures/fme_engine_eco1.change.png

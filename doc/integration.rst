@@ -423,3 +423,43 @@ The following was not checked, or rests on a sample or an estimate.
   simulation in the sign-off's check. The equivalence proof covers them
   with ``scan_en`` at 0 and glitches unjudged (run 11).
 - Figures through the SRAMs are estimates (section 8).
+
+10 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with the undefined-opcode flag of the
+specification's section 13, made as a functional ECO on the final layout
+of release 1.1. Its views are those of the top in ``build/engine_eco1/``
+and the tile's of release 1.1, which is unchanged. The views of release
+1.1 stay buildable from commit 91e23cf.
+
+The change adds 42 cells (four scan flops and 38 gates) over fill next to
+the control registers and the sequencer, in the west flange of the die,
+and reroutes 89 nets. No cell of release 1.1 moved or was removed, and
+the outline, the pins, their order and the power grid are those of
+release 1.1 (sign-off ``frozen`` of ``fme_engine_eco1``, run 12).
+
+The ports are unchanged. The register map changes as the interface's
+section 4.3 gives it, and the following fields are new.
+
+=========================  ======================================================
+Field                      Release 1.2
+=========================  ======================================================
+STATUS bit 5               ILLEGAL_OP (RW1C), set with the completion of a
+                           descriptor whose OP is 6 to 15
+IRQ_ENABLE bit 5           its enable onto ``axil_irq``
+STATUS bits 31:28          REVISION, 1; it reads 0 in releases 1.0 and 1.1
+=========================  ======================================================
+
+Firmware of release 1.1 runs unchanged on release 1.2 unless it writes 1
+to IRQ_ENABLE bit 5 (a write of all ones, say). It then takes an interrupt
+on an undefined OP that a handler clearing only STATUS bits 4:1 never
+clears, so such firmware must write 0 to IRQ_ENABLE bits 31:5.
+
+The timing views differ from release 1.1 only on the paths that the change
+touches: ``axil_irq`` takes one more gate ahead of its output buffer, and
+``axil_araddr`` bits 7:2 and ``axil_arvalid`` drive the new read decode
+behind their input buffers, so no port's pin capacitance changes. The scan
+chains 16, 30 and 31 are one, two and one flop longer (1,490, 346 and 344
+flops), and every chain still starts and ends at its ports of release
+1.1.

@@ -992,19 +992,19 @@ The ECO's own targets are goals in ``signoff/fme_engine_eco1.toml`` on
 the frozen figures against release 1.1. Every other limit is that of
 release 1.1.
 
-=================  ==========  ====================================================================
-Figure             Bound       Reason
-=================  ==========  ====================================================================
-cells_moved        0           the floorplan and placement are frozen
-cells_removed      0           fill cells, which the comparison does not count, are removed under
-                               the new cells alone
-cells_added        at most 60  about 43 logic cells, and up to 17 delay and buffer cells of repair
-nets_rerouted      at most 150 about 86 nets whose pins change (43 new nets, the tapped register
-                               outputs, reset copies and ports, two D inputs, the interrupt,
-                               four clock leaves, four scan enables, four chain links), up to 17
-                               nets of repair cells, and a margin for neighbours that the router
-                               rips up and routes again
-=================  ==========  ====================================================================
+=================  ===========  ===================================================================
+Figure             Bound        Reason
+=================  ===========  ===================================================================
+cells_moved        0            the floorplan and placement are frozen
+cells_removed      0            fill cells, which the comparison does not count, are removed under
+                                the new cells alone
+cells_added        at most 60   about 43 logic cells, and up to 17 delay and buffer cells of repair
+nets_rerouted      at most 150  about 86 nets whose pins change (43 new nets, the tapped register
+                                outputs, reset copies and ports, two D inputs, the interrupt, four
+                                clock leaves, four scan enables, four chain links), up to 17 nets
+                                of repair cells, and a margin for neighbours that the router rips
+                                up and routes again
+=================  ===========  ===================================================================
 
 The sign-off's ``frozen`` check keeps the ports, the pins, their order and
 edges, the outline and the placement. The netlist, the logic and the clock

@@ -55,6 +55,9 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 11   fme_engine  final        +11.2      0         +8.2       0         0      13,504.5     85,430
 11   fme_engine  flat         +11.2      0         +8.2       -         -      -            -
 11   fme_engine  sign-off     +13.5      -         +5.6       0         0      13,149.1     85,430
+12   fme_engine  ECO stage    +11.2      0         +8.2       0         0      13,509.4     85,472
+12   fme_engine  flat         +11.2      0         +8.2       -         -      -            -
+12   fme_engine  sign-off     +13.5      -         +5.6       0         0      13,154       85,472
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. The sign-off rows take the
@@ -80,3 +83,5 @@ The records are:
 - ``11-release-1.1.rst``: feeder gate clones, hold repair in one place,
   tile input budgets and floorplan pins, with the signed-off build, the
   release sign-off and the hand-off of release 1.1
+- ``12-release-1.2.rst``: undefined-opcode flag as a functional ECO on
+  the layout of release 1.1, its stage, sign-off and DRC windows
