@@ -186,7 +186,7 @@ ci: model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signo
     check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails \
     handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails \
     scan-enable-timing scan-enable-timing-fails \
-    eco-model-test eco-bench eco-lanes2 eco-bench-fails eco-final eco-equivalence
+    eco-model-test eco-bench eco-lanes2 eco-bench-fails eco-layout eco-equivalence
 
 # ============================================================================
 # Run records
