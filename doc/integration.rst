@@ -463,3 +463,9 @@ behind their input buffers, so no port's pin capacitance changes. The scan
 chains 16, 30 and 31 are one, two and one flop longer (1,490, 346 and 344
 flops), and every chain still starts and ends at its ports of release
 1.1.
+
+Release 1.2 was signed off on the build of run 12, whose ECO layout a
+clean checkout gives again byte for byte in its netlist, DEF and SPEF.
+Four drc draws on its layout found no judged marker, and checked 15 of
+the 27 windows that hold a new cell or a rerouted wire; the other 12 are
+listed in run 12 and were not checked.

@@ -17,7 +17,9 @@ in ``eco/undefined_op/`` that ``make eco-tree`` applies to a copy.
 
 Every figure below comes from the build in ``build/`` of commit d5e851d,
 whose release 1.1 layouts are those of run 11 byte for byte in DEF and
-netlist, unless a line names another build.
+netlist, unless a line names another build. The CI run on a clean clone
+of the same commit built the ECO's layout again, and its netlist, DEF and
+SPEF equal those of this build byte for byte.
 
 1 Review and function
 =====================
@@ -183,8 +185,9 @@ setup and 19 ps of hold to spare.
 =============================
 
 The deck checks 231 of the top's 1,152 windows a run. The sign-off's own
-draw and seeds 1 and 2 (``signoff run ... --only drc --seed N``) all
-passed with no judged marker. ``make eco-drc-windows`` takes the boxes of
+draw and seeds 1 to 3 (``signoff run ... --only drc --seed N``) all
+passed with no judged marker, and together checked 367 placed windows and
+up to 92 over the macros. ``make eco-drc-windows`` takes the boxes of
 the 42 new cells and the 85 rerouted nets that the stage writes
 (``functional/changed.txt``): they lie in 27 windows, of which 15 were
 checked. These 12 were not:
@@ -218,6 +221,9 @@ routing check, which covers the whole die, passed.
 - The ECO's global routes are incremental and print no overflow, so the
   routed-level check reads release 1.1's figure for it.
 - The top's four mutant survivors of release 1.1 survive on the patched
-  copy too, and no better test was written for them in this run.
+  copy too: ``spare_vector[19]`` inverted, ``complete_index`` bit 0 stuck,
+  tile 7's ``end_t2`` without reset (whose reasons run 09 gives) and the
+  tile hold's ``running`` stuck at 1, a clock gate left open, which ``make
+  gate-checks`` catches. No better test was written for them in this run.
 - The scan and reset simulations run without cell delays, as in release
   1.1, and the SRAM views are typical only.
