@@ -215,8 +215,11 @@ routing check, which covers the whole die, passed.
 
 - Release 1.2 is signed off on the build in ``build/``, whose release 1.1
   layouts are those of run 11 byte for byte, not from a clean checkout.
-  The clean ``make signoff SIGNOFF_FLAGS=--record``, the release runs on
-  its build and ``make eco-handoff HANDOFF_RELEASE=1`` were not run.
+  The clean ``make signoff SIGNOFF_FLAGS=--record`` and the release runs
+  on its build were not run. On ``build/``, ``signoff run --release``
+  passed for the tile (28 checks) and for ``fme_engine_eco1`` (31 checks,
+  record included), and ``make eco-handoff HANDOFF_RELEASE=1`` wrote the
+  hand-off from commit 992d63e, whose SDC and scan-enable checks passed.
 - 12 of the 27 windows that hold the change were not checked by the deck.
 - The ECO's global routes are incremental and print no overflow, so the
   routed-level check reads release 1.1's figure for it.
