@@ -466,6 +466,6 @@ flops), and every chain still starts and ends at its ports of release
 
 Release 1.2 was signed off on the build of run 12, whose ECO layout a
 clean checkout gives again byte for byte in its netlist, DEF and SPEF.
-Four drc draws on its layout found no judged marker, and checked 15 of
-the 27 windows that hold a new cell or a rerouted wire; the other 12 are
+Five drc draws on its layout found no judged marker, and checked 17 of
+the 27 windows that hold a new cell or a rerouted wire; the other 10 are
 listed in run 12 and were not checked.

@@ -185,12 +185,12 @@ setup and 19 ps of hold to spare.
 =============================
 
 The deck checks 231 of the top's 1,152 windows a run. The sign-off's own
-draw and seeds 1 to 3 (``signoff run ... --only drc --seed N``) all
-passed with no judged marker, and together checked 367 placed windows and
-up to 92 over the macros. ``make eco-drc-windows`` takes the boxes of
+draw and seeds 1 to 4 (``signoff run ... --only drc --seed N``) all
+passed with no judged marker, and together checked 389 placed windows and
+up to 117 over the macros. ``make eco-drc-windows`` takes the boxes of
 the 42 new cells and the 85 rerouted nets that the stage writes
-(``functional/changed.txt``): they lie in 27 windows, of which 15 were
-checked. These 12 were not:
+(``functional/changed.txt``): they lie in 27 windows, of which 17 were
+checked. These 10 were not:
 
 .. code-block:: text
 
@@ -203,8 +203,6 @@ checked. These 12 were not:
    unchecked: window (3, 19) at x 29.6 to 39.5 um, y 187.7 to 197.5 um
    unchecked: window (3, 20) at x 29.6 to 39.5 um, y 197.5 to 207.4 um
    unchecked: window (5, 18) at x 49.4 to 59.3 um, y 177.8 to 187.7 um
-   unchecked: window (5, 21) at x 49.4 to 59.3 um, y 207.4 to 217.3 um
-   unchecked: window (7, 19) at x 69.2 to 79.1 um, y 187.7 to 197.5 um
    unchecked: window (8, 19) at x 79.1 to 88.9 um, y 187.7 to 197.5 um
 
 The router reported no marker on the routed change, and the sign-off's
@@ -220,7 +218,7 @@ routing check, which covers the whole die, passed.
   passed for the tile (28 checks) and for ``fme_engine_eco1`` (31 checks,
   record included), and ``make eco-handoff HANDOFF_RELEASE=1`` wrote the
   hand-off from commit 992d63e, whose SDC and scan-enable checks passed.
-- 12 of the 27 windows that hold the change were not checked by the deck.
+- 10 of the 27 windows that hold the change were not checked by the deck.
 - The ECO's global routes are incremental and print no overflow, so the
   routed-level check reads release 1.1's figure for it.
 - The top's four mutant survivors of release 1.1 survive on the patched
