@@ -52,9 +52,12 @@ $(ECO_STAGE): $(ECO_BUILD)/functional/inputs.sha256
 	$(ECO_ENV) ROUTE_THREADS=$(ENGINE_ROUTE_THREADS) taskset -c $(ENGINE_ROUTE_CPUS) \
 	  $(PNR_RUN) flow/engine/undefined_op.tcl > $(@D)/functional.log 2>&1
 
-# The stage also writes the final database, netlist, parasitics and DEF
+# The stage also writes the final database, netlist, parasitics, DEF and
+# report, its log, the router's markers and the boxes of what it changed
 $(ECO_FINAL) $(ECO_BUILD)/final/$(ENGINE_DESIGN).v $(ECO_BUILD)/final/$(ENGINE_DESIGN).spef \
-  $(ECO_BUILD)/final/$(ENGINE_DESIGN).def: $(ECO_STAGE) ;
+  $(ECO_BUILD)/final/$(ENGINE_DESIGN).def $(ECO_BUILD)/final/$(ENGINE_DESIGN).final.rpt \
+  $(ECO_BUILD)/functional/functional.log $(ECO_BUILD)/functional/$(ENGINE_DESIGN).drc.rpt \
+  $(ECO_BUILD)/functional/changed.txt: $(ECO_STAGE) ;
 
 # ----------------------------------------------------------------------------
 # GDS, picture and views, as for release 1.1
