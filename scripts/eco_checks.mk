@@ -17,16 +17,28 @@ ECO_DRC_REPORT := $(ECO_STAGE_DIR)/$(ENGINE_DESIGN).drc.rpt
 ECO_VERIFY     ?= build/verify/eco
 
 # The sub-make must never remake a layout of release 1.1, which the ECO
-# starts from: each one is taken as it stands.
-ECO_FROZEN := $(TILE_FINAL) $(FIGURES_TILE_VIEW) $(ENGINE_FINAL)
+# starts from, nor the ECO's own stage and patched tree: each one is taken
+# as it stands.
+ECO_FROZEN  = $(TILE_FINAL) $(FIGURES_TILE_VIEW) $(ENGINE_FINAL) $(ECO_STAGE) $(ECO_BUILD)/tree.sha256
 ECO_CHECK   = $(MAKE) --no-print-directory $(foreach file,$(ECO_FROZEN),-o $(file))
 
 .PHONY: eco-own-checks eco-routed-checks eco-flat-timing eco-scan-sim eco-reset-x-sim eco-layout-figures \
   eco-power-windows eco-port-budget eco-hold-stages eco-own-checks-fails eco-scan-sim-fails \
   eco-hold-stages-fails
 
-eco-own-checks: eco-routed-checks eco-flat-timing eco-scan-sim eco-reset-x-sim eco-layout-figures \
-    eco-power-windows eco-port-budget eco-hold-stages
+ECO_OWN_CHECKS := eco-routed-checks eco-flat-timing eco-scan-sim eco-reset-x-sim eco-layout-figures \
+  eco-power-windows eco-port-budget eco-hold-stages
+
+# The checks run one after another in a make of their own, once the ECO's
+# layout is written: checks run side by side would each test the stamps
+# of the same stages at once, and one could remake a stage that another
+# reads. Within make signoff they also wait for every layout and check of
+# the top make.
+ECO_CHECKS_AFTER = $(if $(filter signoff,$(MAKECMDGOALS)),own-checks equivalence eco-equivalence eco-final eco-abstract)
+
+eco-own-checks: $(ECO_FINAL) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_DEF) $(ECO_REPORT) $(ECO_STAGE_LOG) \
+    $(ECO_DRC_REPORT) | $(ECO_CHECKS_AFTER)
+	+$(ECO_CHECK) -j1 $(ECO_OWN_CHECKS)
 
 # Inputs that only the ECO's layout gives, each with a bad copy
 eco-own-checks-fails: eco-scan-sim-fails eco-hold-stages-fails
