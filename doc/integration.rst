@@ -464,8 +464,11 @@ chains 16, 30 and 31 are one, two and one flop longer (1,490, 346 and 344
 flops), and every chain still starts and ends at its ports of release
 1.1.
 
-Release 1.2 was signed off on the build of run 12, whose ECO layout a
-clean checkout gives again byte for byte in its netlist, DEF and SPEF.
-Five drc draws on its layout found no judged marker, and checked 17 of
-the 27 windows that hold a new cell or a rerouted wire; the other 10 are
-listed in run 12 and were not checked.
+Release 1.2 was made by one ``make signoff`` from a clean checkout of
+commit 6b31160, which gave SIGNOFF PASS for the tile, the top of release
+1.1 and the ECO, and both the tile and the ECO passed ``signoff run
+--release`` on that build; its hand-off was written by ``make eco-handoff
+HANDOFF_RELEASE=1`` from that commit, and its manifest names release 1.2
+(run 12, section 6). Ten drc draws on the ECO's layout found no judged
+marker and checked 21 of the 27 windows that hold a new cell or a
+rerouted wire; the other 6 are listed in run 12 and were not checked.

@@ -15,11 +15,14 @@ the final database of release 1.1, which make still builds from ``rtl/``
 and the flow as they stand. The RTL, bench and model changes are patches
 in ``eco/undefined_op/`` that ``make eco-tree`` applies to a copy.
 
-Every figure below comes from the build in ``build/`` of commit d5e851d,
+Sections 1 to 5 come from the build in ``build/`` of commit d5e851d,
 whose release 1.1 layouts are those of run 11 byte for byte in DEF and
 netlist, unless a line names another build. The CI run on a clean clone
 of the same commit built the ECO's layout again, and its netlist, DEF and
-SPEF equal those of this build byte for byte.
+SPEF equal those of this build byte for byte. Section 6 is the release:
+one ``make signoff`` from a clean checkout of commit 6b31160, whose three
+sign-offs gave the same figures as sections 3 and 4, the release runs on
+its build and the release hand-off.
 
 1 Review and function
 =====================
@@ -208,17 +211,116 @@ checked. These 10 were not:
 The router reported no marker on the routed change, and the sign-off's
 routing check, which covers the whole die, passed.
 
-6 What failed or was not checked
+On the clean build of section 6, seeds 5 to 9 drew five more samples,
+and the record run and the release run drew the sign-off's own again
+(the same 231 windows each). All passed with no judged marker, and
+together with the record run's draw they checked 384 placed windows and
+up to 150 over the macros. Of the 10 windows above, they checked (0, 20),
+(2, 22), (5, 18) and (8, 19). Over the ten draws, 21 of the 27 windows
+that hold the change were checked. These six never were:
+
+.. code-block:: text
+
+   unchecked: window (1, 20) at x 9.9 to 19.8 um, y 197.5 to 207.4 um
+   unchecked: window (1, 22) at x 9.9 to 19.8 um, y 217.3 to 227.2 um
+   unchecked: window (2, 19) at x 19.8 to 29.6 um, y 187.7 to 197.5 um
+   unchecked: window (2, 20) at x 19.8 to 29.6 um, y 197.5 to 207.4 um
+   unchecked: window (3, 19) at x 29.6 to 39.5 um, y 187.7 to 197.5 um
+   unchecked: window (3, 20) at x 29.6 to 39.5 um, y 197.5 to 207.4 um
+
+Seeds 1 to 4 ran on the build of sections 1 to 5 and seeds 5 to 9 on the
+clean build. The two builds' ECO netlists, DEFs and SPEFs were not
+compared file by file, but every figure that the sign-off records is the
+same on both (section 6). ``make eco-drc-windows-fails`` failed, as it
+must, on a box file with a line that does not parse.
+
+6 Release 1.2 from a clean checkout
+===================================
+
+A clean clone of commit 6b31160, with its own empty build folder, ran
+``make -j 3 signoff SIGNOFF_FLAGS=--record`` in 186 minutes on 15 cores
+and exited 0. It built both levels of release 1.1, the patched tree, the
+ECO stage, its GDS and views, and ran the three whole sign-offs, the own
+checks of release 1.1 and of the ECO, and the three equivalence proofs.
+The top's sign-off of release 1.1 and the ECO's ran one after the other,
+and drc draws on the ECO's layout ran beside them (section 5).
+
+Two earlier starts on clean clones stopped within 30 minutes on faults of
+the make files, which the build of sections 1 to 5 had hidden because
+its files were already there:
+
+- d114873: make knew only four of the files that the ECO stage writes,
+  and had no rule for its final report, which ``eco-routed-checks``
+  needs. Commit 2acd171 names them all; a dry run of ``make signoff`` on
+  an empty build folder then plans every step.
+- 2acd171: the eight own checks of the ECO, each a make of its own, ran
+  side by side. Two of them tested the stamp of the ECO stage at once, one
+  found it changed and ran the stage again while the top make drew its
+  GDS. Commit 6b31160 runs them one after another in one make, once every
+  layout and check of ``make signoff`` is done, and keeps the ECO stage
+  and the patched tree as they stand in that make.
+
+===================================  =====================================
+Step                                 Result
+===================================  =====================================
+tile, ``--record``                   SIGNOFF PASS, 27 passed, 12 minutes
+top of release 1.1, ``--record``     SIGNOFF PASS, 29 passed, 80 minutes
+``fme_engine_eco1``, ``--record``    SIGNOFF PASS, 30 passed, 93 minutes
+``make own-checks``, release 1.1     every check passes
+``make eco-own-checks``              every check passes
+``make equivalence``                 tile and top of release 1.1
+                                     EQUIVALENT (3.4 s, 19.5 s)
+``make eco-equivalence``             EQUIVALENT (22.1 s)
+tile, ``--release``                  SIGNOFF PASS, 28 passed, 10 minutes
+``fme_engine_eco1``, ``--release``   SIGNOFF PASS, 31 passed, 85 minutes
+``make eco-handoff``,                28 files with their manifest, from
+``HANDOFF_RELEASE=1``                commit 6b31160
+``make eco-handoff-sdc-check``       PASS, 0 unlisted misses
+``make eco-scan-enable-timing``      PASS, 0 unlisted misses
+===================================  =====================================
+
+Every figure that the three record runs wrote to ``runs/signoff.csv``
+equals the committed one, so the checkout stayed clean and the tables of
+sections 3 and 4 stand for this build: the top's setup +13.5 ps and hold
++5.6 ps, 42 cells added, none moved or removed, 89 nets rerouted, 225.65
+mW. The release run of the ECO compared its 19 figures with the record
+and passed. This version of the sign-off counts one check more at each
+level than run 11's did. The release run of the ECO ran beside its record
+run, on the same build, to keep within the session; the memory in use
+peaked at 42.9 GB of 47, while the top's record run of release 1.1 was
+ending as both started. Lines from the ECO's record run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 410 s
+   PASS  frozen       5 of 5 items passed, 418 s
+   PASS  rtl          7 of 7 items passed, 702 s
+   PASS  mutants      2 of 2 items passed, 3258 s
+   PASS  slack        36 of 36 items passed, 3634 s
+   PASS  drc          3 of 3 items passed, 3907 s
+   PASS  ir           2 of 2 items passed, 4736 s
+   PASS  routing      6 of 6 items passed, 5586 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS fme_engine_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The hand-off's manifest reads "Zlinka-FME hand-off of release 1.2,
+generated by make eco-handoff on commit 6b31160": the tile's views of
+release 1.1 and the ECO'd top's, GDS, LEF, netlist, Liberty and SPEF of
+each corner and the SDC of each mode with the port budgets resolved. In
+OpenSTA the hand-off's SDC gives the top's shift setup +3,388.38 ps
+against the flow's +3,388.2 ps, with no endpoint unconstrained.
+
+7 What failed or was not checked
 ================================
 
-- Release 1.2 is signed off on the build in ``build/``, whose release 1.1
-  layouts are those of run 11 byte for byte, not from a clean checkout.
-  The clean ``make signoff SIGNOFF_FLAGS=--record`` and the release runs
-  on its build were not run. On ``build/``, ``signoff run --release``
-  passed for the tile (28 checks) and for ``fme_engine_eco1`` (31 checks,
-  record included), and ``make eco-handoff HANDOFF_RELEASE=1`` wrote the
-  hand-off from commit 992d63e, whose SDC and scan-enable checks passed.
-- 10 of the 27 windows that hold the change were not checked by the deck.
+- The first two clean starts of ``make signoff`` failed on the make
+  files (section 6). The release run of the ECO ran beside its record run
+  rather than after it.
+- 6 of the 27 windows that hold the change were not checked by the deck
+  in ten draws, (1, 20), (1, 22), (2, 19), (2, 20), (3, 19) and (3, 20),
+  all between x 9.9 and 39.5 um and y 187.7 and 227.2 um (section 5).
 - The ECO's global routes are incremental and print no overflow, so the
   routed-level check reads release 1.1's figure for it.
 - The top's four mutant survivors of release 1.1 survive on the patched
