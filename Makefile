@@ -14,8 +14,6 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/tile.mk
 include flow/engine.mk
-include scripts/eco_tree.mk
-include flow/engine_eco.mk
 include tools/equivalence.mk
 include scripts/gate_sims.mk
 include scripts/layout_figures.mk
@@ -33,6 +31,32 @@ SIGNOFF_JOBS  := 8
 SIGNOFF_BUILD := build/signoff-ci
 
 .PHONY: model-test bench xcheck lanes2 bench-fails gate-checks gate-checks-fails signoff-function early ci
+
+# The clock period of each level is named once, in constraints/LEVEL.period.tcl,
+# which the functional SDC sources and the bench runner and power windows
+# read; the design descriptions carry it too (written by scripts/period.py
+# --write) and must agree with it.
+PERIOD_LEVELS := fme_tile fme_engine
+
+.PHONY: periods-check periods-check-fails
+
+periods-check:
+	for level in $(PERIOD_LEVELS); do python3 scripts/period.py $$level --check || exit 1; done
+
+# The check must fail on a copy of the top's description whose aclk period
+# is changed, whatever value it holds
+periods-check-fails:
+	@mkdir -p $(VERIFY_BUILD)/periods
+	python3 -c "import json; d = json.load(open('designs/fme_engine.json')); \
+	  clock = [c for c in d['clocks'] if c['port'] == 'aclk'][0]; \
+	  clock['period_ns'] = round(clock['period_ns'] * 1.1, 4); \
+	  json.dump(d, open('$(VERIFY_BUILD)/periods/fme_engine.json', 'w'))"
+	@if python3 scripts/period.py fme_engine --check --design $(VERIFY_BUILD)/periods/fme_engine.json \
+	  > $(VERIFY_BUILD)/periods/check.log 2>&1; then \
+	  echo "periods-check-fails: the check passed a changed aclk period"; exit 1; fi
+	@cat $(VERIFY_BUILD)/periods/check.log
+	@grep -q '^period: FAIL' $(VERIFY_BUILD)/periods/check.log
+	@echo "periods-check-fails: the check failed on a changed period, as it must"
 
 # Reference model self-tests
 model-test:
@@ -150,23 +174,15 @@ own-checks-fails: check-routed-fails flat-timing-fails scan-sim-fails reset-x-si
 SIGNOFF_FLAGS ?=
 SIGNOFF_WHOLE_JOBS ?= 4
 
-.PHONY: signoff-tile signoff-engine signoff-eco
+.PHONY: signoff-tile signoff-engine
 
-signoff: signoff-tile signoff-engine own-checks equivalence signoff-eco eco-own-checks eco-equivalence
+signoff: signoff-tile signoff-engine own-checks equivalence
 
 signoff-tile: tile
 	signoff run signoff/fme_tile.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-engine: tile engine-final engine-abstract
 	signoff run signoff/fme_engine.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
-
-# Release 1.2: the functional ECO on the release 1.1 top. Within make
-# signoff it follows the top's own run, so that two sign-offs of the top
-# never share the memory.
-SIGNOFF_ECO_AFTER := $(if $(filter signoff,$(MAKECMDGOALS)),signoff-engine)
-
-signoff-eco: tile eco-tree eco-synth eco-final eco-abstract | $(SIGNOFF_ECO_AFTER)
-	signoff run signoff/fme_engine_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS)
 
 # ============================================================================
 # Hand-off views
@@ -177,16 +193,14 @@ include scripts/handoff.mk
 include scripts/scan_enable.mk
 include scripts/drc_windows.mk
 include scripts/hold_stages.mk
-include scripts/eco_checks.mk
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signoff-function engine-final floorplan-checks \
+ci: periods-check periods-check-fails model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signoff-function engine-final floorplan-checks \
     check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails \
     handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails \
-    scan-enable-timing scan-enable-timing-fails \
-    eco-model-test eco-bench eco-lanes2 eco-bench-fails eco-layout eco-equivalence
+    scan-enable-timing scan-enable-timing-fails
 
 # ============================================================================
 # Run records
@@ -205,15 +219,3 @@ runs/pictures/fme_tile.%.png: $(TILE_BUILD)/%/$(TILE_DESIGN).png
 runs/pictures/fme_engine.%.png: $(ENGINE_BUILD)/%/$(ENGINE_DESIGN).png
 	@mkdir -p $(@D)
 	convert $< -resize 1000x -colors 32 PNG8:$@
-
-# Release 1.2: the ECO's final layout, whole and its west flange (x 0 to
-# 100 um, y 160 to 237 um of the 474 x 237 um die), where the change lies
-runs/pictures/fme_engine_eco1.final.png: $(ECO_LAYOUT)
-	@mkdir -p $(@D)
-	convert $< -resize 1000x -colors 32 PNG8:$@
-
-runs/pictures/fme_engine_eco1.change.png: $(ECO_LAYOUT)
-	@mkdir -p $(@D)
-	convert $< -gravity NorthWest -crop 21.1%x32.5%+0+0 +repage -resize 800x -colors 64 PNG8:$@
-
-record-pictures: runs/pictures/fme_engine_eco1.final.png runs/pictures/fme_engine_eco1.change.png

@@ -8,9 +8,11 @@
 # ----------------------------------------------------------------------------
 # aclk is clk divided by two outside the block, its rising edges on alternate
 # rising edges of clk, so paths between the two are timed as synchronous.
-# The period of 1.5 GHz is cut to 666.65 ps so that aclk, twice as long,
-# stays within the limit of 1333.3 ps.
-create_clock -name clk -period 666.65 [get_ports clk]
+# The period is named in fme_engine.period.tcl alone, and aclk takes twice
+# it; the path counts from the project's root, where the
+# flow, the sign-off and every check run.
+source constraints/fme_engine.period.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
 create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_ports aclk]
 set_clock_uncertainty -setup 20 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk aclk}]
@@ -87,6 +89,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend tile_scan_in [get_ports "scan_in\[$chain\]"]
 }
 set_false_path -setup -from $tile_scan_in
+
+# The same holds at the other end of these chains. A tile's scan output is
+# the last flop of its chain, a functional register, and crosses up to some
+# 350 um of the top to scan_out 0 to 15. In functional mode the port carries
+# no function: the RTL drives every scan output low, and the chip samples
+# scan_out only in shift mode (integration notes, section on scan), which
+# times these paths in full. Their setup in functional mode is therefore not
+# timed; their hold stays checked, so the port keeps a clean value window.
+set tile_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend tile_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_false_path -setup -to $tile_scan_out
 
 # ----------------------------------------------------------------------------
 # Port budgets on aclk

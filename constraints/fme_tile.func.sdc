@@ -6,8 +6,11 @@
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-# clk arrives gated from the tile's clock gate in the top, at the core rate
-create_clock -name clk -period 666.667 [get_ports clk]
+# clk arrives gated from the tile's clock gate in the top, at the core rate.
+# The period is named in fme_tile.period.tcl alone; the path counts from the
+# project's root, where the flow, the sign-off and every check run.
+source constraints/fme_tile.period.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 

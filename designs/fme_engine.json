@@ -31,13 +31,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.6667,
-      "target_ns": 0.6667
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "aclk",
-      "period_ns": 1.3333,
-      "target_ns": 1.3333
+      "period_ns": 1.25,
+      "target_ns": 1.25
     }
   ],
   "reset": {
@@ -72,7 +72,8 @@
       "+test=phases +aclk_phase=1",
       "+test=core_reset",
       "+test=axil_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=illegal"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,6 +7,7 @@ ENGINE_BUILD    := build/engine
 ENGINE_THREADS  := 4
 ENGINE_CPUS     ?= 8-11
 ENGINE_SDC      := constraints/$(ENGINE_DESIGN).func.sdc
+ENGINE_SDC_INPUTS := $(ENGINE_SDC) constraints/$(ENGINE_DESIGN).period.tcl
 ENGINE_SHIFT_SDC := constraints/$(ENGINE_DESIGN).shift.sdc
 
 # Every RTL file but those of the tile alone, the package first
@@ -83,7 +84,7 @@ engine-abstract:  $(ENGINE_VIEWS)
 # The SRAMs and the tile enter by their slow-corner views, and the tile stays
 # a black box.
 ENGINE_SYNTH_INPUTS := $(SYNTH_SCRIPT) flow/common/kit.tcl flow/common/reports.tcl \
-  $(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_SRAM_LIB) $(ENGINE_TILE_LIB)
+  $(ENGINE_RTL) $(ENGINE_SDC_INPUTS) $(ENGINE_SRAM_LIB) $(ENGINE_TILE_LIB)
 
 $(ENGINE_BUILD)/synth/inputs.sha256: $(ENGINE_TILE_LIB) FORCE
 	$(call engine_stamp,$(ENGINE_SYNTH_INPUTS))
@@ -98,7 +99,7 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth/inputs.sha256
 # Floorplan, macros, pins, power grid and scan flops
 # ----------------------------------------------------------------------------
 ENGINE_FLOORPLAN_INPUTS := flow/engine/floorplan.tcl flow/engine/pdn.tcl flow/common/scan_swap.tcl \
-  $(ENGINE_COMMON) $(ENGINE_SDC) $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB)
+  $(ENGINE_COMMON) $(ENGINE_SDC_INPUTS) $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB)
 
 $(ENGINE_BUILD)/floorplan/inputs.sha256: $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) FORCE
 	$(call engine_stamp,$(ENGINE_FLOORPLAN_INPUTS))
@@ -110,7 +111,7 @@ $(ENGINE_FLOORPLAN): $(ENGINE_BUILD)/floorplan/inputs.sha256
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-ENGINE_PLACE_INPUTS := flow/engine/place.tcl flow/engine/scan_stitch.tcl $(ENGINE_COMMON) $(ENGINE_SDC) \
+ENGINE_PLACE_INPUTS := flow/engine/place.tcl flow/engine/scan_stitch.tcl $(ENGINE_COMMON) $(ENGINE_SDC_INPUTS) \
   $(ENGINE_FLOORPLAN) $(ENGINE_TILE_LIB)
 
 $(ENGINE_BUILD)/place/inputs.sha256: $(ENGINE_FLOORPLAN) FORCE
@@ -135,7 +136,7 @@ $(ENGINE_PICTURE): $(ENGINE_BUILD)/place/picture.sha256
 # The tree builder reads copies of the tile's views whose clock tree path
 # arcs hold the mean arrival at the tile's port registers
 ENGINE_CTS_INPUTS := flow/engine/cts.tcl flow/engine/feeder_gates.tcl flow/engine/tile_insertion.tcl flow/common/scan_reorder.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) \
-  $(ENGINE_SDC) $(ENGINE_PLACED)
+  $(ENGINE_SDC_INPUTS) $(ENGINE_PLACED)
 ENGINE_CTS_TILE_VIEWS := $(ENGINE_BUILD)/cts/tile_views
 
 $(ENGINE_BUILD)/cts/inputs.sha256: $(ENGINE_PLACED) $(ENGINE_TILE_VIEWS) FORCE
@@ -151,7 +152,7 @@ $(ENGINE_CTS): $(ENGINE_BUILD)/cts/inputs.sha256
 # ----------------------------------------------------------------------------
 # Global and detailed routing
 # ----------------------------------------------------------------------------
-ENGINE_ROUTE_INPUTS := flow/engine/route.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_CTS)
+ENGINE_ROUTE_INPUTS := flow/engine/route.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC_INPUTS) $(ENGINE_CTS)
 
 $(ENGINE_BUILD)/route/inputs.sha256: $(ENGINE_CTS) FORCE
 	$(call engine_stamp,$(ENGINE_ROUTE_INPUTS))
@@ -164,7 +165,7 @@ $(ENGINE_ROUTED): $(ENGINE_BUILD)/route/inputs.sha256
 # ----------------------------------------------------------------------------
 # Repair and scripted edits on the routed database
 # ----------------------------------------------------------------------------
-ENGINE_ECO_INPUTS := flow/engine/eco.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_ROUTED) \
+ENGINE_ECO_INPUTS := flow/engine/eco.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC_INPUTS) $(ENGINE_ROUTED) \
   $(sort $(wildcard eco/engine/*.tcl))
 
 $(ENGINE_BUILD)/eco/inputs.sha256: $(ENGINE_ROUTED) FORCE
@@ -178,7 +179,7 @@ $(ENGINE_ECO): $(ENGINE_BUILD)/eco/inputs.sha256
 # ----------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ----------------------------------------------------------------------------
-ENGINE_FINAL_INPUTS := flow/engine/final.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC) $(ENGINE_ECO)
+ENGINE_FINAL_INPUTS := flow/engine/final.tcl $(ENGINE_COMMON) $(ENGINE_TIMED) $(ENGINE_SDC_INPUTS) $(ENGINE_ECO)
 
 $(ENGINE_BUILD)/final/inputs.sha256: $(ENGINE_ECO) FORCE
 	$(call engine_stamp,$(ENGINE_FINAL_INPUTS))
@@ -271,7 +272,7 @@ check-floorplan-fails: $(ENGINE_PLACED)
 # ----------------------------------------------------------------------------
 # Hand-off views for the chip: abstract and one timing view a corner
 # ----------------------------------------------------------------------------
-ENGINE_VIEW_INPUTS := flow/engine/abstract.tcl $(ENGINE_COMMON) $(ENGINE_SDC) $(ENGINE_TILE_VIEWS) $(ENGINE_FINAL)
+ENGINE_VIEW_INPUTS := flow/engine/abstract.tcl $(ENGINE_COMMON) $(ENGINE_SDC_INPUTS) $(ENGINE_TILE_VIEWS) $(ENGINE_FINAL)
 
 $(ENGINE_VIEW_DIR)/inputs.sha256: $(ENGINE_FINAL) FORCE
 	$(call engine_stamp,$(ENGINE_VIEW_INPUTS))

@@ -6,6 +6,7 @@ TILE_DESIGN   := fme_tile
 TILE_BUILD    := build/tile
 TILE_THREADS  := 4
 TILE_SDC      := constraints/$(TILE_DESIGN).func.sdc
+TILE_SDC_INPUTS := $(TILE_SDC) constraints/$(TILE_DESIGN).period.tcl
 
 TILE_RTL := \
   rtl/fme_pkg.sv \
@@ -63,7 +64,7 @@ tile-abstract:  $(TILE_VIEWS)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-TILE_SYNTH_INPUTS := $(SYNTH_SCRIPT) flow/common/kit.tcl flow/common/reports.tcl $(TILE_RTL) $(TILE_SDC)
+TILE_SYNTH_INPUTS := $(SYNTH_SCRIPT) flow/common/kit.tcl flow/common/reports.tcl $(TILE_RTL) $(TILE_SDC_INPUTS)
 
 $(TILE_BUILD)/synth/inputs.sha256: FORCE
 	$(call tile_stamp,$(TILE_SYNTH_INPUTS))
@@ -76,7 +77,7 @@ $(TILE_NETLIST): $(TILE_BUILD)/synth/inputs.sha256
 # Floorplan, ports, taps, power grid and scan flops
 # ----------------------------------------------------------------------------
 TILE_FLOORPLAN_INPUTS := flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl \
-  $(TILE_COMMON) $(TILE_SDC) $(TILE_NETLIST)
+  $(TILE_COMMON) $(TILE_SDC_INPUTS) $(TILE_NETLIST)
 
 $(TILE_BUILD)/floorplan/inputs.sha256: $(TILE_NETLIST) FORCE
 	$(call tile_stamp,$(TILE_FLOORPLAN_INPUTS))
@@ -88,7 +89,7 @@ $(TILE_FLOORPLAN): $(TILE_BUILD)/floorplan/inputs.sha256
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-TILE_PLACE_INPUTS := flow/tile/place.tcl flow/common/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_FLOORPLAN)
+TILE_PLACE_INPUTS := flow/tile/place.tcl flow/common/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC_INPUTS) $(TILE_FLOORPLAN)
 
 $(TILE_BUILD)/place/inputs.sha256: $(TILE_FLOORPLAN) FORCE
 	$(call tile_stamp,$(TILE_PLACE_INPUTS))
@@ -108,7 +109,7 @@ $(TILE_PICTURE): $(TILE_BUILD)/place/picture.sha256
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
-TILE_CTS_INPUTS := flow/tile/cts.tcl flow/common/scan_reorder.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_PLACED)
+TILE_CTS_INPUTS := flow/tile/cts.tcl flow/common/scan_reorder.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC_INPUTS) $(TILE_PLACED)
 
 $(TILE_BUILD)/cts/inputs.sha256: $(TILE_PLACED) FORCE
 	$(call tile_stamp,$(TILE_CTS_INPUTS))
@@ -120,7 +121,7 @@ $(TILE_CTS): $(TILE_BUILD)/cts/inputs.sha256
 # ----------------------------------------------------------------------------
 # Global and detailed routing
 # ----------------------------------------------------------------------------
-TILE_ROUTE_INPUTS := flow/tile/route.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_CTS)
+TILE_ROUTE_INPUTS := flow/tile/route.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC_INPUTS) $(TILE_CTS)
 
 $(TILE_BUILD)/route/inputs.sha256: $(TILE_CTS) FORCE
 	$(call tile_stamp,$(TILE_ROUTE_INPUTS))
@@ -132,7 +133,7 @@ $(TILE_ROUTED): $(TILE_BUILD)/route/inputs.sha256
 # ----------------------------------------------------------------------------
 # Repair and scripted edits on the routed database
 # ----------------------------------------------------------------------------
-TILE_ECO_INPUTS := flow/tile/eco.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_ROUTED) \
+TILE_ECO_INPUTS := flow/tile/eco.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC_INPUTS) $(TILE_ROUTED) \
   $(sort $(wildcard eco/tile/*.tcl))
 
 $(TILE_BUILD)/eco/inputs.sha256: $(TILE_ROUTED) FORCE
@@ -145,7 +146,7 @@ $(TILE_ECO): $(TILE_BUILD)/eco/inputs.sha256
 # ----------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics
 # ----------------------------------------------------------------------------
-TILE_FINAL_INPUTS := flow/tile/final.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC) $(TILE_ECO)
+TILE_FINAL_INPUTS := flow/tile/final.tcl $(TILE_COMMON) $(TILE_TIMED) $(TILE_SDC_INPUTS) $(TILE_ECO)
 
 $(TILE_BUILD)/final/inputs.sha256: $(TILE_ECO) FORCE
 	$(call tile_stamp,$(TILE_FINAL_INPUTS))
@@ -186,7 +187,7 @@ $(TILE_LAYOUT): $(TILE_BUILD)/final/picture.sha256
 # ----------------------------------------------------------------------------
 # Hand-off views for the top: abstract and one timing view a corner
 # ----------------------------------------------------------------------------
-TILE_VIEW_INPUTS := flow/tile/abstract.tcl $(TILE_COMMON) $(TILE_SDC) $(TILE_FINAL)
+TILE_VIEW_INPUTS := flow/tile/abstract.tcl $(TILE_COMMON) $(TILE_SDC_INPUTS) $(TILE_FINAL)
 
 $(TILE_VIEW_DIR)/inputs.sha256: $(TILE_FINAL) FORCE
 	$(call tile_stamp,$(TILE_VIEW_INPUTS))

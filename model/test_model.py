@@ -356,6 +356,60 @@ class Streams(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Register map of release 1.2
+# ----------------------------------------------------------------------------
+
+class RegisterMap(unittest.TestCase):
+
+    def test_id_values(self):
+        self.assertEqual(model.register_map_id(5), 0x464D0505)
+        self.assertEqual(model.register_map_id(2), 0x464D0502)
+
+    def test_revision_in_status(self):
+        self.assertEqual(model.status_revision(), 0x10000000)
+        self.assertEqual(model.status_revision(0), 0)
+        flags = model.STATUS_CORE_RESET | model.STATUS_SATURATED | model.STATUS_DONE
+        flags |= model.STATUS_FRAMING | model.STATUS_ILLEGAL_OP
+        self.assertEqual(model.status_revision() & (flags | 0xF01), 0)
+
+    def test_undefined_codes(self):
+        self.assertEqual([op for op in range(16) if model.undefined_op(op)], list(range(6, 16)))
+
+    def test_completion_flags(self):
+        for op in range(16):
+            flags = model.completion_flags(op)
+            self.assertEqual(flags & model.STATUS_DONE, model.STATUS_DONE)
+            self.assertEqual(bool(flags & model.STATUS_ILLEGAL_OP), op >= 6)
+            self.assertEqual(model.completion_flags(op, revision=0), model.STATUS_DONE)
+
+    def test_interrupt(self):
+        self.assertTrue(model.interrupt(model.STATUS_ILLEGAL_OP, 0x20))
+        self.assertFalse(model.interrupt(model.STATUS_ILLEGAL_OP, 0x1E))
+        self.assertFalse(model.interrupt(model.STATUS_ILLEGAL_OP, 0x20, revision=0))
+        self.assertFalse(model.interrupt(0x1E, 0x21))
+        for bit in range(1, 5):
+            self.assertTrue(model.interrupt(1 << bit, 1 << bit))
+
+    def test_clear_and_set(self):
+        flags = model.STATUS_ILLEGAL_OP | model.STATUS_DONE
+        self.assertEqual(model.status_after_write(flags, 0, 0), flags)
+        self.assertEqual(model.status_after_write(flags, 0xFFFFFFDF, 0), model.STATUS_ILLEGAL_OP)
+        self.assertEqual(model.status_after_write(flags, 0x20, 0), model.STATUS_DONE)
+        self.assertEqual(model.status_after_write(flags, 0x28, model.STATUS_ILLEGAL_OP | model.STATUS_DONE), flags)
+
+    def test_engine_flag(self):
+        engine = model.Engine(5)
+        engine.run([model.descriptor(model.OP_LOAD, count=0), model.descriptor(model.OP_LOAD, count=300)], [])
+        self.assertFalse(engine.illegal_op)
+        self.assertEqual(engine.completed, 2)
+        for op in range(6, 16):
+            engine = model.Engine(5)
+            engine.run([model.descriptor(op, level=op, target=op % 4)], [])
+            self.assertTrue(engine.illegal_op)
+            self.assertEqual((engine.completed, engine.batches, len(engine.transfers)), (1, 0, 0))
+
+
+# ----------------------------------------------------------------------------
 # Generated operators
 # ----------------------------------------------------------------------------
 

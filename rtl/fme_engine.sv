@@ -67,6 +67,7 @@ module fme_engine
   logic                                  core_busy;
   logic [3:0]                            done_count;
   logic                                  sat_toggle;
+  logic                                  illegal_toggle;
   logic                                  framing_toggle;
   logic [31:0]                           batch_count;
 
@@ -270,6 +271,7 @@ module fme_engine
     .core_busy       (core_busy),
     .done_count      (done_count),
     .sat_toggle      (sat_toggle),
+    .illegal_toggle  (illegal_toggle),
     .framing_toggle  (framing_toggle),
     .batch_count     (batch_count)
   );
@@ -292,6 +294,7 @@ module fme_engine
     .core_busy       (core_busy),
     .done_count      (done_count),
     .sat_toggle      (sat_toggle),
+    .illegal_toggle  (illegal_toggle),
     .batch_count     (batch_count),
     .sat_event       (sat_event),
     .load_brick      (load_brick),

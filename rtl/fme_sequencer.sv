@@ -22,6 +22,7 @@ module fme_sequencer
   output logic                    core_busy,
   output logic [3:0]              done_count,
   output logic                    sat_toggle,
+  output logic                    illegal_toggle,
   output logic [31:0]             batch_count,
   input  logic                    sat_event,
 
@@ -211,6 +212,7 @@ module fme_sequencer
   logic [4:0]              jobs_open;
   logic                    sat_pending;
   logic                    sat_recent;
+  logic                    op_undefined;
 
   // ==========================================================================
   // Descriptor intake
@@ -653,6 +655,16 @@ module fme_sequencer
 
   always_ff @(posedge clk)
     core_in_reset <= !rst_n;
+
+  // Undefined OP, counted with its completion
+  assign op_undefined = op > OP_L2P;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      illegal_toggle <= 1'b0;
+    else if (instant_done && op_undefined)
+      illegal_toggle <= !illegal_toggle;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

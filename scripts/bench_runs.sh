@@ -29,6 +29,9 @@ with open(runs_out, "w") as handle:
     handle.write("\n".join(config["bench"]["plusargs"]) + "\n")
 PY
 
+# The clock period, from the one file that names it
+period_ns=$(python3 scripts/period.py fme_engine --ns)
+
 failed=0
 while read -r plusargs; do
   [ -n "$plusargs" ] || continue
@@ -37,7 +40,7 @@ while read -r plusargs; do
   start=$(date +%s%N)
   set +e
   # shellcheck disable=SC2086
-  $SIM_RUN fme_tb -f "$out/files.f" --seed 1 $plusargs +period_ns=0.6667 > "$log" 2>&1
+  $SIM_RUN fme_tb -f "$out/files.f" --seed 1 $plusargs +period_ns="$period_ns" > "$log" 2>&1
   status=$?
   set -e
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))

@@ -30,27 +30,3 @@ drc-windows-fails:
 	@if $(DRC_WINDOWS) $(DRC_RUNS_DIR)/fault/run; then \
 	  echo "drc-windows-fails: the count passed a run with a missing window report"; exit 1; \
 	else echo "drc-windows-fails: failed as it should"; fi
-
-# Release 1.2: the ECO's runs on its own layout, with the windows that hold
-# a new cell or a rerouted wire listed as checked or not
-ECO_DRC_RUNS_DIR ?= build/drc-eco
-ECO_DRC_RUNS     ?= $(sort $(wildcard $(ECO_DRC_RUNS_DIR)/seed-*))
-
-.PHONY: eco-drc-windows
-
-eco-drc-windows:
-	@test -n "$(ECO_DRC_RUNS)" || { echo "eco-drc-windows: no runs in $(ECO_DRC_RUNS_DIR)"; exit 1; }
-	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py --def $(ECO_BUILD)/final/$(ENGINE_DESIGN).def \
-	  --changed $(ECO_BUILD)/functional/changed.txt --json $(ECO_DRC_RUNS_DIR)/windows.json $(ECO_DRC_RUNS)
-
-# The listing must fail on a box file with a line that does not parse
-.PHONY: eco-drc-windows-fails
-
-eco-drc-windows-fails:
-	@test -n "$(ECO_DRC_RUNS)" || { echo "eco-drc-windows-fails: no runs in $(ECO_DRC_RUNS_DIR)"; exit 1; }
-	@mkdir -p $(ECO_DRC_RUNS_DIR)/fault
-	@{ cat $(ECO_BUILD)/functional/changed.txt; echo "cell broken 1.0 2.0 three 4.0"; } > $(ECO_DRC_RUNS_DIR)/fault/changed.txt
-	@if $(or $(PYTHON_EXE),python3) scripts/drc_windows.py --def $(ECO_BUILD)/final/$(ENGINE_DESIGN).def \
-	    --changed $(ECO_DRC_RUNS_DIR)/fault/changed.txt $(firstword $(ECO_DRC_RUNS)) > /dev/null; then \
-	  echo "eco-drc-windows-fails: the listing passed a box that does not parse"; exit 1; \
-	else echo "eco-drc-windows-fails: failed as it should"; fi

@@ -12,7 +12,7 @@ HANDOFF_STA     := $(HANDOFF_RUN) sta
 
 # $(call handoff_timing,LEVEL,ENVIRONMENT[,FOLDER,LOGS]) writes the level's
 # resolved SDC, SPEF of each corner, Liberty list and clock insertion into
-# its folder, by default that of release 1.1
+# its folder, by default $(HANDOFF_BUILD)
 handoff_timing = $(2) THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) \
   HANDOFF_DIR=$(or $(3),$(HANDOFF_BUILD))/$(if $(filter tile,$(1)),$(TILE_DESIGN),$(ENGINE_DESIGN)) \
   $(HANDOFF_RUN) $(PNR_RUN) scripts/handoff_timing.tcl > $(or $(4),$(HANDOFF_LOGS))/$(1).log 2>&1
@@ -28,7 +28,9 @@ handoff_timing = $(2) THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) \
 # file differs from the commit, and any other such hand-off is flagged as
 # not a release in its manifest.
 HANDOFF_RELEASE  ?=
-HANDOFF_MANIFEST := python3 scripts/handoff_manifest.py $(if $(HANDOFF_RELEASE),--release)
+HANDOFF_NAME     ?= release 2.0
+HANDOFF_MANIFEST := python3 scripts/handoff_manifest.py $(if $(HANDOFF_RELEASE),--release) \
+  --name "$(HANDOFF_NAME)" --goal handoff
 
 handoff: tile engine-final engine-abstract
 	$(HANDOFF_MANIFEST) --check $(HANDOFF_BUILD)
@@ -40,31 +42,6 @@ handoff: tile engine-final engine-abstract
 	$(HANDOFF_MANIFEST) $(HANDOFF_BUILD)
 
 # ----------------------------------------------------------------------------
-# Views of release 1.2
-# ----------------------------------------------------------------------------
-# The tile of release 1.1 and the top of the functional ECO, in a folder of
-# their own so that release 1.1's hand-off is kept. The manifest names the
-# release, and HANDOFF_RELEASE=1 refuses a changed tree as above.
-ECO_HANDOFF_BUILD := build/handoff-eco
-ECO_HANDOFF_CHECK := build/handoff-eco_check
-ECO_HANDOFF_LOGS  := build/handoff-eco_logs
-ECO_HANDOFF_MANIFEST := $(HANDOFF_MANIFEST) --name "release 1.2" --goal eco-handoff \
-  --note "The top is the functional ECO of release 1.2 on the layout of release 1.1, and the tile is that of release 1.1."
-ECO_HANDOFF_GOAL  := HANDOFF_GOAL=eco-handoff
-
-.PHONY: eco-handoff eco-handoff-sdc-check eco-handoff-sdc-check-fails
-
-eco-handoff: tile eco-final eco-abstract
-	$(ECO_HANDOFF_MANIFEST) --check $(ECO_HANDOFF_BUILD)
-	@rm -rf $(ECO_HANDOFF_BUILD) && mkdir -p $(ECO_HANDOFF_BUILD)/$(TILE_DESIGN) $(ECO_HANDOFF_BUILD)/$(ENGINE_DESIGN) \
-	  $(ECO_HANDOFF_LOGS)
-	cp $(TILE_GDS) $(TILE_BUILD)/final/$(TILE_DESIGN).v $(TILE_VIEWS) $(ECO_HANDOFF_BUILD)/$(TILE_DESIGN)/
-	cp $(ECO_GDS) $(ECO_BUILD)/final/$(ENGINE_DESIGN).v $(ECO_VIEWS) $(ECO_HANDOFF_BUILD)/$(ENGINE_DESIGN)/
-	$(call handoff_timing,tile,$(TILE_ENV) $(ECO_HANDOFF_GOAL),$(ECO_HANDOFF_BUILD),$(ECO_HANDOFF_LOGS))
-	$(call handoff_timing,engine,$(ECO_ENV) $(ECO_HANDOFF_GOAL),$(ECO_HANDOFF_BUILD),$(ECO_HANDOFF_LOGS))
-	$(ECO_HANDOFF_MANIFEST) $(ECO_HANDOFF_BUILD)
-
-# ----------------------------------------------------------------------------
 # Constraints in sta against the flow's report
 # ----------------------------------------------------------------------------
 handoff_check = python3 scripts/handoff_check.py --handoff $(HANDOFF_BUILD) --build build \
@@ -72,37 +49,6 @@ handoff_check = python3 scripts/handoff_check.py --handoff $(HANDOFF_BUILD) --bu
 
 handoff-sdc-check:
 	$(call handoff_check,$(HANDOFF_CHECK))
-
-# Release 1.2's top against the ECO's final stage. The ECO stage writes its
-# SPEF in the session that removed 182 fill cells, and the database read
-# back numbers the added nets and cells from a lower index, so the two
-# SPEF files are compared with their name maps resolved.
-eco_handoff_check = python3 scripts/handoff_check.py --handoff $(ECO_HANDOFF_BUILD) --build build \
-  --final $(ENGINE_DESIGN)=$(2) --spef-by-name --sta "$(HANDOFF_STA)" --threads $(HANDOFF_THREADS) \
-  --out $(1) $(3)
-
-eco-handoff-sdc-check:
-	$(call eco_handoff_check,$(ECO_HANDOFF_CHECK),$(ECO_BUILD)/final)
-
-# The comparison by name must fail on a copy of the ECO's final SPEF in which
-# the total capacitance of one net grows by 1 fF
-ECO_HANDOFF_FAILS := $(ECO_HANDOFF_CHECK)/fails
-ECO_HANDOFF_BAD   := $(ECO_HANDOFF_FAILS)/final
-
-eco-handoff-sdc-check-fails:
-	@rm -rf $(ECO_HANDOFF_FAILS) && mkdir -p $(ECO_HANDOFF_BAD)
-	cp $(ECO_BUILD)/final/$(ENGINE_DESIGN).final.rpt $(ECO_HANDOFF_BAD)/
-	sed -E '0,/^\*D_NET \*1 0\.000/s/^(\*D_NET \*1 )0\.000/\10.001/' $(ECO_BUILD)/final/$(ENGINE_DESIGN).spef \
-	  > $(ECO_HANDOFF_BAD)/$(ENGINE_DESIGN).spef
-	@test "$$(cmp -l $(ECO_BUILD)/final/$(ENGINE_DESIGN).spef $(ECO_HANDOFF_BAD)/$(ENGINE_DESIGN).spef | wc -l)" = 1 || \
-	  { echo "eco-handoff-sdc-check-fails: the copy does not change exactly one digit"; exit 1; }
-	@if $(call eco_handoff_check,$(ECO_HANDOFF_FAILS),$(ECO_HANDOFF_BAD),--level $(ENGINE_DESIGN) --mode func) \
-	  > $(ECO_HANDOFF_FAILS)/check.log 2>&1; then \
-	  cat $(ECO_HANDOFF_FAILS)/check.log; echo "eco-handoff-sdc-check-fails: the check passed a changed SPEF"; exit 1; fi
-	@grep -E '^(PASS|FAIL|OPEN)' $(ECO_HANDOFF_FAILS)/check.log
-	@grep -q '^FAIL $(ENGINE_DESIGN) SS parasitics: hand-off SPEF differs' $(ECO_HANDOFF_FAILS)/check.log || \
-	  { echo "eco-handoff-sdc-check-fails: no fault named for the changed SPEF"; exit 1; }
-	@echo "eco-handoff-sdc-check-fails: the check failed on a changed SPEF, as it must"
 
 # The check must fail on a copy of the tile's functional SDC in which the
 # input budget of bc_valid grows from 330 to 660 ps, on the project's own
@@ -165,11 +111,3 @@ handoff-release-fails:
 
 integration-tables:
 	python3 scripts/integration_tables.py doc/integration.rst $(HANDOFF_BUILD) build
-
-# The same tables of release 1.2's hand-off, in a copy of the notes beside
-# its check, with the top's chains as the ECO stage restitched them
-.PHONY: eco-integration-tables
-
-eco-integration-tables:
-	python3 scripts/integration_tables.py doc/integration.rst $(ECO_HANDOFF_BUILD) build \
-	  --stitch-log $(ECO_STAGE_LOG) --output $(ECO_HANDOFF_CHECK)/integration.rst

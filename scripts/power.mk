@@ -9,7 +9,9 @@ POWER_CPUS      ?= 0-3
 POWER_THREADS   := 4
 POWER_LIMIT     := 0.15
 POWER_COVERAGE  := 0.90
-POWER_PERIOD_NS := 0.6667
+# The clock period of both windows' runs, from the one file that names it
+POWER_PERIOD_NS := $(shell python3 scripts/period.py fme_engine --ns)
+$(if $(POWER_PERIOD_NS),,$(error power.mk: no period from constraints/fme_engine.period.tcl))
 POWER_SCOPE     := fme_tb.dut
 POWER_TILE      := u_tile0
 POWER_SCRIPT    := scripts/power_windows.py
@@ -51,7 +53,7 @@ $(POWER_MODELS)/models.f:
 # gate-level run must print the same figures.
 POWER_WINDOWS := $(POWER_BUILD)/windows.sh
 
-$(POWER_WINDOWS): designs/fme_engine.json $(wildcard rtl/*.sv) tb/fme_tb.sv tb/fme_tb_model_pkg.sv $(POWER_SCRIPT)
+$(POWER_WINDOWS): designs/fme_engine.json constraints/fme_engine.period.tcl $(wildcard rtl/*.sv) tb/fme_tb.sv tb/fme_tb_model_pkg.sv $(POWER_SCRIPT)
 	@mkdir -p $(POWER_BUILD)/rtl
 	python3 -c "import json; d = json.load(open('designs/fme_engine.json')); \
 	  d['bench']['plusargs'] = ['+test=workload']; \
@@ -112,7 +114,8 @@ POWER_ENV = POWER_THREADS=$(POWER_THREADS) POWER_TILE=$(POWER_TILE) POWER_TILE_N
   POWER_ENGINE_SPEF=$(POWER_ENGINE_SPEF) \
   POWER_SRAM_LIB=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 POWER_INPUTS := scripts/power_windows.tcl flow/common/kit.tcl $(POWER_NETLISTS) \
-  $(POWER_ENGINE_SPEF) $(POWER_TILE_SPEF) constraints/fme_engine.func.sdc constraints/fme_tile.func.sdc
+  $(POWER_ENGINE_SPEF) $(POWER_TILE_SPEF) constraints/fme_engine.func.sdc constraints/fme_tile.func.sdc \
+  constraints/fme_engine.period.tcl constraints/fme_tile.period.tcl
 
 $(POWER_BUILD)/engine/%/power.json: $(POWER_SIM)/%.pins.saif $(POWER_INPUTS)
 	@mkdir -p $(@D)

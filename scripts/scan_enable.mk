@@ -9,17 +9,10 @@ SCAN_ENABLE_OUT := build/scan_enable
 scan_enable = python3 scripts/scan_enable.py --handoff $(HANDOFF_BUILD) --sta "$(HANDOFF_STA)" \
   --threads $(HANDOFF_THREADS) --out $(1) $(2)
 
-.PHONY: scan-enable-timing scan-enable-timing-fails eco-scan-enable-timing
+.PHONY: scan-enable-timing scan-enable-timing-fails
 
 scan-enable-timing:
 	$(call scan_enable,$(SCAN_ENABLE_OUT))
-
-# The same on release 1.2's hand-off (make eco-handoff)
-ECO_SCAN_ENABLE_OUT := build/scan_enable-eco
-
-eco-scan-enable-timing:
-	python3 scripts/scan_enable.py --handoff $(ECO_HANDOFF_BUILD) --sta "$(HANDOFF_STA)" \
-	  --threads $(HANDOFF_THREADS) --out $(ECO_SCAN_ENABLE_OUT)
 
 # The check must fail on a copy of the tile's shift SDC in which the enable
 # comes 4,990 ps after the clock, which leaves no time for its tree

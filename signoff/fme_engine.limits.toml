@@ -14,17 +14,17 @@ top_supply_layer = "M9"        # M8 and M9 carry power
 [power]
 macro_mw.fakeram_256x128 = 5.0 # each SRAM counted at 5 mW for static IR drop
 
-# Clocks: core 1.5 GHz, AXI4-Lite 750 MHz divided from it, scan shift 200 MHz
+# Clocks: core 1.6 GHz, AXI4-Lite 800 MHz divided from it, scan shift 200 MHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.6667
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
 name = ["aclk"]
 modes = ["func"]
-period_ns = 1.3333
+period_ns = 1.25
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]

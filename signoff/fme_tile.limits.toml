@@ -10,11 +10,11 @@ ir_drop_pct = 0.4              # tile's share of the 3% static drop per rail; th
 [routing]
 top_layer = "M6"               # tiles route on M1-M6
 
-# Clocks: gated core clock 1.5 GHz, scan shift 200 MHz
+# Clocks: gated core clock 1.6 GHz, scan shift 200 MHz
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.6667
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]

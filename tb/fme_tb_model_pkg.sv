@@ -571,4 +571,20 @@ package fme_tb_model_pkg;
     return op >= OP_P2M && op <= OP_L2P;
   endfunction
 
+  // ==========================================================================
+  // Register map revision
+  // ==========================================================================
+
+  // STATUS bits 31:28, 0 before release 1.2
+  localparam int REVISION = 1;
+
+  function automatic logic [31:0] revision_bits(input int revision);
+    return {4'(revision), 28'd0};
+  endfunction
+
+  // Operation codes that complete at once and set ILLEGAL_OP
+  function automatic bit sets_illegal_op(input int op);
+    return op > OP_L2P && op < 16;
+  endfunction
+
 endpackage
