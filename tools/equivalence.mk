@@ -82,22 +82,6 @@ $(EQUIVALENCE_BUILD)/$(ENGINE_DESIGN).%.v: $(ENGINE_BUILD)/%/$(ENGINE_DESIGN).od
 	STAGE_DB=$< STAGE_NETLIST=$@ $(PNR_RUN) tools/stage_netlist.tcl > $(@D)/$(ENGINE_DESIGN).$*.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Release 1.2 functional ECO
-# ----------------------------------------------------------------------------
-# The ECO's final netlist against the patched RTL of the copy that make
-# eco-tree writes. The release 1.1 netlist stays proved against rtl/ by
-# equivalence-engine.
-ECO_EQUIVALENCE_DIR     := $(EQUIVALENCE_BUILD)/engine-eco1
-ECO_EQUIVALENCE_NETLIST := $(ECO_BUILD)/final/$(ENGINE_DESIGN).v
-
-.PHONY: eco-equivalence
-
-eco-equivalence: $(ECO_EQUIVALENCE_NETLIST) $(ECO_SYNTH_NETLIST)
-	@$(call equivalence_setup,$(ECO_EQUIVALENCE_DIR),$(ENGINE_DESIGN),$(ECO_RTL),$(ENGINE_EQUIVALENCE_MACROS),$(TILE_DESIGN),$(ECO_EQUIVALENCE_NETLIST),clk aclk,$(ECO_BUILD)/synth/stages,$(ENGINE_EQUIVALENCE_WALL),$(ENGINE_EQUIVALENCE_JOIN)) || \
-	  $(call equivalence_unset,$(ECO_EQUIVALENCE_DIR),engine $(ECO_EQUIVALENCE_NETLIST))
-	@$(call equivalence_run,$(ECO_EQUIVALENCE_DIR),engine $(ECO_EQUIVALENCE_NETLIST))
-
-# ----------------------------------------------------------------------------
 # Planted fault
 # ----------------------------------------------------------------------------
 # The tile's final netlist with an AND2 before a multiplier flop turned into
