@@ -8,9 +8,10 @@ Reads the logs of the route and ECO stages, the ECO stage's DRC report and
 the final stage's timing summary of one level. The options name other
 routing logs, in the order they ran, another DRC report and another final
 folder in place of those in BUILD_DIR. Fails on a router violation, on global-route overflow and on a
-negative setup or hold WNS in any scene, unless signoff/pending holds a row
-for it: DESIGN_router_drc, DESIGN_flow_setup or
-DESIGN_flow_hold. A missing file or an unread line fails too.
+negative setup or hold WNS in any scene, unless the pending list PENDING
+(signoff/pending in the flow) holds a row for it: DESIGN_router_drc,
+DESIGN_flow_setup or DESIGN_flow_hold. A missing file, the pending list's
+included, or an unread line fails too.
 """
 
 import argparse
@@ -101,7 +102,11 @@ def main():
     logs = args.log or [build / "route" / "route.log", build / "eco" / "eco.log"]
     drc_report = args.drc_report or build / "eco" / f"{design}.drc.rpt"
     final_dir = args.final_dir or build / "final"
-    keys = pending_keys(args.pending)
+    try:
+        keys = pending_keys(args.pending)
+    except OSError as error:
+        print(f"FAIL {design}: pending list: {error}")
+        sys.exit(1)
     failed = 0
 
     def verdict(ok, name, detail, key):

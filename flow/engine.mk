@@ -303,22 +303,28 @@ routed-checks: $(TILE_FINAL) $(ROUTED_ENGINE_FINAL)
 	  --final-dir $(ROUTED_ENGINE_DIR)
 
 # The check must fail on a copy of the routed tile's results with one router
-# marker added and the slow corner's setup WNS made negative.
-ROUTED_BAD := $(ENGINE_CHECKS)/routed-bad
+# marker added and the slow corner's setup WNS set to -12.0 ps, whatever the
+# report held. It reads an empty pending list, so that no listed miss can
+# turn the planted faults into open ones.
+ROUTED_BAD        := $(ENGINE_CHECKS)/routed-bad
+ROUTED_NO_PENDING := $(ROUTED_BAD)/pending
 
 check-routed-fails: $(TILE_FINAL)
 	@mkdir -p $(ROUTED_BAD)/route $(ROUTED_BAD)/eco $(ROUTED_BAD)/final
+	: > $(ROUTED_NO_PENDING)
 	cp $(TILE_BUILD)/route/route.log $(ROUTED_BAD)/route/
 	cp $(TILE_BUILD)/eco/eco.log $(ROUTED_BAD)/eco/
 	{ cat $(TILE_BUILD)/eco/$(TILE_DESIGN).drc.rpt; \
 	  printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer M2\n'; } \
 	  > $(ROUTED_BAD)/eco/$(TILE_DESIGN).drc.rpt
-	sed -E 's/^(  SS +)[0-9.]+/\1-12.0/' $(TILE_BUILD)/final/$(TILE_DESIGN).final.rpt \
+	sed -E 's/^(  SS +)-?[0-9.]+ /\1-12.0 /' $(TILE_BUILD)/final/$(TILE_DESIGN).final.rpt \
 	  > $(ROUTED_BAD)/final/$(TILE_DESIGN).final.rpt
-	@if python3 flow/check_routed.py $(TILE_DESIGN) $(ROUTED_BAD) signoff/pending > $(ROUTED_BAD)/check.log; then \
+	@test $$(grep -cE '^  SS +-12\.0 ' $(ROUTED_BAD)/final/$(TILE_DESIGN).final.rpt) -eq 1 || \
+	  { echo "check-routed-fails: the copy does not hold one SS row with a setup WNS of -12.0"; exit 1; }
+	@if python3 flow/check_routed.py $(TILE_DESIGN) $(ROUTED_BAD) $(ROUTED_NO_PENDING) > $(ROUTED_BAD)/check.log; then \
 	  cat $(ROUTED_BAD)/check.log; echo "check-routed-fails: the check passed a bad layout"; exit 1; fi
 	@grep -E '^FAIL' $(ROUTED_BAD)/check.log
 	@grep -q '^FAIL fme_tile router DRC' $(ROUTED_BAD)/check.log && \
-	  grep -q '^FAIL fme_tile setup SS: WNS -12.0' $(ROUTED_BAD)/check.log || \
+	  grep -q '^FAIL fme_tile setup SS: WNS -12.0 ps' $(ROUTED_BAD)/check.log || \
 	  { echo "check-routed-fails: a planted fault is missing"; exit 1; }
 	@echo "check-routed-fails: the check failed on the planted faults, as it must"

@@ -41,26 +41,38 @@ $(FLAT_REFERENCE): scripts/flat_reference.tcl $(FLAT_ENGINE_FINAL) $(ENGINE_SDC)
 
 # The check must fail on two bad inputs, each timed in functional mode at SS
 # alone: u_tile5 given the first half of the tile's SPEF, cut at a net, and
-# the functional constraints with clk at half its period.
-FLAT_FAILS     := $(FLAT_BUILD)/fails
-FLAT_HALF_SPEF := $(FLAT_FAILS)/$(TILE_DESIGN).half.spef
-FLAT_FAST_SDC  := $(FLAT_FAILS)/$(ENGINE_DESIGN).fast.sdc
+# the functional constraints with clk at half its period. The copy halves
+# whatever argument the create_clock line of clk gives -period, so it
+# follows the period file. Both runs read an empty pending list, so that no
+# listed miss can hide the planted faults.
+FLAT_FAILS      := $(FLAT_BUILD)/fails
+FLAT_HALF_SPEF  := $(FLAT_FAILS)/$(TILE_DESIGN).half.spef
+FLAT_FAST_SDC   := $(FLAT_FAILS)/$(ENGINE_DESIGN).fast.sdc
+FLAT_NO_PENDING := $(FLAT_FAILS)/pending
+FLAT_CLK_LINE   := ^[[:space:]]*create_clock .*-name +clk( |$$)
 
 flat-timing-fails: $(FLAT_ENGINE_FINAL) $(TILE_FINAL)
 	@mkdir -p $(FLAT_FAILS)
+	: > $(FLAT_NO_PENDING)
 	awk -v half=$$(($$(wc -l < $(FLAT_TILE_SPEF)) / 2)) 'NR > half && /^\*D_NET/ { exit } { print }' \
 	  $(FLAT_TILE_SPEF) > $(FLAT_HALF_SPEF)
-	@if $(call flat_timing,$(FLAT_FAILS)/spef,func=$(ENGINE_SDC),SS,--instance-spef u_tile5=$(FLAT_HALF_SPEF)) \
-	  > $(FLAT_FAILS)/spef.log 2>&1; then \
+	@if $(call flat_timing,$(FLAT_FAILS)/spef,func=$(ENGINE_SDC),SS,--instance-spef u_tile5=$(FLAT_HALF_SPEF) \
+	  --pending $(FLAT_NO_PENDING)) > $(FLAT_FAILS)/spef.log 2>&1; then \
 	  echo "flat-timing-fails: the check passed u_tile5 with half its SPEF"; exit 1; fi
 	@grep -E '^FAIL annotation func SS: .*u_tile5 [1-9]' $(FLAT_FAILS)/spef.log || \
 	  { echo "flat-timing-fails: no annotation fault named for u_tile5"; exit 1; }
 	@if grep -E '^FAIL annotation .*u_tile[0-46-7] ' $(FLAT_FAILS)/spef.log; then \
 	  echo "flat-timing-fails: annotation faults named for tiles with their whole SPEF"; exit 1; fi
-	sed -E 's/-period 666\.65 /-period 333.325 /' $(ENGINE_SDC) > $(FLAT_FAST_SDC)
-	@grep -q -- '-period 333.325 ' $(FLAT_FAST_SDC) || \
-	  { echo "flat-timing-fails: the clock period is unchanged in the copy"; exit 1; }
-	@if $(call flat_timing,$(FLAT_FAILS)/sdc,func=$(FLAT_FAST_SDC),SS) > $(FLAT_FAILS)/sdc.log 2>&1; then \
+	@test $$(grep -cE '$(FLAT_CLK_LINE)' $(ENGINE_SDC)) -eq 1 || \
+	  { echo "flat-timing-fails: $(ENGINE_SDC) does not create clk on exactly one line"; exit 1; }
+	sed -E '/$(FLAT_CLK_LINE)/s/-period +(\[[^]]*\]|\{[^}]*\}|[^ ]+)/-period [expr {(\1) \/ 2.0}]/' \
+	  $(ENGINE_SDC) > $(FLAT_FAST_SDC)
+	@test "$$(diff $(ENGINE_SDC) $(FLAT_FAST_SDC) | grep -c '^>')" = 1 && \
+	  grep -E '$(FLAT_CLK_LINE)' $(FLAT_FAST_SDC) | grep -qF -- '-period [expr {(' || \
+	  { echo "flat-timing-fails: the copy does not halve the period of clk on one line"; exit 1; }
+	@grep -E '$(FLAT_CLK_LINE)' $(FLAT_FAST_SDC)
+	@if $(call flat_timing,$(FLAT_FAILS)/sdc,func=$(FLAT_FAST_SDC),SS,--pending $(FLAT_NO_PENDING)) \
+	  > $(FLAT_FAILS)/sdc.log 2>&1; then \
 	  echo "flat-timing-fails: the check passed clk at half its period"; exit 1; fi
 	@grep -E '^FAIL setup func SS: worst slack -[1-9][0-9]{2,}\.' $(FLAT_FAILS)/sdc.log || \
 	  { echo "flat-timing-fails: no setup fault of 100 ps or more at half the period"; exit 1; }

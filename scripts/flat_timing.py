@@ -2,6 +2,21 @@
 # ============================================================================
 # flat_timing.py : runs flat timing sessions and judges their results
 # ============================================================================
+"""Times the top with every tile instance from the tile's final netlist and
+SPEF, one session a mode and corner, and judges the sessions.
+
+A miss fails unless signoff/pending holds a row under its key:
+
+  fme_engine_flat_CHECK_MODE_CORNER       worst slack of the session
+  fme_engine_flat_port_CHECK_MODE_CORNER  worst slack at the tile port bits
+                                          of all eight instances, clk aside
+  fme_engine_flat_annotation_MODE_CORNER  drivers with loads but no parasitics
+  fme_engine_flat_ports_timed             tile port bits with no timed path
+
+CHECK is setup or hold, MODE func or shift, CORNER SS or FF. A missing input,
+a failed session, an unread line, a tile count other than eight or a tile
+port absent from a session has no key and always fails.
+"""
 
 import argparse
 import concurrent.futures
@@ -17,6 +32,7 @@ import time
 SCRIPT = "scripts/flat_timing.tcl"
 TILE_MASTER = "fme_tile"
 TILE_COUNT = 8
+KEY = "fme_engine_flat"
 
 # ----------------------------------------------------------------------------
 # Ports that may have no timed path
@@ -42,17 +58,36 @@ def parse_arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--parallel", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session may take")
+    parser.add_argument("--pending", default="signoff/pending", help="listed misses, one KEY and reason a line")
     return parser.parse_args()
 
 
+def pending_keys(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+# A miss under a listed key is open; one without a key always fails
 class Verdicts:
-    def __init__(self):
+    def __init__(self, keys):
+        self.keys = keys
         self.lines = []
         self.failed = 0
+        self.opened = 0
 
-    def add(self, ok, name, detail):
-        self.lines.append(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if not ok:
+    def add(self, ok, name, detail, key=None):
+        if ok:
+            self.lines.append(f"PASS {name}: {detail}")
+        elif key is not None and key in self.keys:
+            self.lines.append(f"OPEN {name}: {detail} (listed as {key})")
+            self.opened += 1
+        else:
+            self.lines.append(f"FAIL {name}: {detail}")
             self.failed += 1
 
 
@@ -233,7 +268,13 @@ def log_messages(output):
 def main():
     arguments = parse_arguments()
     os.makedirs(arguments.out, exist_ok=True)
-    verdicts = Verdicts()
+    try:
+        keys = pending_keys(arguments.pending)
+    except OSError as error:
+        print(f"FAIL pending list: {error}")
+        print("FAIL flat timing: the pending list cannot be read")
+        return 1
+    verdicts = Verdicts(keys)
     modes = [item.split("=", 1) for item in arguments.mode]
 
     inputs = [arguments.engine_netlist, arguments.engine_spef, arguments.tile_netlist, arguments.tile_spef,
@@ -278,7 +319,8 @@ def main():
             key = f"{check}_wns"
             if key in figures:
                 verdicts.add(figures[key] >= 0, f"{check} {mode} {corner}",
-                             f"worst slack {figures[key]:.1f} ps, total negative {figures[f'{check}_tns']:.1f} ps")
+                             f"worst slack {figures[key]:.1f} ps, total negative {figures[f'{check}_tns']:.1f} ps",
+                             f"{KEY}_{check}_{mode}_{corner}")
             else:
                 verdicts.add(False, f"{check} {mode} {corner}", "no figure")
 
@@ -301,7 +343,23 @@ def main():
             continue
         detail = ", ".join(f"{region} {count}" for region, count in sorted(loaded.items()))
         verdicts.add(not loaded, f"annotation {mode} {corner}",
-                     f"unannotated drivers with loads: {detail or 'none'}; without loads: {dangling}")
+                     f"unannotated drivers with loads: {detail or 'none'}; without loads: {dangling}",
+                     f"{KEY}_annotation_{mode}_{corner}")
+
+    # Worst slack at the tile port bits of every instance. clk is left out,
+    # since its slack is that of every path in the tile's tree.
+    for (mode, corner), session in sessions.items():
+        for index, check in ((1, "setup"), (2, "hold")):
+            slacks = [(entry[index], f"{instance}/{bit}") for (instance, bit), entry in session["pins"].items()
+                      if bit != "clk" and not math.isinf(entry[index])]
+            name = f"tile port {check} {mode} {corner}"
+            if not slacks:
+                verdicts.add(False, name, "no port bit with a timed path")
+                continue
+            slack, pin = min(slacks)
+            negative = sum(1 for value, _ in slacks if value < 0)
+            verdicts.add(slack >= 0, name, f"worst slack {slack:.1f} ps at {pin}, {negative} of {len(slacks)} "
+                         "timed bits negative", f"{KEY}_port_{check}_{mode}_{corner}")
 
     # Every port bit of every instance timed in every mode, but those listed
     timed = {}
@@ -330,7 +388,8 @@ def main():
     verdicts.add(not untimed, "tile ports timed",
                  f"{total - excused - len(set(name.split()[0] for name in untimed))} of {total} port bits"
                  f" in every mode, {excused} listed as untimed"
-                 + (f"; untimed: {' '.join(untimed[:20])}{' ...' if len(untimed) > 20 else ''}" if untimed else ""))
+                 + (f"; untimed: {' '.join(untimed[:20])}{' ...' if len(untimed) > 20 else ''}" if untimed else ""),
+                 f"{KEY}_ports_timed")
 
     # ------------------------------------------------------------------------
     # Summary
@@ -451,7 +510,12 @@ def main():
 
     lines.append("")
     lines.extend(verdicts.lines)
-    verdict = "PASS flat timing" if verdicts.failed == 0 else f"FAIL flat timing: {verdicts.failed} checks failed"
+    if verdicts.failed:
+        verdict = f"FAIL flat timing: {verdicts.failed} checks failed, {verdicts.opened} listed misses open"
+    elif verdicts.opened:
+        verdict = f"PASS flat timing: {verdicts.opened} listed misses open"
+    else:
+        verdict = "PASS flat timing"
     lines.append(verdict)
 
     with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:

@@ -51,27 +51,31 @@ handoff-sdc-check:
 	$(call handoff_check,$(HANDOFF_CHECK))
 
 # The check must fail on a copy of the tile's functional SDC in which the
-# input budget of bc_valid grows from 330 to 660 ps, on the project's own
-# SDC, which sources the sign-off's helper, and on a shift copy for OpenSTA
-# with a false path that the shift SDC does not hold
-HANDOFF_FAILS     := $(HANDOFF_CHECK)/fails
-HANDOFF_BAD_SDC   := $(HANDOFF_FAILS)/$(TILE_DESIGN).func.sdc
-HANDOFF_BAD_SHIFT := $(HANDOFF_FAILS)/$(TILE_DESIGN).shift.sta.sdc
+# input budget of bc_valid is doubled from whatever it holds, on the
+# project's own SDC, which sources the sign-off's helper, and on a shift copy
+# for OpenSTA with a false path that the shift SDC does not hold. Each run
+# reads an empty pending list, so that no listed miss can hide its fault.
+HANDOFF_FAILS      := $(HANDOFF_CHECK)/fails
+HANDOFF_BAD_SDC    := $(HANDOFF_FAILS)/$(TILE_DESIGN).func.sdc
+HANDOFF_BAD_SHIFT  := $(HANDOFF_FAILS)/$(TILE_DESIGN).shift.sta.sdc
+HANDOFF_NO_PENDING := $(HANDOFF_FAILS)/pending
 
 handoff-sdc-check-fails:
 	@mkdir -p $(HANDOFF_FAILS)
-	sed -E '/^set_input_delay 330\.0000 .* -max .*\[get_ports \{bc_valid\}\]$$/s/^set_input_delay 330\.0000 /set_input_delay 660.0000 /' \
+	: > $(HANDOFF_NO_PENDING)
+	awk '/^set_input_delay [0-9.]+ .* -max .*\[get_ports \{bc_valid\}\]$$/ \
+	  { sub(/^set_input_delay [0-9.]+ /, sprintf("set_input_delay %.4f ", 2 * $$2)) } { print }' \
 	  $(HANDOFF_BUILD)/$(TILE_DESIGN)/$(TILE_DESIGN).func.sdc > $(HANDOFF_BAD_SDC)
 	@test "$$(diff $(HANDOFF_BUILD)/$(TILE_DESIGN)/$(TILE_DESIGN).func.sdc $(HANDOFF_BAD_SDC) | grep -c '^>')" = 1 || \
 	  { echo "handoff-sdc-check-fails: the copy does not change exactly one budget"; exit 1; }
 	@if $(call handoff_check,$(HANDOFF_FAILS),--level $(TILE_DESIGN) --mode func \
-	  --sdc $(TILE_DESIGN).func=$(HANDOFF_BAD_SDC)) > $(HANDOFF_FAILS)/check.log 2>&1; then \
+	  --sdc $(TILE_DESIGN).func=$(HANDOFF_BAD_SDC) --pending $(HANDOFF_NO_PENDING)) > $(HANDOFF_FAILS)/check.log 2>&1; then \
 	  cat $(HANDOFF_FAILS)/check.log; echo "handoff-sdc-check-fails: the check passed a changed budget"; exit 1; fi
 	@grep -E '^(PASS|FAIL|OPEN)' $(HANDOFF_FAILS)/check.log
 	@grep -q '^FAIL $(TILE_DESIGN) func setup: ' $(HANDOFF_FAILS)/check.log || \
 	  { echo "handoff-sdc-check-fails: no setup fault named for the changed budget"; exit 1; }
 	@if $(call handoff_check,$(HANDOFF_FAILS)/source,--level $(TILE_DESIGN) --mode func \
-	  --sdc $(TILE_DESIGN).func=$(TILE_SDC)) > $(HANDOFF_FAILS)/source.log 2>&1; then \
+	  --sdc $(TILE_DESIGN).func=$(TILE_SDC) --pending $(HANDOFF_NO_PENDING)) > $(HANDOFF_FAILS)/source.log 2>&1; then \
 	  cat $(HANDOFF_FAILS)/source.log; echo "handoff-sdc-check-fails: the check passed an SDC that sources a file"; exit 1; fi
 	@grep -E '^FAIL' $(HANDOFF_FAILS)/source.log
 	@grep -q '^FAIL $(TILE_DESIGN) func plain: .*sources a file' $(HANDOFF_FAILS)/source.log || \
@@ -79,7 +83,7 @@ handoff-sdc-check-fails:
 	{ cat $(HANDOFF_BUILD)/$(TILE_DESIGN)/$(TILE_DESIGN).shift.sta.sdc; \
 	  echo 'set_false_path -from [get_ports {scan_in[0]}]'; } > $(HANDOFF_BAD_SHIFT)
 	@if $(call handoff_check,$(HANDOFF_FAILS)/copy,--level $(TILE_DESIGN) --mode shift \
-	  --sdc $(TILE_DESIGN).shift=$(HANDOFF_BAD_SHIFT)) > $(HANDOFF_FAILS)/copy.log 2>&1; then \
+	  --sdc $(TILE_DESIGN).shift=$(HANDOFF_BAD_SHIFT) --pending $(HANDOFF_NO_PENDING)) > $(HANDOFF_FAILS)/copy.log 2>&1; then \
 	  cat $(HANDOFF_FAILS)/copy.log; echo "handoff-sdc-check-fails: the check passed a shift copy with a false path"; exit 1; fi
 	@grep -E '^FAIL' $(HANDOFF_FAILS)/copy.log
 	@grep -q '^FAIL $(TILE_DESIGN) shift copy: .*line not in $(TILE_DESIGN).shift.sdc: set_false_path' $(HANDOFF_FAILS)/copy.log || \
