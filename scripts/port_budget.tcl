@@ -1,5 +1,5 @@
 # ============================================================================
-# port_budget.tcl : earliest data the top delivers at tile inputs
+# port_budget.tcl : port timing the top gives each tile
 # ============================================================================
 
 source flow/common/kit.tcl
@@ -73,6 +73,7 @@ proc earliest {pin} {
 
 set figures [open $output/budget.txt w]
 puts $figures "corner $corner"
+puts $figures [format "period %.3f" [get_property [get_clocks clk] period]]
 set clock_sums {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
@@ -199,6 +200,129 @@ foreach instance $::env(BUDGET_INSTANCES) {
     lassign [chain_back $driver] launch master holds hold_delay
     puts $figures [format "pin %s %s %s %.3f %.3f %s %s %d %.3f" $instance $bit [get_full_name $driver] \
       $driver_time $load_time $launch $master $holds $hold_delay]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Latest arrival at each tile input
+# ----------------------------------------------------------------------------
+# The tile's nearest load stands for the pin, so the arrival holds the top's
+# wire and also the tile's short wire up to that load, which errs late by a
+# picosecond or two. The least slack over the tile's loads shows whether the
+# top times the path at all.
+proc edge_values {pin kind} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${kind}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e9} {
+      dict set values $edge $value
+    }
+  }
+  return $values
+}
+
+proc least_slack {pins} {
+  set least INF
+  foreach pin $pins {
+    foreach slack [dict values [edge_values $pin slack_max]] {
+      if {$least eq "INF" || $slack < $least} {
+        set least $slack
+      }
+    }
+  }
+  return $least
+}
+
+foreach instance $::env(BUDGET_INSTANCES) {
+  set cell [get_cells -quiet $instance]
+  if {$cell eq ""} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set bit [string range [get_full_name $pin] [string length $instance/] end]
+    if {$bit eq "clk"} {
+      continue
+    }
+    set loads {}
+    set arrival ""
+    foreach load [leaf_pins $pin] {
+      if {![string match $instance/* [get_full_name $load]] || [get_property $load direction] ne "input"} {
+        continue
+      }
+      lappend loads $load
+      set times [edge_values $load arrival_max]
+      if {![dict size $times]} {
+        continue
+      }
+      set time [tcl::mathfunc::max {*}[dict values $times]]
+      if {$arrival eq "" || $time < $arrival} {
+        set arrival $time
+        set nearest $load
+      }
+    }
+    if {$arrival eq ""} {
+      puts $figures [format "late_untimed %s %s" $instance $bit]
+      continue
+    }
+    set slews [dict values [edge_values $nearest slew_max]]
+    set slew [expr {[llength $slews] ? [tcl::mathfunc::max {*}$slews] : 0.0}]
+    set slack [least_slack $loads]
+    puts $figures [format "late %s %s %s %.3f %.3f %s" $instance $bit [get_full_name $nearest] \
+      $arrival $slew [expr {$slack eq "INF" ? $slack : [format %.3f $slack]}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Required time at each tile output
+# ----------------------------------------------------------------------------
+# The required time is the tile driver's arrival plus the least slack over
+# the top's loads of the net, edge by edge, since the wire keeps the edge
+# and its delay cancels. It stands at the driver, so it errs early by the
+# tile's short wire to the pin. The tile's own loads on the net are left
+# out, so the figure is the top's alone, with its CRPR credit.
+foreach instance $::env(BUDGET_INSTANCES) {
+  set cell [get_cells -quiet $instance]
+  if {$cell eq ""} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set bit [string range [get_full_name $pin] [string length $instance/] end]
+    set driver ""
+    set loads {}
+    foreach candidate [leaf_pins $pin] {
+      set inside [string match $instance/* [get_full_name $candidate]]
+      set direction [get_property $candidate direction]
+      if {$inside && $direction eq "output"} {
+        set driver $candidate
+      } elseif {!$inside && $direction eq "input"} {
+        lappend loads $candidate
+      }
+    }
+    if {$driver eq ""} {
+      puts $figures [format "output_undriven %s %s" $instance $bit]
+      continue
+    }
+    set arrivals [edge_values $driver arrival_max]
+    set required ""
+    foreach load $loads {
+      dict for {edge slack} [edge_values $load slack_max] {
+        if {![dict exists $arrivals $edge]} {
+          continue
+        }
+        set time [expr {[dict get $arrivals $edge] + $slack}]
+        if {$required eq "" || $time < $required} {
+          set required $time
+          set worst $load
+        }
+      }
+    }
+    if {$required eq ""} {
+      puts $figures [format "output_untimed %s %s %s %d" $instance $bit [get_full_name $driver] [llength $loads]]
+      continue
+    }
+    set ends [find_timing_paths -through $worst -path_delay max -group_path_count 1]
+    set capture [expr {[llength $ends] ? [get_full_name [[lindex $ends 0] pin]] : "-"}]
+    puts $figures [format "output %s %s %s %.3f %s" $instance $bit [get_full_name $driver] $required $capture]
   }
 }
 
