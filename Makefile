@@ -163,10 +163,10 @@ early: $(TILE_PLACED) $(ENGINE_PLACED)
 .PHONY: own-checks own-checks-fails signoff
 
 own-checks: routed-checks flat-timing scan-sim reset-x-sim layout-figures power-windows \
-    port-budget hold-stages
+    port-budget hold-stages dropin-check
 
 own-checks-fails: check-routed-fails flat-timing-fails scan-sim-fails reset-x-sim-fails \
-    layout-figures-fails power-windows-fails port-budget-fails hold-stages-fails
+    layout-figures-fails power-windows-fails port-budget-fails hold-stages-fails dropin-check-fails
 
 # Every level to GDS, then the whole sign-off of each level, the own checks
 # and equivalence. The two sign-offs and the checks can run side by side
@@ -193,6 +193,8 @@ include scripts/handoff.mk
 include scripts/scan_enable.mk
 include scripts/drc_windows.mk
 include scripts/hold_stages.mk
+include scripts/dropin.mk
+include scripts/path_classes.mk
 
 # ============================================================================
 # Continuous integration

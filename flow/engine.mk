@@ -98,7 +98,7 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth/inputs.sha256
 # ----------------------------------------------------------------------------
 # Floorplan, macros, pins, power grid and scan flops
 # ----------------------------------------------------------------------------
-ENGINE_FLOORPLAN_INPUTS := flow/engine/floorplan.tcl flow/engine/pdn.tcl flow/common/scan_swap.tcl \
+ENGINE_FLOORPLAN_INPUTS := flow/engine/floorplan.tcl flow/engine/pdn.tcl flow/common/scan_swap.tcl constraints/fme_engine.pins.txt \
   $(ENGINE_COMMON) $(ENGINE_SDC_INPUTS) $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) $(ENGINE_TILE_LIB)
 
 $(ENGINE_BUILD)/floorplan/inputs.sha256: $(ENGINE_NETLIST) $(ENGINE_TILE_LEF) FORCE

@@ -206,30 +206,36 @@ set_routing_layers -signal $engine_min_layer-$engine_max_layer \
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Streams on the south edge under the flanges, the input at the west end and
-# the output at the east end. AXI4-Lite on the west edge, test on the east.
-proc port_names {pattern} {
-  return [lmap port [get_ports $pattern] {get_full_name $port}]
+# The chip's floorplan holds every pin where release 1.2 put it: each signal
+# pin is placed on its layer and shape from the committed table of that
+# release's abstract, and a port that the table lacks stops the run. The
+# table keeps the plan of that release, streams on the south edge under the
+# flanges, AXI4-Lite on the west edge, test on the east edge, and clk and
+# rst_n on M7 over the middle channel of the north tile row.
+set placed_pins 0
+set table [open constraints/fme_engine.pins.txt]
+foreach line [split [read $table] "\n"] {
+  if {[lindex $line 0] ne "pin" || [lindex $line 2] ne "signal"} {
+    continue
+  }
+  lassign $line - name - layer - xlo ylo xhi yhi
+  place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+    -location [list [expr {($xlo + $xhi) / 2.0}] [expr {($ylo + $yhi) / 2.0}]] \
+    -pin_size [list [expr {$xhi - $xlo}] [expr {$yhi - $ylo}]]
+  incr placed_pins
 }
+close $table
 
-# The streams' regions end at the tile rows' placed edges
-set row_end 0.0
-dict for {number inst} $tiles {
-  set row_end [expr {max($row_end, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
+set unplaced {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] eq "SIGNAL" && [llength [$port getBPins]] == 0} {
+    lappend unplaced [$port getName]
+  }
 }
-set_io_pin_constraint -pin_names [port_names {in_*}]  -region bottom:$engine_margin-$row_x
-set_io_pin_constraint -pin_names [port_names {out_*}] -region bottom:$row_end-[expr {$die_width - $engine_margin}]
-set_io_pin_constraint -pin_names [port_names {axil_* aclk}] -region left:*
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region right:*
-
-# Core clock and reset over the middle channel of the north tile row, down
-# which the clock runs to its root in the spine
-place_pin -pin_name clk   -layer M7 -force_to_die_boundary \
-  -location [list [expr {$centre_x - $engine_clock_pin_offset}] $die_height]
-place_pin -pin_name rst_n -layer M7 -force_to_die_boundary \
-  -location [list [expr {$centre_x + $engine_clock_pin_offset}] $die_height]
-
-place_pins -hor_layers $engine_pin_hor_layers -ver_layers $engine_pin_ver_layers
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] ports not in constraints/fme_engine.pins.txt: [lrange $unplaced 0 9]"
+}
+puts "Pins: $placed_pins placed from the pin table of release 1.2"
 
 # ----------------------------------------------------------------------------
 # Power grid and scan flops

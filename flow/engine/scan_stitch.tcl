@@ -6,8 +6,7 @@
 # 30 and 31. Each clock's flops are cut into horizontal bands of equal count,
 # one a chain. A chain runs west along the north half of its band and back
 # east along the south half, so that it starts and ends at the east edge,
-# where its ports are then placed at the band's height. SDFH has only QN, so
-# every link inverts the shifted data.
+# near its ports. SDFH has only QN, so every link inverts the shifted data.
 
 set block [ord::get_db_block]
 
@@ -108,31 +107,19 @@ scan_stitch_clock clk  {16 17 18 19 20 21 22 23 24 25 26 27 28 29} 2000
 scan_stitch_clock aclk {30 31} 2000
 
 # ----------------------------------------------------------------------------
-# Scan ports at the chain ends
+# Chain ends against their ports
 # ----------------------------------------------------------------------------
-# Each chain's ports go to the east edge at the height of its first and last
-# flop, on M4 tracks two apart so no pins collide.
-set die_x  [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set track  [expr {2 * 0.048}]
-set taken  {}
-foreach port [$block getBTerms] {
-  if {[string match scan_* [$port getName]] && [$port getNet] ne "NULL"} {
-    foreach pin [$port getBPins] {
-      set box [$pin getBBox]
-      dict set taken [expr {int(round(([$box yMin] + [$box yMax]) / 2.0 / [ord::microns_to_dbu $track]))}] 1
-    }
-  }
-}
+# The ports stay where the floorplan put them, on the pins of release 1.2,
+# which stood at the band heights of that release's placement. The offset of
+# each chain's first and last flop from its ports is reported.
 dict for {index heights} $scan_pin_heights {
+  set offsets {}
   foreach name {scan_in scan_out} height $heights {
-    set slot [expr {int(round($height / double([ord::microns_to_dbu $track])))}]
-    while {[dict exists $taken $slot]} {
-      incr slot
-    }
-    dict set taken $slot 1
-    place_pin -pin_name "$name\[$index\]" -layer M4 -force_to_die_boundary \
-      -location [list $die_x [expr {$slot * $track}]]
+    set box [[lindex [[scan_bterm $block $name $index] getBPins] 0] getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend offsets [format "%s %.1f um" $name [ord::dbu_to_microns [expr {abs($height - $pin_y)}]]]
   }
+  puts "Scan chain $index ends: [join $offsets {, }] in height from their ports"
 }
 
 foreach length $scan_lengths {

@@ -83,14 +83,8 @@ set engine_row_min_width   14.0
 set engine_tap_distance    25.0
 
 # ----------------------------------------------------------------------------
-# Pins and routing layers
+# Routing layers
 # ----------------------------------------------------------------------------
-set engine_pin_hor_layers  {M4 M6}
-set engine_pin_ver_layers  {M5 M7}
-
-# clk and rst_n sit this far either side of the centre of the north edge
-set engine_clock_pin_offset 1.0
-
 # The tiles route on M1-M6, so over them the top has M7 alone
 set engine_min_layer        M2
 set engine_max_layer        M7

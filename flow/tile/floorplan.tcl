@@ -20,8 +20,9 @@ read_sdc constraints/$design.func.sdc
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds the synthesized cells, the larger scan flops that replace
-# their flops, and the growth of placement, at the planned utilization.
+# The core is that of release 1.2. The synthesized cells, the larger scan
+# flops that replace their flops and the growth of placement are summed to
+# report how much of it they fill at placement.
 set cell_area 0.0
 set scan_growth 0.0
 foreach cell [get_cells *] {
@@ -33,21 +34,22 @@ foreach cell [get_cells *] {
     set scan_growth [expr {$scan_growth + $scan_area - $area}]
   }
 }
-set core_area [expr {($cell_area + $scan_growth) * (1 + $floorplan_growth) / $floorplan_utilization}]
+set placed_area [expr {($cell_area + $scan_growth) * (1 + $floorplan_growth)}]
 
 set site [[[ord::get_db] findMaster $kit_tap_cell] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_height [expr {sqrt($core_area / $floorplan_aspect)}]
-set rows  [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set rows  $floorplan_rows
+set sites $floorplan_sites
 initialize_floorplan -site $kit_site -rows $rows -sites $sites -core_space $floorplan_margin
 source $kit_tracks
 layout_align_tracks
 set_routing_layers -signal $floorplan_signal_layers -clock $floorplan_clock_layers
 
-puts [format "Outline: cells %.1f um2, scan growth %.1f um2, core %d rows x %d sites (%.2f x %.2f um)" \
-  $cell_area $scan_growth $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+set core_fixed [expr {$rows * $row_height * $sites * $site_width}]
+puts [format "Outline: cells %.1f um2, scan growth %.1f um2, core %d rows x %d sites (%.2f x %.2f um), %.1f%% filled at placement" \
+  $cell_area $scan_growth $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  [expr {100.0 * $placed_area / $core_fixed}]]
 
 # ----------------------------------------------------------------------------
 # Ports

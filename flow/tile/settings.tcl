@@ -7,15 +7,19 @@ set design fme_tile
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core utilization of the placed tile. The outline holds the synthesized
-# cells, the larger scan flops, which are counted cell by cell, and the growth
-# of placement: buffers, tie cells and taps took 4.5% of the scan netlist's
-# area on the first placed tile. The clock tree and hold repair come on top.
+# Planned utilization of the placed tile, and the growth of placement over
+# the scan netlist (buffers, tie cells and taps took 4.5% of its area on the
+# first placed tile). The clock tree and hold repair come on top.
 set floorplan_utilization  0.68
 set floorplan_growth       0.045
 
-# Width over height of the core, and its inset from the die on every side
-set floorplan_aspect       1.2
+# The chip's floorplan holds the tile's outline of release 1.2 (63.504 x
+# 53.73 um), so its core is fixed in rows and sites. The figures above only
+# report how full it is at placement.
+set floorplan_rows         191
+set floorplan_sites        1136
+
+# Inset of the core from the die on every side
 set floorplan_margin       1.08
 
 # Signals route on M2 to M6 and M1 holds the cells' pins and rails, so the
