@@ -21,7 +21,10 @@ shadow and active clock gates into clone pairs (specification section
 with no part in it, which added cases L1 to L4. The change of release 1.2
 (specification section 13, the interface's register map and the plan of
 the functional ECO) was read in the same way before its RTL was written,
-which added cases E1 to E7.
+which added cases E1 to E7. The plan of the 1.6 GHz grade (specification
+section 14), with its locked limits and testbench, was read against the
+requirements and release 1.2 by a reader with no part in it, which added
+cases S1 to S6.
 
 2 Findings
 ==========
@@ -179,6 +182,36 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - low
      - The bound is 150, with the count behind it in specification section 13.3.
      - the sign-off's ``frozen`` figures of ``fme_engine_eco1``
+   * - S1
+     - At 625 ps the first landing could not pass CI. The flat timing check did not read ``signoff/pending``, so a listed miss still failed it, ``flat-timing-fails`` edited ``-period 666.65``, which no longer exists, and ``check-routed-fails`` planted its figure with a pattern that matched no negative slack and looked for FAIL where a listed miss prints OPEN.
+     - high
+     - Every own check reads the pending list, and each failing twin plants its fault from whatever value it finds.
+     - ``make ci`` on the first landing at 625 ps, with each twin seen to fail its bad input
+   * - S2
+     - The period stood in five places beside the SDC (the design descriptions, the bench runner, the power windows). With the SDC at 625 ps and a description at 0.6667 ns, the sign-off's power check fails its 1% match and IR drop is judged at the wrong power, and a change to the power windows alone parts the RTL and gate-level windows by 38 ns.
+     - high
+     - The period is named once a level in ``constraints/LEVEL.period.tcl``. The SDC sources it, the bench runner and power windows read it, and ``make periods-check`` holds the design descriptions to it.
+     - ``make periods-check`` and ``periods-check-fails``, the sign-off's ``power`` and ``ir`` checks at both levels, ``make power-windows``
+   * - S3
+     - The worst flat path, ``u_tile5/scan_out[1]`` to the top's ``scan_out[11]`` (+26.9 ps at 666.67 ps), is held in ``func`` to the output stream's 300 ps. At 625 ps it is about 15 ps short, with the pins frozen and no lever of the plan on the path.
+     - high
+     - In ``func`` the port carries no function, so the top's functional constraints take ``scan_out`` 0 to 15 out of setup timing, as ``scan_in`` 0 to 15 already were. Hold stays checked and ``shift`` times the paths in full. The chip samples ``scan_out`` only in shift (integration notes).
+     - ``make flat-timing`` at every tile port, ``make scan-enable-timing``, the shift mode of both sign-offs, ``make scan-sim``
+   * - S4
+     - The locked testbench counts ``STEPS + 3`` edges from a tile clock's first edge to its first local write and 43 edges of hold. One more multiplier or reduction stage, which would keep the accumulate single-cycle and 125 cycles a batch, fails ``make gate-checks`` in every run.
+     - high
+     - The tile's depth is fixed. Logic is rebalanced across the existing registers, and no stage is added in the tile or wherever the bench checks a latency.
+     - ``make bench``, ``lanes2`` and ``gate-checks`` at five and two lanes
+   * - S5
+     - ``aclk`` paths lose 83 ps at the new rate, not 42, since the AXI4-Lite budget inside the block falls from 713 to 630 ps.
+     - low
+     - The specification's table gives both figures, and ``aclk`` paths are a class of their own in the trial.
+     - run 13, slack by path class
+   * - S6
+     - The tile's die-area goal does not fix its shape, since 62.0 x 55.0 um is 3,410 um2 and passes. At about 67% placed utilization the frozen outline leaves about 5% of cell growth.
+     - low
+     - The drop-in check holds the tile's width and height with the top's pins and outline, and the run record says where upsizing took the utilization.
+     - ``make dropin-check`` and ``dropin-check-fails``, run 13
 
 3 Figures found in agreement
 ============================

@@ -13,7 +13,8 @@ components. It consists of one top level and one hardened partition,
 ``fme_tile``, placed eight times. The top holds the twelve SRAMs, the
 sequencer, the monomial generator, the operand feeders and the coefficient
 path, and sends the same coefficients to all eight tiles, which serve
-eight targets at once.
+eight targets at once. This is release 2.0, which runs the function of
+release 1.2 at a core clock of 1.6 GHz (section 14).
 
 What is seen at the ports and registers is given in the *Zlinka-FME engine
 interface*, cited here by section title. ``LANES`` is the number of
@@ -340,12 +341,12 @@ write-back and the stream meet on one SRAM, the write-back goes first.
 
 The block has two clocks, both synchronous, and no asynchronous crossing.
 
-=====  ====================================  ==============  ===============
-Clock  Function                              Period (func)   Period (shift)
-=====  ====================================  ==============  ===============
-clk    core, tiles, streams                  666.667 ps      5.0 ns
-aclk   AXI4-Lite slave and its registers     1,333.333 ps    5.0 ns
-=====  ====================================  ==============  ===============
+=====  ====================================  ====================  ===============
+Clock  Function                              Period (func)         Period (shift)
+=====  ====================================  ====================  ===============
+clk    core, tiles, streams                  625 ps (1.6 GHz)      5.0 ns
+aclk   AXI4-Lite slave and its registers     1,250 ps (800 MHz)    5.0 ns
+=====  ====================================  ====================  ===============
 
 ``aclk`` is ``clk`` divided by 2 outside the block, with its rising edges
 on alternate rising edges of ``clk`` at the pins. The constraints declare
@@ -366,7 +367,7 @@ level shifts (16 x 6 bits), CORE_RESET            aclk to clk  levels
 descriptor taken                                  clk to aclk  toggle
 descriptor removed                                aclk to clk  toggle
 completions, translations issued                  clk to aclk  counts
-saturation, framing error                         clk to aclk  toggles
+saturation, framing error, undefined opcode       clk to aclk  toggles
 busy                                              clk to aclk  level
 core in reset, AXI4-Lite in reset                 both ways    registered levels
 ================================================  ===========  =================
@@ -411,7 +412,7 @@ five cycles of reset with its clock running. The ``aclk`` domain sees a
 ---------
 
 The block has two modes. In ``func``, ``scan_en`` is 0, ``clk`` runs at
-1.5 GHz and ``aclk`` at 750 MHz, and every gate follows its enable. In
+1.6 GHz and ``aclk`` at 800 MHz, and every gate follows its enable. In
 ``shift``, ``scan_en`` is 1, both clocks run at 200 MHz and every gate is
 open through its test enable.
 
@@ -513,9 +514,9 @@ section *Ordering and conflicts* requires.
 
 A translation takes ``25 x STEPS`` cycles (125 at 5 lanes) and finishes
 one target in every tile, so M2L completes eight translations every 125
-cycles at 1.5 GHz. The sequencer starts a translation only when the
-feeders hold its operands, the operator store holds its class and the
-collector holds room for the descriptor's output. Once started, a
+cycles, which is 78.1 ns at 1.6 GHz. The sequencer starts a translation
+only when the feeders hold its operands, the operator store holds its
+class and the collector holds room for the descriptor's output. Once started, a
 translation runs to its end without a stall.
 
 Within a target set each class is written into one of the two operator
@@ -688,8 +689,8 @@ placed cell area at 68% utilization. Synthesis of one level stays below
 10.2 Timing budgets
 -------------------
 
-A register-to-register path has 646.7 ps in ``clk`` (666.7 ps less 20 ps
-of setup uncertainty) and 1,313.3 ps in ``aclk``. Every path between a top
+A register-to-register path has 605 ps in ``clk`` (625 ps less 20 ps of
+setup uncertainty) and 1,230 ps in ``aclk``. Every path between a top
 register and a tile register has one register at each end. The ports are
 budgeted as follows.
 
@@ -697,10 +698,10 @@ budgeted as follows.
 Ports                   External delay  Internal budget
 ======================  ==============  ================
 tile ports, each way    330 ps          316.7 ps
-input stream            280 ps          366.7 ps
-output stream           300 ps          346.7 ps
-AXI4-Lite, each way     600 ps          713.3 ps
-other functional ports  280 / 300 ps    366.7 / 346.7 ps
+input stream            280 ps          325 ps
+output stream           300 ps          305 ps
+AXI4-Lite, each way     600 ps          630 ps
+other functional ports  280 / 300 ps    325 / 305 ps
 ======================  ==============  ================
 
 The tile's own constraints carry 330 ps on every port. Of those, the top
@@ -762,12 +763,15 @@ unshared clock branches under the derate.
 
 In the functional mode ``scan_en`` is 0 and no register samples a scan
 input. The top's functional constraints therefore take the links from
-``scan_in`` 0 to 15 into the tiles out of setup timing (a false path for
-setup alone; their hold stays checked), since the tiles' timing views keep
-their scan arcs for the shift mode. The proof is the equivalence of each
-final netlist with the RTL at ``scan_en`` = 0 (``make equivalence``), in
-which no register reads ``scan_in``. The shift mode times these links in
-full.
+``scan_in`` 0 to 15 into the tiles out of setup timing, since the tiles'
+timing views keep their scan arcs for the shift mode. The proof is the
+equivalence of each final netlist with the RTL at ``scan_en`` = 0 (``make
+equivalence``), in which no register reads ``scan_in``. The links from the
+tiles to ``scan_out`` 0 to 15 are taken out of functional setup timing in
+the same way (section 14.4). In ``func`` those ports carry no function,
+because ``scan_en`` is 0, the RTL drives the scan outputs low and the chip
+samples ``scan_out`` only in shift. Both are false paths for setup alone. Their
+hold stays checked, and the shift mode times them in full.
 
 12 Verification
 ===============
@@ -806,6 +810,8 @@ coefficient depth   the edge at which each tile's T0 loads a beat, 4 in all eigh
 clock gates         the edges that each tile gate and local register gate passes,
                     against section 5.4, in every run at ``LANES`` 5 and 2, counted by a
                     probe bound into each gate cell (target ``gate-checks``)
+undefined opcode    the flag ILLEGAL_OP, its interrupt enable and REVISION (run
+                    ``illegal``, section 13.4)
 ==================  ===================================================================
 
 The gate probes reach inside the design, which the sign-off's testbench
@@ -816,12 +822,19 @@ translations of a target set, from its second translation to its last,
 over every target set of the run. A translation ends at the beat with
 ``bc_last`` and ``bc_index`` 24 at tile 0. The limit is 125 at 5 lanes.
 
-The final layouts of both levels are held to the following checks of the
-project's own, each a make target beside the sign-off.
+The project's own checks are the make targets below, beside the
+sign-off. ``periods-check`` reads the sources, and the others read the
+layouts.
 
 ==================  ===================================================================
 Target              Checks
 ==================  ===================================================================
+periods-check       the clocks of each design description against the period that
+                    ``constraints/LEVEL.period.tcl`` names (section 14.1)
+dropin-check        planned and not yet a target: the top's pins, their order, layers,
+                    sides and positions, and its outline, against a committed table of
+                    release 1.2's pins generated from its hand-off LEF, and the tile's
+                    width and height
 routed-checks       no router marker, no gcell edge short of tracks, and no negative
                     WNS in any scene of either level's final report
 flat-timing         the top with every tile's final netlist and SPEF, one mode and
@@ -865,23 +878,20 @@ fails on it.
 13 Release 1.2: undefined-opcode flag
 =====================================
 
-Release 1.1 completes a descriptor whose OP is 6 to 15 at once and sets
-DONE, so firmware cannot tell a corrupted or mis-written descriptor from
-one that ran. Release 1.2 adds an error flag for it. The change is made
-as a functional ECO on the final layout of release 1.1, after the chip's
-floorplan is frozen, so the outline, pins, macros, power grid, clock trees
-and every placed cell of release 1.1 stay where they are. Release 1.1
-remains buildable from ``rtl/`` and the flow as they stand, and release
-1.2 is built from it with the patches in ``eco/undefined_op/``.
+Releases 1.0 and 1.1 complete a descriptor whose OP is 6 to 15 at once and
+set DONE, so firmware cannot tell a corrupted or mis-written descriptor
+from one that ran. Release 1.2 adds an error flag for it, and every later
+release keeps it.
 
 13.1 Function
 -------------
 
-The interface section *Register map* gives the map of release 1.2. Three
-fields are added, and nothing else changes at the ports or registers.
+The interface section *Register map* gives the register map. Release 1.2
+adds three fields to the map of release 1.1, and nothing else changes at
+the ports or registers.
 
 ===================  ==============================================================
-Field                Release 1.2
+Field                Function
 ===================  ==============================================================
 STATUS bit 5         ILLEGAL_OP (RW1C), set when a descriptor with OP 6 to 15 is
                      counted in COMPLETED
@@ -892,10 +902,10 @@ STATUS bits 31:28    REVISION (RO), the register map's revision, 1
 Such a descriptor still completes at once and counts in COMPLETED, so the
 queue, the output order and the timing of DONE are those of release 1.1.
 The revision sits in bits of STATUS that read 0 in releases 1.0 and 1.1,
-so one read of STATUS tells the releases apart. ID keeps its value, since
-firmware of release 1.1 takes ``LANES`` from its bits 7:0, and no address
-that release 1.1 leaves unmapped is used, since a read of one would end
-in SLVERR.
+so one read of STATUS tells those releases from later ones. ID keeps its
+value, since firmware of release 1.1 takes ``LANES`` from its bits 7:0,
+and no address that release 1.1 leaves unmapped is used, since a read of
+one would end in SLVERR.
 
 The sequencer holds a toggle, ``illegal_toggle``, that changes in the
 cycle after it decides to complete a descriptor at once if that
@@ -905,22 +915,22 @@ the completion, and ILLEGAL_OP is set on the same ``aclk`` edge at which
 COMPLETED counts the descriptor. Two such events are at least two
 ``clk`` cycles apart, since the sequencer passes through SEQ_IDLE and
 SEQ_DECODE for each descriptor, so the toggle needs no pending state
-(section 5.1). In the ``aclk`` domain the receiver copies it every cycle into
-``illegal_seen`` and sets the flag on a difference while the core is not
-in reset, as for SATURATED and FRAMING. A set wins over a clear in the
-same cycle.
+(section 5.1). In the ``aclk`` domain the receiver copies it every cycle
+into ``illegal_seen`` and sets the flag on a difference while the core is
+not in reset, as for SATURATED and FRAMING. A set wins over a clear in
+the same cycle.
 
 13.2 Crossing and resets
 ------------------------
 
-The toggle is one more crossing from ``clk`` to ``aclk`` of section 5.1,
-a toggle timed as a synchronous path of one ``clk`` period. The resets
-act on the new registers as on the other flags.
+The toggle is one of the crossings from ``clk`` to ``aclk`` of section
+5.1, timed as a synchronous path of one ``clk`` period. The resets act on
+its registers as on the other flags.
 
 ==================  ===========================================  =========================================
 Register            Reset of clk alone                           Reset of aclk alone
 ==================  ===========================================  =========================================
-``illegal_toggle``  cleared; no event is raised, since the        runs on
+``illegal_toggle``  cleared, and no event is raised because the  runs on
                     receiver does not act while the core is in
                     reset
 ILLEGAL_OP          kept                                         cleared
@@ -934,90 +944,27 @@ reset has ended is counted and flagged. A descriptor can complete in the
 ``clk`` cycle before a core reset, and is then counted and flagged
 together or not at all, since both events cross in the same cycle.
 
-13.3 Layout change
-------------------
+13.3 Build of release 1.2
+-------------------------
 
-The change adds four registers and their logic to the top. It is written
-as a small netlist change by hand, about 40 cells, in the ECO stage
-``flow/engine/undefined_op.tcl``. A synthesis of the patched RTL would
-rename and restructure the nets around the change, and matching its cones
-back to the frozen netlist would move far more logic than the function
-needs. The hand-written change uses only outputs of existing registers,
-input ports and two existing D inputs, and the equivalence checker proves
-the result equal to the patched RTL.
+Release 1.2 was built as a functional ECO on the final layout of release
+1.1, from patches of the RTL, the model, the testbench and the design
+descriptions, and kept every placed cell of release 1.1 where it was.
+Commit 6b31160 builds that release. Its ECO stage is
+``flow/engine/undefined_op.tcl`` at that commit, and its checks are that
+commit's ``eco-`` make targets and the sign-off configuration
+``signoff/fme_engine_eco1.toml``. From release 2.0 the function stands in
+the sources (``rtl/``, ``model/`` and ``tb/``) and is synthesized with the
+rest of the top.
 
-=========================  ==============================================================
-Part                       Change
-=========================  ==============================================================
-``u_sequencer``            ``illegal_toggle`` and 4 gates, from ``instant_done``, ``op``
-                           bits 3:1 and the core reset
-``u_control``, flag        ``illegal_seen``, ``flag_illegal`` and about 20 gates of the
-                           write decode of STATUS and IRQ_ENABLE, from the write channel's
-                           registers
-``u_control``, enable      ``irq_enable[5]`` and its load
-``u_control``, read        STATUS and IRQ_ENABLE bit 5, and STATUS bit 28, joined into the
-                           D inputs of ``axil_rdata[5]`` and ``axil_rdata[28]`` by one gate
-                           each, enabled by a decode of ``axil_araddr`` and the read's
-                           load condition (``arvalid``, no read pending, out of reset)
-``axil_irq``               one OR gate before the port's output buffer
-=========================  ==============================================================
+13.4 Verification
+-----------------
 
-The ECO stage starts from the final database of release 1.1 and keeps
-every one of its cells in place. The clock trees keep their cells and
-places, and four of their leaves gain one register each. It proceeds as
-follows.
-
-1. Cells and connections are added as the table above gives them. Each
-   new register is a scan flop (``SDFHx1``) on the clock leaf of a
-   neighbour of the same domain: ``illegal_toggle`` on that of
-   ``instant_done``, ``illegal_seen`` on that of ``framing_seen``,
-   ``flag_illegal`` on that of ``flag_framing``, and ``irq_enable[5]`` on
-   that of ``irq_enable[4]``. Each takes ``scan_en`` from the net that
-   feeds its neighbour's, and is stitched into its neighbour's chain
-   directly ahead of it. Chain 16 (``clk``) and chain 31 (``aclk``) grow
-   by one flop and chain 30 (``aclk``) by two, and since every link
-   inverts, the stage writes the new lengths for the scan shift check.
-   Each reset is taken from the copy in its buffer tree that lies nearest
-   the new logic, with an inverter where that copy has the other
-   polarity.
-2. Each new cell is placed at the centre of the pins it connects. Only
-   the fill cells under the new cells are removed, every other cell is
-   locked during legalization, and nothing of release 1.1 moves.
-3. The nets whose pins changed are rerouted incrementally, and setup and
-   hold are repaired on the new paths alone. The gaps left are filled
-   again, and the stage writes the netlist, the parasitics, the DEF, the
-   GDS and the hand-off views.
-
-The ECO's own targets are goals in ``signoff/fme_engine_eco1.toml`` on
-the frozen figures against release 1.1. Every other limit is that of
-release 1.1.
-
-=================  ===========  ===================================================================
-Figure             Bound        Reason
-=================  ===========  ===================================================================
-cells_moved        0            the floorplan and placement are frozen
-cells_removed      0            fill cells, which the comparison does not count, are removed under
-                                the new cells alone
-cells_added        at most 60   about 43 logic cells, and up to 17 delay and buffer cells of repair
-nets_rerouted      at most 150  about 86 nets whose pins change (43 new nets, the tapped register
-                                outputs, reset copies and ports, two D inputs, the interrupt, four
-                                clock leaves, four scan enables, four chain links), up to 17 nets
-                                of repair cells, and a margin for neighbours that the router rips
-                                up and routes again
-=================  ===========  ===================================================================
-
-The sign-off's ``frozen`` check keeps the ports, the pins, their order and
-edges, the outline and the placement. The netlist, the logic and the clock
-trees change by design and are not kept.
-
-13.4 Verification of the change
--------------------------------
-
-The patches in ``eco/undefined_op`` also change the testbench and the
-model. The patched bench keeps every run of section 12 with the expected
-values of release 1.2, and adds the run ``illegal``, whose sequences also
-run under their own names. The sign-off takes at most twelve runs, so
-the design description lists them as the one run.
+The model's tests cover the register map with these fields. The bench
+run ``illegal`` checks the function at ``LANES`` 5 and 2 like every other
+run of section 12, and its sequences also run under their own names. The
+sign-off takes at most twelve runs, so the design description lists them
+as the one run. The sequences are listed below.
 
 ==================  ====================================================================
 Sequence            Checks
@@ -1038,29 +985,129 @@ illegal_axil_reset  a reset of ``aclk`` alone in mid-traffic clears both, an und
                     access in the first cycle after it ends
 ==================  ====================================================================
 
-The following targets run them and hold the ECO's layout to the checks
-of section 12.
+14 Release 2.0: the 1.6 GHz grade
+=================================
 
-======================  ==============================================================
-Target                  Checks
-======================  ==============================================================
-eco-model-test          the model's tests on the patched copy, the register map among
-                        them
-eco-bench, eco-lanes2   every run of the patched bench at ``LANES`` 5 and 2
-eco-bench-fails         ``illegal`` and each of its sequences fail on the RTL of release
-                        1.1 with the patched bench
-eco-equivalence         the ECO's final netlist equal to the patched RTL at ``scan_en`` 0
-eco-own-checks          the checks of section 12 on the ECO's layout: routed checks, flat
-                        timing, scan shift with the new chain lengths, reset from an
-                        unknown state, layout figures, power windows, port budgets and
-                        hold buffers by stage, the ECO stage among them
-eco-drc-windows         the windows that hold a new cell or a rerouted wire, checked or
-                        not by the drc runs on the ECO's layout
-eco-handoff             release 1.2's hand-off in ``build/handoff-eco/``: the tile of
-                        release 1.1 and the ECO's top, with a manifest that names the
-                        release
-eco-handoff-sdc-check   the checks of handoff-sdc-check on it, the top against the
-                        ECO's final stage, whose SPEF is compared with both name maps
-                        resolved
-eco-scan-enable-timing  the checks of scan-enable-timing on it
-======================  ==============================================================
+Release 2.0 is the 1.6 GHz speed grade of release 1.2. The function and
+the register map are those of release 1.2, so REVISION in STATUS bits
+31:28 stays 1. The block drops into the same chip floorplan as release
+1.2. The top keeps its outline of 474.34 x 237.06 um and the positions
+and order of its pins, and the tile keeps its outline of 63.50 x 53.73 um.
+The planned ``dropin-check`` of section 12 holds both to release 1.2.
+Releases 1.0, 1.1 and 1.2 build from commits 069adf5, 91e23cf and 6b31160.
+
+14.1 Clocks and period
+----------------------
+
+``clk`` runs at 1.6 GHz (625 ps) and ``aclk`` at 800 MHz (1,250 ps).
+``aclk`` is still ``clk`` divided by 2 outside the block and synchronous
+to it (section 5.1). Scan shift stays at 200 MHz (5.0 ns).
+
+The functional period is named once for each level, in
+``constraints/fme_tile.period.tcl`` and ``constraints/fme_engine.period.tcl``,
+and ``aclk`` takes twice the top's. The functional constraints source
+these files. ``scripts/period.py`` reads them for the design descriptions,
+whose clocks it writes with ``--write``, for the bench runner
+(``scripts/bench_runs.sh``) and for the power windows
+(``scripts/power.mk``). ``make periods-check`` fails when a design
+description differs from its period file, and ``periods-check-fails``
+sees it fail on a changed ``aclk`` period.
+
+14.2 Budgets and figures
+------------------------
+
+The external delays of the ports keep their values in ps, so the share
+left inside the block falls by the whole change of period, 42 ps on
+``clk`` and 83 ps on ``aclk``. The figures that move are given below
+against release 1.2. Those inside the block are after the 20 ps of setup
+uncertainty.
+
+============================================  =====================  =====================
+Figure                                        Release 1.2            Release 2.0
+============================================  =====================  =====================
+``clk`` period                                666.7 ps (1.5 GHz)     625 ps (1.6 GHz)
+``aclk`` period                               1,333.3 ps (750 MHz)   1,250 ps (800 MHz)
+register to register, ``clk``                 646.7 ps               605 ps
+register to register, ``aclk``                1,313.3 ps             1,230 ps
+left inside the block, stream input / output  367 / 347 ps           325 / 305 ps
+left inside the block, AXI4-Lite              713 ps                 630 ps
+coefficient broadcast, at most 5 cycles       3,333 ps               3,125 ps
+M2L batch of eight translations, 125 cycles   83.3 ns                78.1 ns
+============================================  =====================  =====================
+
+14.3 Requirements that stand
+----------------------------
+
+Every other requirement is that of release 1.2. The streams keep 280 ps
+of external delay in and 300 ps out, and AXI4-Lite 600 ps each way.
+Uncertainty stays 20 ps for setup and 8 ps for hold, with 5% OCV. Setup
+is met at SS, and hold at SS and FF. The accumulate stays a single cycle
+at full clock with no multicycle exception (section 4.2). The coefficient
+broadcast reaches the multipliers at most five cycles after the operator
+store read, with equal latency in all eight tiles (section 4.1). M2L keeps
+125 cycles a batch of eight translations at 5 lanes. Idle standard-cell
+power stays at most 15% of full load, and static IR drop at most 0.4% in
+the tile and 2.6% in the top with each SRAM counted at 5 mW. SLVT cells
+stay at most 32% of each level, and the tile routes on M1 to M6 and the
+top on M1 to M7. The SRAM's clock-to-output stays 240 ps in its typical
+view with the 10% derate.
+
+14.4 Scan outputs in functional mode
+------------------------------------
+
+The top's functional constraints take the links from the tiles to
+``scan_out`` 0 to 15 out of setup timing, as they do for ``scan_in`` 0 to
+15, because those ports carry no function in ``func`` (section 11). Their
+hold stays checked, and the shift mode times them in full. The change
+follows from the worst flat path of release 1.1, which ran from
+``u_tile5/scan_out[1]`` across some 350 um of the top to the top's
+``scan_out[11]`` and was held to the output stream's 300 ps. At 625 ps
+that path would be about 15 ps short, and with the pins frozen its wire
+cannot be shortened.
+
+14.5 Tile depth
+---------------
+
+The testbench fixes the tile's depth. Its gate checks (section 12) count
+``STEPS + 3`` edges from the tile clock's first edge to the tile's first
+local write, and 43 edges of the tile clock's hold. No stage may
+therefore be added in the tile, and logic that misses 605 ps is
+rebalanced across the existing registers.
+
+14.6 Plan of fixes
+------------------
+
+The trial of run 13 took both levels through the flow of release 1.2 at
+625 ps. Both met the period from the clock tree on, with no RTL change, and
+the sign-off read +19.2 ps setup and +7.5 ps hold in the tile and +7.8 and
++6.4 ps in the top. Its findings set the following fixes, in the order of
+their cost. An RTL change is made only if a path report of a later run
+calls for it, and it keeps the accumulate single-cycle, the broadcast at
+five equal cycles, 125 cycles a batch and the tile's depth.
+
+=====  ===========================================  ==============================================
+Order  Fix                                          Cause in run 13
+=====  ===========================================  ==============================================
+1      The top's pins are placed from the table of  675 of 688 pins moved and the tile grew to
+       release 1.2's abstract, the scan stitching   63.774 x 54 um, since the floorplan derived
+       keeps them, and the tile's core is fixed at  both from the netlist
+       191 rows by 1,136 sites
+2      The tile's port budgets are derived from     the top takes up to 354 ps on ``bc_*`` and
+       what the top delivers at SS and FF           ``op_*`` and 427 ps on ``wb_*`` against 330,
+       (section 10.2)                               while the tile's port paths keep over 129 ps
+3      ``scan_out`` 0 to 15 leave functional setup  the tile's scan output to the top's pin was
+       timing (section 14.4)                        about 15 ps short at 625 ps in release 1.1
+4      The flow's repair after the tree and in the  the top's SRAM writes (+2.7 ps), crossings
+       ECO stage, with sizing and SLVT within 32%   (+4.0), generator (+4.6) and streams (+9.6)
+                                                    after the tree, -17.2 ps on the global routes
+5      Placement of the collector near the result   kept in reserve, if fix 4 leaves a miss on the
+       SRAM and of the crossing registers near      SRAM writes or the crossings
+       ``u_control``
+=====  ===========================================  ==============================================
+
+The SLVT share rose to 28.0% in the tile and 21.0% in the top, and the
+tile's placed utilization to 68.0% in the fixed outline, within the
+floorplan check's 71%. Hold at FF, idle power and IR drop are judged on
+the layouts of fixes 1 to 4 by the whole sign-off and the own checks.
+Power rises with the clock by about 7% at full load and at idle alike, so
+the idle share does not move, and IR drop rises in proportion.
