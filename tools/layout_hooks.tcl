@@ -24,10 +24,15 @@ proc layout_repair_design {args} {
 # Repairs leave alone the nets that their neighbours could disturb: no limit
 # asks for those buffers, and over the tiles they crowd the one free layer.
 # Setup repair goes on to the ends within reach when the worst end stays
-# missed.
-proc layout_repair_settings {} {
+# missed. An area weight, where given, is the share of area that 1% of the
+# period is worth to the repair; by default the router weighs them by the
+# room left in the rows.
+proc layout_repair_settings {{area_weight ""}} {
   set_signoff_parts -noise_cures 0
   set_opt_config -close_reachable 1
+  if {$area_weight ne ""} {
+    set_opt_config -area_per_period $area_weight
+  }
 }
 
 # Hold repair pads only the ends under the margin. By default the router's
