@@ -32,16 +32,19 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------
+# The write-back outputs drive up to 13 fF of the top's wire to the
+# collector, where the other outputs see less than 5 fF.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+set_load 13 [get_ports wb_*]
 
 # ----------------------------------------------------------------------------
 # Port budgets on clk
 # ----------------------------------------------------------------------------
 # The top keeps one register at each end of every path across the tile's
-# edge, and 330 ps of each cycle are spent outside the tile. The minimum
-# input delays are what the top delivers at FF (make port-budget, build of
-# 069adf5) less 8 ps, so that the tile pads hold only beyond that.
+# edge. The maximum delays are what the top takes of the cycle at SS, with
+# 20 ps for the drift of its clock tree, and the minimum delays what it
+# delivers at FF less 8 ps (make port-budget, specification section 10.2).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -50,13 +53,12 @@ set_input_delay  {*}$outside -max 330 [get_ports rst_n]
 set_input_delay  {*}$outside -min 15  [get_ports rst_n]
 
 # Coefficient broadcast
-set_input_delay  {*}$outside -max 330 [get_ports bc_*]
+set_input_delay  {*}$outside -max 445 [get_ports bc_*]
 set_input_delay  {*}$outside -min 10  [get_ports bc_*]
 
-# Operand lanes and reflection flags. The top delivers 11.5 ps at the
-# least, and pads its few faster bits to the 12 ps taken here, so that the
-# eight tiles need not pad every lane.
-set_input_delay  {*}$outside -max 330 [get_ports op_*]
+# Operand lanes and reflection flags. The top pads its few bits that come
+# earlier than 12 ps, so that the eight tiles need not pad every lane.
+set_input_delay  {*}$outside -max 435 [get_ports op_*]
 set_input_delay  {*}$outside -min 12  [get_ports op_*]
 
 # Write-back shift
@@ -64,7 +66,7 @@ set_input_delay  {*}$outside -max 330 [get_ports cfg_*]
 set_input_delay  {*}$outside -min 17  [get_ports cfg_*]
 
 # Write-back
-set_output_delay {*}$outside -max 330 [get_ports wb_*]
+set_output_delay {*}$outside -max 450 [get_ports wb_*]
 set_output_delay {*}$outside -min 0   [get_ports wb_*]
 
 # Scan chains

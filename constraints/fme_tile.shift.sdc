@@ -31,6 +31,7 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+set_load 13 [get_ports wb_*]
 
 # ----------------------------------------------------------------------------
 # Port budgets on clk
@@ -45,11 +46,11 @@ set_input_delay  {*}$outside -max 330 [get_ports rst_n]
 set_input_delay  {*}$outside -min 15  [get_ports rst_n]
 
 # Coefficient broadcast
-set_input_delay  {*}$outside -max 330 [get_ports bc_*]
+set_input_delay  {*}$outside -max 445 [get_ports bc_*]
 set_input_delay  {*}$outside -min 10  [get_ports bc_*]
 
 # Operand lanes and reflection flags
-set_input_delay  {*}$outside -max 330 [get_ports op_*]
+set_input_delay  {*}$outside -max 435 [get_ports op_*]
 set_input_delay  {*}$outside -min 12  [get_ports op_*]
 
 # Write-back shift
@@ -57,7 +58,7 @@ set_input_delay  {*}$outside -max 330 [get_ports cfg_*]
 set_input_delay  {*}$outside -min 17  [get_ports cfg_*]
 
 # Write-back
-set_output_delay {*}$outside -max 330 [get_ports wb_*]
+set_output_delay {*}$outside -max 450 [get_ports wb_*]
 set_output_delay {*}$outside -min 0   [get_ports wb_*]
 
 # Scan chains

@@ -13,6 +13,11 @@ with the AXI4-Lite clock ``aclk`` at half that rate. The ports, registers
 and transfer rules are given in *Zlinka-FME engine interface*, and the
 design in the specification.
 
+These notes describe the views of release 1.2 (commit 6b31160), built for
+1.5 GHz. Release 2.0, the same function at 1.6 GHz in the same place of
+the chip's floorplan, is in progress, and section 11 gives what it
+changes for the chip so far.
+
 Every figure below names the run that made it: run 11, the signed-off
 build of commit 91e23cf and release 1.1, or ``make handoff`` on that
 build. The release hand-off was written on a checkout of that build moved
@@ -472,3 +477,21 @@ HANDOFF_RELEASE=1`` from that commit, and its manifest names release 1.2
 (run 12, section 6). Ten drc draws on the ECO's layout found no judged
 marker and checked 21 of the 27 windows that hold a new cell or a
 rerouted wire; the other 6 are listed in run 12 and were not checked.
+
+11 Release 2.0
+==============
+
+Release 2.0 runs ``clk`` at 1.6 GHz (625 ps) and ``aclk`` at 800 MHz
+(1,250 ps), still ``clk`` divided by 2 outside the block. Scan shift
+stays at 200 MHz, the register map is unchanged and REVISION still reads
+1. The top's outline, pin shapes, layers and order are those of release
+1.2, held by ``make dropin-check`` against a table of release 1.2's
+abstract, and the tile keeps its 63.504 x 53.73 um.
+
+The top's functional constraints no longer time ``scan_out`` 0 to 15 for
+setup, as they already did not time ``scan_in`` 0 to 15. In functional
+mode these ports carry no function, so the chip must sample ``scan_out``
+only in shift mode, where the constraints time it in full, and may leave
+it untimed for setup in its functional mode. Hold stays checked at these
+ports. The views of release 2.0 and their figures follow with its
+release.

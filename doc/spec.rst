@@ -697,48 +697,81 @@ budgeted as follows.
 ======================  ==============  ================
 Ports                   External delay  Internal budget
 ======================  ==============  ================
-tile ports, each way    330 ps          316.7 ps
+tile ports              330 to 450 ps   155 to 275 ps
 input stream            280 ps          325 ps
 output stream           300 ps          305 ps
 AXI4-Lite, each way     600 ps          630 ps
 other functional ports  280 / 300 ps    325 / 305 ps
 ======================  ==============  ================
 
-The tile's own constraints carry 330 ps on every port. Of those, the top
-keeps about 310 ps for its clock-to-output and the spine wire, after 20 ps
-of skew between the spine registers and the tile's port registers. Setup
-holds at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at the slow
-and fast corners. Flat timing across both levels must show positive slack
-at every tile port in all eight instances. SLVT cells are at most 32% of
-each level, and LVT is unrestricted.
+Setup holds at the slow corner (SS, 0.63 V, 100 C) with OCV, and hold at
+the slow and fast corners. Flat timing across both levels must show
+positive slack at every tile port in all eight instances. SLVT cells are
+at most 32% of each level, and LVT is unrestricted.
+
+The tile's port budgets split each boundary path between the two levels,
+and both their sides are measured by ``make port-budget`` on the final
+layouts, flat with every tile's netlist and SPEF. For setup, the top's
+share of an input is the latest arrival at the tile's pin at SS, and of an
+output the part of the cycle from the tile's pin to the top's capturing
+register. Both count from the mean clock arrival at the tile's registers,
+as the tile's constraints do. A class's external delay is the largest
+share that the top took in the builds at 625 ps, plus 20 ps for the drift
+of the top's tree between builds, rounded up to 5 ps, and 330 ps where the
+top takes less. The tile keeps the rest of the 605 ps. The following
+table gives the derivation, with the shares of the trial (run 13) and of
+the first build in the drop-in floorplan, and the slack that the tile's
+own port paths had at 330 ps.
+
+=========  ==============  ==============  ========  ========  ==============
+Class      Top's share,    Top's share,    External  Internal  Tile's slack
+           trial           drop-in                             at 330 ps
+=========  ==============  ==============  ========  ========  ==============
+rst_n      256.3 ps        251.4 ps        330 ps    275 ps    155.5 ps
+bc_*       353.7 ps        422.9 ps        445 ps    160 ps    134.3 ps
+op_*       352.8 ps        412.0 ps        435 ps    170 ps    139.5 ps
+cfg_*      171.5 ps        192.8 ps        330 ps    275 ps    166.0 ps
+wb_*       426.6 ps        339.3 ps        450 ps    155 ps    146.3 ps
+scan_in*   not timed       not timed       330 ps    275 ps    129.4 ps
+scan_out*  not timed       not timed       330 ps    275 ps    147.6 ps
+=========  ==============  ==============  ========  ========  ==============
+
+The tile's port paths took at most 141 ps of the cycle on ``bc_*``, 136 ps
+on ``op_*`` and 129 ps on ``wb_*`` (605 ps less 330 ps less their slack),
+so every class keeps at least 14 ps in the tile at its new budget. The
+write-back outputs drive up to 13 fF of the top's wire, where the tile's
+constraints had taken 5 fF, and flat timing read ``u_tile4/wb_data[9]``
+14.7 ps later than the tile's view. Their load is now 13 fF, and their
+budget has no allowance for the difference. The scan links are not timed
+for setup in the top's functional mode (sections 11 and 14.4) and keep
+330 ps, which the shift mode's 5 ns does not press.
 
 For hold, each tile input has a minimum delay, counted like the maximum
-from the mean clock arrival at the tile's registers. It is the earliest
-arrival that the top delivers at the tile's pin at FF, less a margin of
-8 ps, and the tile pads hold only beyond it. The margin covers the 4 to
-6 ps by which flat timing reads hold inside a tile worse than the tile's
-own timing view, and the drift of the top's tree between builds. The
-delivered figures come from ``make port-budget`` on the build of commit
-069adf5 and are given in the following table.
+from the mean clock arrival at the tile's registers, and the tile pads
+hold only beyond it. Release 1.2 set it to the earliest arrival that the
+top delivered at the tile's pin at FF, less a margin of 8 ps. The margin
+covers the difference between flat timing and the tile's own view and the
+drift of the top's tree between builds. At 625 ps the top's repair changed
+its earliest arrivals, and the least bits now come earlier. The minimum
+delays keep the values of release 1.2 rather than pad every bit in each of
+the eight tiles. The top is timed against the tile's view, which states
+the hold that each pin needs, so the top pads once any bit that comes
+earlier than the tile's own paths allow, with its hold margin on top.
+Flat timing at FF must show positive hold at every tile input. The table
+gives the figures of the first build in the drop-in floorplan.
 
 ============  ======================  ==========  ================================
 Tile inputs   Delivered at FF, least  Min delay   Worst bit
 ============  ======================  ==========  ================================
-rst_n         23.2 ps                 15 ps       ``u_tile0`` to ``u_tile7`` alike
-bc_*          18.4 ps                 10 ps       ``u_tile7/bc_valid``
-op_*          11.5 ps                 12 ps       ``u_tile3/op_data[58]``
-cfg_*         25.8 ps                 17 ps       \-
-scan_in*      16.7 ps                 8 ps        ``u_tile7/scan_in[0]``
+rst_n         13.5 ps                 15 ps       ``u_tile7/rst_n``
+bc_*          2.7 ps                  10 ps       ``u_tile7/bc_valid``
+op_*          7.4 ps                  12 ps       ``u_tile5/op_data[54]``
+cfg_*         13.4 ps                 17 ps       ``u_tile5/cfg_shift[4]``
+scan_in*      17.8 ps                 8 ps        ``u_tile3/scan_in[0]``
 scan_en       held in each mode       0 ps        \-
 ============  ======================  ==========  ================================
 
-The operand lanes are the one exception to the rule. Their least bits
-arrive 11.5 to 14.4 ps after the reference, most of them at ``u_tile3``
-and ``u_tile7``, and the median is 37.6 ps. Their minimum is set to 12 ps,
-and the top pads its few faster ``op_data`` bits up to it (with its own
-hold margin on top), since padding those there costs far less than
-padding all 120 lanes in each of eight tiles. Outputs keep a minimum delay
-of 0 ps.
+Outputs keep a minimum delay of 0 ps.
 
 11 Scan
 =======

@@ -18,9 +18,8 @@ file mkdir $output
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# The tile's port budget of 330 ps leaves the top 310 ps for its
-# clock-to-output and the spine wire, and 20 ps of skew between a spine
-# register and the tile port register at the other end.
+# The tile's port budgets hold 20 ps for the skew between a spine register
+# and the tile port register at the other end (specification 10.2).
 set limit_slvt_share  0.32
 set limit_port_skew   20.0
 

@@ -32,10 +32,10 @@ name = "fakeram_256x128"
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# The top keeps a register at each end of every path across the tile's edge
-# and leaves the tile 330 ps of external delay each way. The minimum input
-# delays are what the top delivers at FF less 8 ps (specification 10.2):
-# 17 ps on the write-back shift, tightened below for the other inputs.
+# The top keeps a register at each end of every path across the tile's edge.
+# The maximum delays are what the top takes of the cycle at SS with 20 ps for
+# the drift of its tree, 330 ps where it takes less, and the minimum input
+# delays what it delivers at FF less 8 ps (specification 10.2).
 [[timing.port]]
 name      = ["*"]
 modes     = ["func", "shift"]
@@ -52,12 +52,18 @@ input_ns  = [0.015, 0.330]
 [[timing.port]]
 name      = ["op_*"]
 modes     = ["func", "shift"]
-input_ns  = [0.012, 0.330]
+input_ns  = [0.012, 0.435]
 
 [[timing.port]]
 name      = ["bc_*"]
 modes     = ["func", "shift"]
-input_ns  = [0.010, 0.330]
+input_ns  = [0.010, 0.445]
+
+[[timing.port]]
+name      = ["wb_*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.450]
+load_ff   = 13
 
 [[timing.port]]
 name      = ["scan_in*"]

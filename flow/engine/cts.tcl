@@ -20,7 +20,7 @@ set_wire_rc -clock -layer $engine_place_clock_layer
 # The tree stage's hold repair is meant to be the only one that pads real
 # misses, so its estimates foretell the routed extraction
 layout_estimate_rules $route_rcx_rules
-layout_repair_settings
+layout_repair_settings $repair_area_weight
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
 unset_dont_use $repair_hold_cells
-layout_repair_settings
+layout_repair_settings $repair_area_weight
 
 set output $build/eco
 file mkdir $output

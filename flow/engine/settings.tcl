@@ -166,6 +166,12 @@ set cts_delay_buffer   BUFx4_ASAP7_75t_L
 set cts_setup_margin   5
 set cts_hold_margin    8
 
+# The top's rows are three quarters empty, so repairs from the tree on may
+# spend area freely for period: 1% of the period is worth 20% of area to
+# them. By the room left the repair valued it at 2.7%, and it stopped 3.1 ps
+# short on the count crossing into aclk after the drop-in floorplan.
+set repair_area_weight 20
+
 # Hold delay cells, barred elsewhere with the other fractional drives
 set repair_hold_cells  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
