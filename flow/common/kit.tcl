@@ -72,6 +72,15 @@ set kit_synth_dont_use {
   SDF*_ASAP7_75t_*
 }
 
+# The top's adders go to XOR and MAJ gates, which repair can size. FAx1 comes
+# in one weak drive only, and its chains in the generator's multipliers left
+# that stage 8.5 ps short after the tree at 625 ps.
+set kit_level_dont_use(tile)   {}
+set kit_level_dont_use(engine) {FAx1_ASAP7_75t_*}
+if {[info exists ::env(SYNTH_LEVEL)]} {
+  lappend kit_synth_dont_use {*}$kit_level_dont_use($::env(SYNTH_LEVEL))
+}
+
 set kit_tap_cell     TAPCELL_ASAP7_75t_L
 set kit_tie_low      {TIELOx1_ASAP7_75t_L L}
 set kit_tie_high     {TIEHIx1_ASAP7_75t_L H}
