@@ -24,7 +24,12 @@ the functional ECO) was read in the same way before its RTL was written,
 which added cases E1 to E7. The plan of the 1.6 GHz grade (specification
 section 14), with its locked limits and testbench, was read against the
 requirements and release 1.2 by a reader with no part in it, which added
-cases S1 to S6.
+cases S1 to S6. The plan of fixes for that grade (specification section
+14.6) and the trial of run 13 were read against the requirements by a
+further reader with no part in them, who worked paths of the layouts of
+e8a1d15 through the plan, which added cases V1 to V8. The rows E1 to E7
+name checks of release 1.2's ECO, which stand at 6b31160 and were run on
+that commit (run 12).
 
 2 Findings
 ==========
@@ -212,6 +217,46 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - low
      - The drop-in check holds the tile's width and height with the top's pins and outline, and the run record says where upsizing took the utilization.
      - ``make dropin-check`` and ``dropin-check-fails``, run 13
+   * - V1
+     - Between the trial and the drop-in layouts, the top's share of the cycle moved by +69.2 ps on ``bc_*``, +59.2 ps on ``op_*`` and -87.3 ps on ``wb_*``, against the 20 ps that the tile budgets allow for drift. The top is repaired against the tile's timing view and never sees those budgets, and ``make port-budget`` reports without judging, also where the top delivers less at FF than the tile's minimum input delays (``bc_*`` 2.7 ps against 10 ps, ``op_*`` 7.4 ps against 12 ps).
+     - medium
+     - None to the budgets. Flat timing with all eight tiles judges every tile port at SS and FF after each top layout, and the run record gives the port budget of the build. That ``port-budget`` does not fail is listed as open in the README.
+     - ``make flat-timing`` and ``make port-budget``, run 14
+   * - V2
+     - Hold margin on the tile inputs is taken three times (8 ps off the minimum input delay, the 8 ps uncertainty and the repair's own margin), so 245 of the tile's 274 hold buffers sit on its inputs, about 1,960 in the block, where specification 10.2 meant the minimum delays to spare every lane its pad.
+     - medium
+     - None in this release, since the block stays within its aim of 6,000 hold buffers. Specification section 10.2 says that the tile pads most of its inputs.
+     - ``make hold-stages``, ``make flat-timing`` (hold at FF at every tile port)
+   * - V3
+     - The tile clock gate's enable (``running`` or ``!core_rst_n``) is launched at about 431 ps at SS and captured at the gate's clock pin at about 142 ps, a skew of 295 ps. A miss would swallow edge 4 in one tile and part its latency from the other seven, which the zero-delay gate bench cannot see.
+     - medium
+     - None while the class has slack. The tile gates' enables are a class of their own in the path-class report, at every stage.
+     - ``make path-classes PATH_STAGE=final`` (clock gate enables), the sign-off's ``slack`` check of the top
+   * - V4
+     - The tile clock pins move by up to +16.9 ps between the tree and the final layout (``u_tile7``), and the spine offset reaches -16.4 ps at SS, near the 20 ps limit between spine and tile port registers.
+     - low
+     - None. The offset is measured on the final layout.
+     - ``make layout-figures`` (spine against port registers), ``make flat-timing``
+   * - V5
+     - The top missed setup at SS by 6.3 ps on ``pair_sum`` to ``result_sum`` in the generator: the pair registers' branch below its gate has one more level than the result registers' branch (about 44 ps of skew net of the common path), and the stage's full-adder chains (FAx1, one weak drive) leave repair nothing to size.
+     - high
+     - The top's synthesis maps adders to XOR and MAJ gates (9bfd229). The generator then has +14.5 ps after the tree and the top +3.0 ps at final.
+     - ``make path-classes PATH_STAGE=final``, the sign-off's ``slack`` check of the top, run 14
+   * - V6
+     - The accumulate loop (``seed_select_t3`` to ``accumulator[43]`` through the 64-bit carry) keeps +67.3 ps, and the tile SDC holds no multicycle path.
+     - low
+     - None. The tile is limited by its multiplier and reduction stages.
+     - ``make path-classes`` (accumulator class of the tile)
+   * - V7
+     - The SRAM's 50 ps setup and hold checks come from its one typical view, and the 10% derate on its delays does not reach the checks. Hold at the SRAM inputs is met with the SRAMs clocked about 46 ps early and 133 hold buffers on 131 of 1,656 input bits.
+     - medium
+     - None in this release. The SRAM figures are estimates, and the missing derate of the checks is listed as open in the README.
+     - ``make hold-stages``, the sign-off's ``slack`` check (derated delays only)
+   * - V8
+     - At 1.6 GHz the idle share moves slightly, because SLVT cells leak about ten times as much as LVT ones and their share rose in the trial; static IR drop rises with the dynamic power.
+     - low
+     - None. The figures are measured.
+     - ``make power-windows``, the sign-off's ``power`` and ``ir`` checks of both levels
 
 3 Figures found in agreement
 ============================

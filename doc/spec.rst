@@ -757,7 +757,10 @@ delays keep the values of release 1.2 rather than pad every bit in each of
 the eight tiles. The top is timed against the tile's view, which states
 the hold that each pin needs, so the top pads once any bit that comes
 earlier than the tile's own paths allow, with its hold margin on top.
-Flat timing at FF must show positive hold at every tile input. The table
+The tile still pads most of its inputs, since its hold repair keeps its own
+margin above the 8 ps uncertainty: 245 of the tile's 274 hold buffers
+stood on inputs in the build of e8a1d15. Flat timing at FF must show
+positive hold at every tile input. The table
 gives the figures of the first build in the drop-in floorplan.
 
 ============  ======================  ==========  ================================
