@@ -486,7 +486,8 @@ Release 2.0 runs ``clk`` at 1.6 GHz (625 ps) and ``aclk`` at 800 MHz
 stays at 200 MHz, the register map is unchanged and REVISION still reads
 1. The top's outline, pin shapes, layers and order are those of release
 1.2, held by ``make dropin-check`` against a table of release 1.2's
-abstract, and the tile keeps its 63.504 x 53.73 um.
+abstract, and the tile keeps its 63.504 x 53.73 um. On the layouts of
+run 14 the check found all 688 pins within 1 nm of the table.
 
 The top's functional constraints no longer time ``scan_out`` 0 to 15 for
 setup, as they already did not time ``scan_in`` 0 to 15. In functional

@@ -867,10 +867,9 @@ Target              Checks
 ==================  ===================================================================
 periods-check       the clocks of each design description against the period that
                     ``constraints/LEVEL.period.tcl`` names (section 14.1)
-dropin-check        planned and not yet a target: the top's pins, their order, layers,
-                    sides and positions, and its outline, against a committed table of
-                    release 1.2's pins generated from its hand-off LEF, and the tile's
-                    width and height
+dropin-check        the top's pins, their order, layers, sides and positions, and its
+                    outline, against a committed table of release 1.2's pins generated
+                    from its hand-off LEF, and the tile's width and height
 routed-checks       no router marker, no gcell edge short of tracks, and no negative
                     WNS in any scene of either level's final report
 flat-timing         the top with every tile's final netlist and SPEF, one mode and
@@ -1029,7 +1028,7 @@ the register map are those of release 1.2, so REVISION in STATUS bits
 31:28 stays 1. The block drops into the same chip floorplan as release
 1.2. The top keeps its outline of 474.34 x 237.06 um and the positions
 and order of its pins, and the tile keeps its outline of 63.50 x 53.73 um.
-The planned ``dropin-check`` of section 12 holds both to release 1.2.
+``make dropin-check`` (section 12) holds both to release 1.2.
 Releases 1.0, 1.1 and 1.2 build from commits 069adf5, 91e23cf and 6b31160.
 
 14.1 Clocks and period

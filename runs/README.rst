@@ -58,9 +58,16 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 12   fme_engine  ECO stage    +11.2      0         +8.2       0         0      13,509.4     85,472
 12   fme_engine  flat         +11.2      0         +8.2       -         -      -            -
 12   fme_engine  sign-off     +13.5      -         +5.6       0         0      13,154       85,472
+14   fme_tile    route        +21.8      0         +4.7       -         0      2,253.1      12,476
+14   fme_engine  clock tree   +14.5      0         +8.0       -         -      13,796.1     85,996
+14   fme_engine  route        -29.9      -1,733.6  +2.4       2,893 **  0      13,877.0     86,558
+14   fme_engine  ECO stage    +3.0       0         +8.1       -         0      13,883.5     86,601
+14   fme_engine  flat         +3.0       0         +8.1       -         -      -            -
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
-Hold marked * is at SS before the clock tree. The sign-off rows take the
+Hold marked * is at SS before the clock tree. Overflow marked ** counts
+tracks over the global router's adjusted capacity, with no gcell edge short
+of free tracks. The sign-off rows take the
 sign-off's own extraction, and the flow's rows the router's. The flat row
 times the top with every tile's netlist and SPEF (``make flat-timing``).
 
@@ -85,3 +92,7 @@ The records are:
   release sign-off and the hand-off of release 1.1
 - ``12-release-1.2.rst``: undefined-opcode flag as a functional ECO on
   the layout of release 1.1, its stage, sign-off and DRC windows
+- ``13-trial-625.rst``: both levels at 625 ps with the flow of release
+  1.2, slack by path class at placement and after the tree
+- ``14-closure-625.rst``: both levels closed at 625 ps in the floorplan
+  of release 1.2, with the own checks of the final layouts
