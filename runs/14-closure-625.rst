@@ -64,6 +64,7 @@ fme_engine  placement    -26.1      -          -       23.0%
 fme_engine  clock tree   +14.5      +8.0       -       24.3%
 fme_engine  route        -29.9      +2.4       -       24.5%
 fme_engine  final        +3.0       +8.1       17.2%   24.7%
+fme_engine  sign-off     +6.1       +5.9       -       -
 ==========  ===========  =========  =========  ======  ===========
 
 The top's detailed routes read -29.9 ps on the generator's power chains
@@ -139,8 +140,18 @@ covers with +10.1 ps of hold at FF.
 5 Not run or open
 =================
 
-- The whole sign-off of either level was not run on this build. It is
-  left to the release build (``make signoff``).
+- The sign-off's slack and electrical checks of the top passed on this
+  build (``signoff run --only slack,electrical``: 36 and 13 items, setup
+  +6.1 ps, hold +5.9 ps, both at their worst corner). The whole sign-off of
+  either level was not run on it, and is left to the release build
+  (``make signoff``). Its report read:
+
+  ::
+
+     PASS  electrical   13 of 13 items passed, 1664 s
+     PASS  slack        36 of 36 items passed, 1666 s
+           note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+     figures: period_ns=0.625 setup_slack_ns=0.006077 hold_slack_ns=0.005915
 - The flow's global routing of the top reports tracks over its adjusted
   capacity. The router closes without markers, but the rule to route only
   without overflow was not met at that capacity.
