@@ -8,24 +8,26 @@ Zlinka-FME engine integration notes
 
 The chip instantiates the hardened top level ``fme_engine`` four times. Each
 instance holds its eight contraction tiles (``fme_tile``) and its twelve
-SRAMs (``fakeram_256x128``), and is built for ASAP7 at 1.5 GHz on ``clk``
+SRAMs (``fakeram_256x128``), and is built for ASAP7 at 1.6 GHz on ``clk``
 with the AXI4-Lite clock ``aclk`` at half that rate. The ports, registers
 and transfer rules are given in *Zlinka-FME engine interface*, and the
 design in the specification.
 
-These notes describe the views of release 1.2 (commit 6b31160), built for
-1.5 GHz. Release 2.0, the same function at 1.6 GHz in the same place of
-the chip's floorplan, is in progress, and section 11 gives what it
-changes for the chip so far.
+These notes describe the views of release 2.0, the 1.6 GHz grade, with
+``clk`` at 625 ps and ``aclk`` at 1,250 ps. It has the function, register
+map, outline and pins of release 1.2 and takes the same place in the chip's
+floorplan. Releases 1.0, 1.1 and 1.2, for 1.5 GHz, build from their
+commits 069adf5, 91e23cf and 6b31160, and section 10 gives what release
+2.0 changes against them.
 
-Every figure below names the run that made it: run 11, the signed-off
-build of commit 91e23cf and release 1.1, or ``make handoff`` on that
-build. The release hand-off was written on a checkout of that build moved
-to commit e4544b8, which changes no input of any layout stage, only the
-hand-off's shift copy for OpenSTA. Release 1.0 (commit 069adf5) has its figures in runs 09 and 10.
-The tables marked as generated are rewritten from
-the hand-off folder by ``make integration-tables`` after ``make handoff``,
-and the other figures are taken from the run records.
+Every figure below names the run that made it. Run 15 is the release build
+of release 2.0, made from a clean checkout of commit b7ebf1d by ``make
+signoff`` with its record, and followed on the same build by the release
+runs and the release hand-off at commit 10754e7, which added only the
+recorded figures. Its layouts equal those of run 14 in every figure. The tables
+marked as generated are rewritten from the hand-off folder by ``make
+integration-tables`` after ``make handoff``, and the other figures are
+taken from the run records and from the hand-off's own checks.
 
 1 Views
 =======
@@ -78,8 +80,14 @@ and capacitances in fF.
 ==========================
 
 The top is a rectangle of 474.34 x 237.06 um (112,446 um2) and the tile
-one of 63.50 x 53.73 um, both frozen with the RTL. The top's ports lie on
-its edges as listed below, read from ``fme_engine.lef``.
+one of 63.504 x 53.73 um, both those of release 1.2. The top keeps the
+names, order, layers, edges and shapes of release 1.2's pins. ``make
+dropin-check`` holds the top's outline and pins and the tile's width and
+height to the committed table ``constraints/fme_engine.pins.txt``, which
+was written from release 1.2's abstract. On run 15 it found the die at
+(0 0 474.336 237.06) um, all 688 pins (1,188 shapes) within 1 nm of the
+table and in its order, and the tile at 63.504 x 53.73 um. The top's
+ports lie on its edges as listed below, read from ``fme_engine.lef``.
 
 ===============  =====  ======  ================================================
 Interface        Edge   Layers  Ports and position
@@ -102,6 +110,10 @@ edge (north in R0), and its supply pins are its M6 straps.
 3 Clocks
 ========
 
+In functional mode ``clk`` runs at 625 ps (1.6 GHz) and ``aclk`` at
+1,250 ps (800 MHz), against 666.7 and 1,333.3 ps in release 1.2. In shift
+mode both run at 5 ns (200 MHz), as before.
+
 ``clk`` enters at the middle of the north edge and feeds the top's tree,
 the eight tile clock gates near the root and, behind each gate, the tile's
 own tree. ``aclk`` must be ``clk`` divided by 2 outside the block, with its
@@ -119,7 +131,10 @@ Reference is the register that the port budgets count from (section 5).
 Flops are the top's own registers, port registers those that take an
 input port or drive an output port, and SRAMs the clock pins of the twelve
 SRAMs. Every register of the top, the monomial generator's included, sits
-on the balanced tree, and no branch is delayed on purpose. Each feeder's
+on the balanced tree, and no branch of ``clk`` is delayed on purpose.
+Delay buffers at the root of the ``aclk`` tree bring its registers' mean
+arrival at SS to that of the ``clk`` registers, since the paths between
+the two domains are timed as synchronous. Each feeder's
 shadow and active clock gates are split into 32 clone pairs, each pair on
 one leaf and with one buffer above it where the tree needed it
 (specification, section 5.4), and the generator's result gate shares its
@@ -132,15 +147,15 @@ pair gate's leaf.
 ========  ======  =========  ===========  ==============  ==============  =====
 Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
 ========  ======  =========  ===========  ==============  ==============  =====
-``clk``   SS      393.0      401.1        384.3 to 447.0  399.1           400.0
-``clk``   TT      290.1      298.3        283.1 to 334.6  298.4           298.0
-``clk``   FF      232.5      240.7        226.0 to 271.9  242.1           240.6
-``aclk``  SS      400.2      400.5        398.9 to 402.5  400.5           none
-``aclk``  TT      293.9      294.6        293.1 to 295.9  294.6           none
-``aclk``  FF      231.4      232.3        230.8 to 233.7  232.3           none
+``clk``   SS      403.2      398.7        375.0 to 421.8  399.9           394.5
+``clk``   TT      302.2      298.6        280.7 to 315.6  300.3           296.0
+``clk``   FF      245.5      242.5        227.6 to 256.9  244.4           240.6
+``aclk``  SS      388.4      389.1        386.5 to 391.9  389.1           none
+``aclk``  TT      287.3      287.4        284.5 to 289.6  287.4           none
+``aclk``  FF      228.4      228.0        224.9 to 230.0  228.0           none
 ========  ======  =========  ===========  ==============  ==============  =====
 
-Source: ``make handoff`` on the build of commit e4544b8, ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit 10754e7 (release 2.0), ``fme_engine.clocks.txt``.
 
 .. end generated: engine-clocks
 
@@ -155,14 +170,18 @@ inside the top.
 ======  =========  ==============  ==============  ============================
 Corner  Reference  Port registers  Flops, range    Tile ``clk`` pins at the top
 ======  =========  ==============  ==============  ============================
-SS      160.5      155.6           153.1 to 162.8  238.6 to 257.0
-TT      115.7      111.5           109.4 to 119.0  177.5 to 191.9
-FF      90.7       86.9            84.5 to 94.9    143.9 to 155.7
+SS      164.3      162.9           160.2 to 173.5  228.3 to 243.9
+TT      119.7      119.1           116.7 to 128.9  168.8 to 185.1
+FF      94.6       94.2            92.0 to 103.9   136.0 to 152.7
 ======  =========  ==============  ==============  ============================
 
-Source: ``make handoff`` on the build of commit e4544b8, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit 10754e7 (release 2.0), ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
 
 .. end generated: tile-clocks
+
+Every arrival moved with the new trees. At SS the top's ``clk`` reference
+arrives 10.2 ps later and its ``aclk`` reference 11.8 ps earlier than in
+the hand-off of release 1.1 (run 11), whose trees release 1.2 kept.
 
 The chip's clock tree must deliver ``clk`` to its registers on the
 engine's ports at the pin's arrival plus the reference arrival of the top,
@@ -221,15 +240,16 @@ with the credit for the clock path that the output's own register shares
 with the reference. OpenSTA takes the late arrival for setup and the
 early one for hold, with no such credit, and so reads every output budget
 more loosely, by up to the reference's spread between early and late
-arrival. On ``scan_out[1]`` at SS it reads the reference at 439.4 ps
-against the flow's 379.4 ps and 12.0 ps of credit, and gives setup
-+60.74 ps where the flow gives +12.74 ps (OpenSTA on the hand-off of the
-build of commit 069adf5, and that build's final report). A chip timed in
-OpenSTA against these constraints should keep that margin on the block's
-outputs.
+arrival. A chip timed in OpenSTA against these constraints should keep
+that margin on the block's outputs. The top's worst setup end in run 15
+is not an output but the output stream's clock gate, and OpenSTA reads it
+at +2.85 ps against the flow's +3.0 ps (``make handoff-sdc-check`` on the
+hand-off of run 15).
 
 The external delays that the top assumes, on top of the reference
-arrival, are the following. Every minimum is 0 ps.
+arrival, keep their values of release 1.2 in ps, so the share left inside
+the block fell by the whole change of period (specification, section
+14.2). They are the following, and every minimum is 0 ps.
 
 ==============  =====  =====  =========  ==========  ==========================================
 Interface       Clock  Mode   Input max  Output max  Ports
@@ -240,8 +260,8 @@ output stream   clk    func   280 ps     300 ps      ``out_ready`` in, ``out_dat
                                                      ``out_valid``, ``out_last`` out
 core reset      clk    func   280 ps     none        ``rst_n``
 test on clk     clk    func   280 ps     300 ps      ``scan_en``, ``scan_in`` and ``scan_out``
-                                                     bits 0 to 29 (``scan_in`` 0 to 15
-                                                     for hold only, see below)
+                                                     bits 0 to 29 (bits 0 to 15 for hold
+                                                     only, see below)
 AXI4-Lite       aclk   func   600 ps     600 ps      ``axil_*``, with ``axil_aresetn`` and
                                                      ``axil_irq``
 test on aclk    aclk   func   280 ps     300 ps      ``scan_in`` and ``scan_out`` bits 30 and 31
@@ -250,16 +270,27 @@ every port      own    shift  1,000 ps   1,000 ps    as in functional mode
 
 In the functional mode ``scan_en`` is 0 and no register samples a scan
 input, so the links from ``scan_in`` 0 to 15 into the tiles are a false
-path for setup there (their hold stays checked; specification, section
-11). The chip may leave those inputs untimed for setup in its functional
-mode. The shift mode times them in full.
+path for setup there. Release 2.0 takes the links from the tiles to
+``scan_out`` 0 to 15 out of functional setup in the same way, because
+those outputs carry no function in that mode (specification, sections 11
+and 14.4). Their hold stays checked, and the shift mode times them in
+full. The chip must sample ``scan_out`` only in shift mode, and may leave
+these inputs and outputs untimed for setup in its functional mode.
 
-Inside the top each tile port has 330 ps outside the tile in both modes,
-which the top's own flow meets, and each tile input a minimum delay
-that the top delivers (specification, section 10.2). Flat timing across
-both levels met setup by +26.9 ps at SS and hold by +13.9 ps at FF at
-every tile port, and +11.2 ps and +8.2 ps over every register of the
-block (run 11).
+Inside the top each tile port has an external delay that the top's own
+flow meets, and each tile input a minimum delay for hold (specification,
+section 10.2). In release 1.2 every tile port had 330 ps outside the tile
+each way. Release 2.0 derives the budgets from what the top delivers, so
+the broadcast inputs (``bc_*``) have 445 ps, the operand inputs
+(``op_*``) 435 ps and the write-back outputs (``wb_*``) 450 ps with a load
+of 13 fF, while ``rst_n``, ``cfg_*`` and the scan ports keep 330 ps. The
+minimum delays are those of release 1.2. Flat timing across both levels
+met setup by +3.0 ps at SS and hold by +8.1 ps at FF over every register
+of the block, and by +94.1 ps and +10.1 ps at every tile port of the eight
+instances (run 15). Release 1.2 had +11.2 and +8.2 ps over the registers
+and +26.9 and +13.9 ps at the tile ports (run 11). The sign-off's slack
+check read setup +6.1 ps at SS and hold +5.9 ps at FF in the top, and
++21.6 ps and +8.1 ps in the tile (run 15).
 
 6 Power
 =======
@@ -271,31 +302,34 @@ The static IR figures model each pad as the group of points on the M9
 straps under it, with no resistance of the chip's own grid or bumps.
 
 Static IR drop is at most 3% per rail across both levels, shared as listed
-below. Each SRAM is counted at 5 mW and each tile at its own run's
-10.76 mW.
+below, with each SRAM counted at 5 mW and each tile at its own sign-off's
+12.00 mW (run 15).
 
-=====  =========  ========  ======
-Level  Limit      Measured  Run
-=====  =========  ========  ======
-tile   0.4%       0.234%    11
-top    2.6%       1.43%     11
-=====  =========  ========  ======
+=====  =====  ==========  ==========  ======
+Level  Limit  VDD         VSS         Run
+=====  =====  ==========  ==========  ======
+tile   0.4%   0.252%      0.244%      15
+top    2.6%   1.33%       1.46%       15
+=====  =====  ==========  ==========  ======
 
-The power on the bench's sustained workload is given below, at TT from the
-gate-level activity of the final netlists. The standard-cell figures cover
-the whole block (the top and its eight tiles) without the SRAMs. The
-sign-off's figure averages the whole workload run.
+Release 1.2 measured 0.234% in the tile and 1.43% in the top (runs 11
+and 12).
 
-=========================================  ===========  ===========  ======
-Figure                                     Full load    Idle         Run
-=========================================  ===========  ===========  ======
-standard cells of one tile                 11.726 mW    0.056 mW     11
-the top's power-windows figure             124.81 mW    11.27 mW     11
-idle share, tile and top                   -            0.48%,       11
-                                                        9.03%
-sign-off power of the top                  225.64 mW    -            11
-SRAMs in the drop analysis                 12 x 5 mW    -            08
-=========================================  ===========  ===========  ======
+The power on the bench's sustained workload at 1.6 GHz is given below, at
+TT from the gate-level activity of the final netlists. The top's figure
+covers the whole block (the top and its eight tiles) without the SRAMs.
+
+============================  ==========  ==========  ==========  ======
+Standard cells                Full load   Idle        Idle share  Run
+============================  ==========  ==========  ==========  ======
+one tile                      13.065 mW   0.074 mW    0.57%       15
+the top, power windows        138.791 mW  11.983 mW   8.63%       15
+============================  ==========  ==========  ==========  ======
+
+The sign-off's figure averages the whole workload run. It gives 12.00 mW
+for the tile and 242.09 mW for the top (run 15), against 10.76 and
+225.65 mW in release 1.2 (runs 11 and 12). Release 1.2's idle shares were
+0.48% in the tile and 9.04% in the top (run 12).
 
 7 Test
 ======
@@ -338,18 +372,21 @@ top    25       ``clk``                               1,489
 top    26       ``clk``                               1,489
 top    27       ``clk``                               1,489
 top    28       ``clk``                               1,489
-top    29       ``clk``                               1,480
-top    30       ``aclk``                              344
-top    31       ``aclk``                              343
+top    29       ``clk``                               1,481
+top    30       ``aclk``                              345
+top    31       ``aclk``                              345
 =====  =======  ====================================  =====
 
-Source: stitch lines of ``place.log`` of both levels in the build of commit e4544b8.
+Source: stitch lines of ``place.log`` of both levels in the build of commit 10754e7 (release 2.0).
 
 .. end generated: scan-chains
 
-The 34 chains of the scan simulation are the top's 32 and the tile's own
-two. Shift was checked only in static timing and in simulation without
-cell delays (run 11).
+Release 2.0 stitches the four flops of release 1.2's ECO at placement
+with the rest, so chains 16, 29, 30 and 31 differ by one or two flops from
+release 1.2's 1,490, 1,480, 346 and 344, with each clock's flop count and
+every chain's ports unchanged. The 34 chains of the scan simulation (the
+top's 32 and the tile's two) all passed without cell delays, and shift was
+checked only there and in static timing (run 15).
 
 The ICG's Liberty view passes the rising clock edge by an arc without a
 condition, and the falling edge also by an arc under ``ENA + !ENA*SE``.
@@ -361,34 +398,40 @@ loads (every scan flop's ``SE`` and, at the top, the tiles' ``scan_en``
 pins) and turns off the checks of the gates' test enables, as their
 constant does. The loads are found by walking the enable's tree through
 buffers and inverters, so a load behind an odd number of inverters would
-be held at 0; on release 1.1 none is. Shift mode must be timed in OpenSTA
+be held at 0. On release 2.0 none is, and the top's copy holds 21,536
+loads and lifts 594 gates (run 15). Shift mode must be timed in OpenSTA
 from that file. Read so, it leaves no endpoint of either level
 unconstrained, and its setup and hold equal the flow's shift figures
-within 0.2 ps (``make handoff-sdc-check`` on the hand-off of commit
-e4544b8, run 11).
+within 0.3 ps, the top's setup reading +3,440.16 ps against the flow's
++3,439.9 ps (``make handoff-sdc-check`` on the hand-off of run 15).
 
 Neither mode times the switch of ``scan_en`` itself, since each holds it
 constant. ``make scan-enable-timing`` reads each level's shift SDC with
 the enable free, so that it is a timed input with its shift budget (1 ns
 at the top's port, 330 ps at the tile's), and takes setup and hold at
-every load at the end of its tree. On the hand-off of release 1.1:
+every load at the end of its tree. The table gives its least slack over
+all loads of each level in ps, on the hand-off of run 15.
 
 ==========  ======  ======================  ==========  ==========
 Level       Corner  Loads                   Setup       Hold
 ==========  ======  ======================  ==========  ==========
-fme_tile    SS      25 gates, 2,978 flops   +3,757.1    +29.6
-fme_tile    FF      25 gates, 2,978 flops   +4,111.3    +21.1
-fme_engine  SS      594 gates, 21,524       +773.7      +117.9
+fme_tile    SS      25 gates, 2,978 flops   +3,936.7    +6.1
+fme_tile    FF      25 gates, 2,978 flops   +4,234.5    +1.2
+fme_engine  SS      594 gates, 21,528       +1,234.3    +91.8
                     flops, 8 tiles
-fme_engine  FF      594 gates, 21,524       +2,240.9    +60.2
+fme_engine  FF      594 gates, 21,528       +2,324.4    +55.0
                     flops, 8 tiles
 ==========  ======  ======================  ==========  ==========
 
-Slack in ps, the least over all loads of the level. The top's enable
-tree is deep: at SS it takes about 2.1 ns from the port to its last
-loads, through some 20 buffers that repair put in, so the chip must
-bring ``scan_en`` to the top's port within its 1 ns budget and leave the
-shift clock's period of 5 ns; a faster shift clock needs a new budget.
+Release 1.1's hand-off gave the top +773.7 ps of setup at SS and +60.2 ps
+of hold at FF (run 11), and release 1.2's check passed at every load
+(run 12). The top's enable tree is deep. At SS it takes about 2.0 ns from
+the port to the tiles' ``scan_en`` pins, through 21 buffers that repair
+put in, so the chip must bring ``scan_en`` to the top's port within its
+1 ns budget and keep the shift clock's period of 5 ns. A faster shift
+clock needs a new budget. The tile's least hold (+1.2 ps at FF) counts
+from a minimum delay of 0 ps at its own pin, and inside the top the
+tiles' ``scan_en`` pins keep +295.4 ps of hold at FF.
 
 8 SRAMs
 =======
@@ -406,93 +449,64 @@ flanges (specification, section 8.2), every one R0 or mirrored.
 
 The following was not checked, or rests on a sample or an estimate.
 
-- The DRC deck draws 231 of the top's 1,152 windows a run. Four draws on
-  release 1.1 (the release sign-off's own and seeds 1 to 3) found no
-  judged marker in 367 windows that their files place and up to 92 more
-  over the tiles and SRAMs (run 11). Five draws on the layout of release
-  1.0 (run 09) covered 386 and up to 121 more. The
-  tile's deck drew 36 of its 42 windows (run 11). The other windows were
-  not checked.
-- The kit has no LVS deck and no antenna rules. LVS traced metal to the
-  cells' pins without extracting devices.
-- Shift mode was timed statically and simulated without cell delays. The
-  switch of ``scan_en`` was timed statically only (section 7).
-  ``fme_engine.shift.sdc`` read alone in OpenSTA leaves the registers
-  behind the clock gates unconstrained (36,711 endpoints of the top on the
-  build of commit 069adf5), so OpenSTA must read
-  ``fme_engine.shift.sta.sdc`` instead (section 7).
-- The top's functional SDC read in OpenSTA gives setup 0.64 ps better
-  than the flow's final report (run 11), because OpenSTA reads the output
-  budgets more loosely (section 5).
-- 55 of 68,566 compare points of the monomial generator rest on random
-  simulation in the sign-off's check. The equivalence proof covers them
-  with ``scan_en`` at 0 and glitches unjudged (run 11).
+- The DRC deck draws 231 of the top's 1,152 windows a run.
+  Five draws on release 2.0 (the record and release runs, which drew the
+  same sample, and seeds 1 to 3) found no judged marker in 366 windows
+  that their files place (31.8% of the die) and up to 107 more over the
+  tiles and SRAMs (run 15). The tile's deck drew 36 of its 42 windows (run 15).
+  The other windows were not checked.
+- The kit has no LVS deck and no antenna rules. LVS traced the metal and
+  vias to the cells' pins without extracting devices, took each SRAM as
+  its LEF pins and, at the top, traced the tiles to their pins without
+  checking inside them (run 15).
+- Shift mode was timed statically, and the scan and reset simulations ran
+  without cell delays. The switch of ``scan_en`` was timed statically only
+  (section 7). ``fme_engine.shift.sdc`` read alone in OpenSTA leaves the
+  registers behind the clock gates unconstrained, so OpenSTA must read
+  ``fme_engine.shift.sta.sdc`` instead.
+- OpenSTA reads the output budgets more loosely than the flow's timer
+  (section 5), so a chip that times the block's outputs in OpenSTA can see
+  more setup slack there than the block has.
+- 56 of 68,578 compare points of the monomial generator rest on random
+  simulation in the sign-off's check. The equivalence proof of the final
+  netlists covers them with ``scan_en`` at 0 and glitches unjudged
+  (run 15).
+- The power figures take their activity from simulation without cell
+  delays, so glitch power is left out (run 15).
 - Figures through the SRAMs are estimates (section 8).
 
-10 Release 1.2
-==============
+10 Releases
+===========
 
-Release 1.2 is release 1.1 with the undefined-opcode flag of the
-specification's section 13, made as a functional ECO on the final layout
-of release 1.1. Its views are those of the top in ``build/engine_eco1/``
-and the tile's of release 1.1, which is unchanged. The views of release
-1.1 stay buildable from commit 91e23cf.
+Against release 1.2, release 2.0 changes for the chip the clock periods
+and arrivals (section 3), the setup timing of ``scan_out`` 0 to 15 and the
+tile budgets inside the block (section 5), the power and IR drop (section
+6), and four chain lengths and the enable's timing (section 7). The
+outline, pins, layers, port budgets in ps and register map are those of
+release 1.2.
 
-The change adds 42 cells (four scan flops and 38 gates) over fill next to
-the control registers and the sequencer, in the west flange of the die,
-and reroutes 89 nets. No cell of release 1.1 moved or was removed, and
-the outline, the pins, their order and the power grid are those of
-release 1.1 (sign-off ``frozen`` of ``fme_engine_eco1``, run 12).
+Releases 1.0, 1.1 and 1.2 ran ``clk`` at 666.7 ps (1.5 GHz), with their
+figures in runs 09 and 10, run 11 and run 12. Release 1.2 added the
+undefined-opcode flag of the specification's section 13 as a functional
+ECO on the final layout of release 1.1, with 42 cells, 89 rerouted nets
+and no cell of release 1.1 moved (run 12). Release 2.0 builds that
+function from its sources at 625 ps in release 1.2's floorplan.
 
-The ports are unchanged. The register map changes as the interface's
-section 4.3 gives it, and the following fields are new.
+The register map of release 2.0 is that of release 1.2, which added the
+following fields to release 1.1's (interface, section 4.3).
 
 =========================  ======================================================
-Field                      Release 1.2
+Field                      Releases 1.2 and 2.0
 =========================  ======================================================
 STATUS bit 5               ILLEGAL_OP (RW1C), set with the completion of a
                            descriptor whose OP is 6 to 15
 IRQ_ENABLE bit 5           its enable onto ``axil_irq``
-STATUS bits 31:28          REVISION, 1; it reads 0 in releases 1.0 and 1.1
+STATUS bits 31:28          REVISION (RO), 1, where releases 1.0 and 1.1
+                           read 0
 =========================  ======================================================
 
-Firmware of release 1.1 runs unchanged on release 1.2 unless it writes 1
-to IRQ_ENABLE bit 5 (a write of all ones, say). It then takes an interrupt
-on an undefined OP that a handler clearing only STATUS bits 4:1 never
-clears, so such firmware must write 0 to IRQ_ENABLE bits 31:5.
-
-The timing views differ from release 1.1 only on the paths that the change
-touches: ``axil_irq`` takes one more gate ahead of its output buffer, and
-``axil_araddr`` bits 7:2 and ``axil_arvalid`` drive the new read decode
-behind their input buffers, so no port's pin capacitance changes. The scan
-chains 16, 30 and 31 are one, two and one flop longer (1,490, 346 and 344
-flops), and every chain still starts and ends at its ports of release
-1.1.
-
-Release 1.2 was made by one ``make signoff`` from a clean checkout of
-commit 6b31160, which gave SIGNOFF PASS for the tile, the top of release
-1.1 and the ECO, and both the tile and the ECO passed ``signoff run
---release`` on that build; its hand-off was written by ``make eco-handoff
-HANDOFF_RELEASE=1`` from that commit, and its manifest names release 1.2
-(run 12, section 6). Ten drc draws on the ECO's layout found no judged
-marker and checked 21 of the 27 windows that hold a new cell or a
-rerouted wire; the other 6 are listed in run 12 and were not checked.
-
-11 Release 2.0
-==============
-
-Release 2.0 runs ``clk`` at 1.6 GHz (625 ps) and ``aclk`` at 800 MHz
-(1,250 ps), still ``clk`` divided by 2 outside the block. Scan shift
-stays at 200 MHz, the register map is unchanged and REVISION still reads
-1. The top's outline, pin shapes, layers and order are those of release
-1.2, held by ``make dropin-check`` against a table of release 1.2's
-abstract, and the tile keeps its 63.504 x 53.73 um. On the layouts of
-run 14 the check found all 688 pins within 1 nm of the table.
-
-The top's functional constraints no longer time ``scan_out`` 0 to 15 for
-setup, as they already did not time ``scan_in`` 0 to 15. In functional
-mode these ports carry no function, so the chip must sample ``scan_out``
-only in shift mode, where the constraints time it in full, and may leave
-it untimed for setup in its functional mode. Hold stays checked at these
-ports. The views of release 2.0 and their figures follow with its
-release.
+Firmware of release 1.1 runs unchanged on releases 1.2 and 2.0 unless it
+writes 1 to IRQ_ENABLE bit 5 (a write of all ones, say). It then takes an
+interrupt on an undefined OP that a handler clearing only STATUS bits 4:1
+never clears, so such firmware must write 0 to IRQ_ENABLE bits 31:5 or
+clear STATUS bit 5 too.
