@@ -63,6 +63,8 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 14   fme_engine  route        -29.9      -1,733.6  +2.4       2,893 **  0      13,877.0     86,558
 14   fme_engine  ECO stage    +3.0       0         +8.1       -         0      13,883.5     86,601
 14   fme_engine  flat         +3.0       0         +8.1       -         -      -            -
+15   fme_tile    sign-off     +21.6      -         +8.1       0         0      2,233.6      12,479
+15   fme_engine  sign-off     +6.1       -         +5.9       2,893 **  0      13,528.1     86,601
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. Overflow marked ** counts
@@ -96,3 +98,6 @@ The records are:
   1.2, slack by path class at placement and after the tree
 - ``14-closure-625.rst``: both levels closed at 625 ps in the floorplan
   of release 1.2, with the own checks of the final layouts
+- ``15-release-2.0.rst``: release 2.0 at 1.6 GHz from a clean checkout,
+  its record and release sign-offs, hand-off and DRC windows, against
+  release 1.2
