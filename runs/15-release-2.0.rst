@@ -235,8 +235,10 @@ checked on release 2.0.
   and 103 (the tile's ``last_t0`` stuck at 1).
 - The block places 168,858 cells against the estimate of about 316,000
   (``signoff/pending``).
-- The CI run beside the release build was of commit b7ebf1d, and no CI
-  run was made of commit 10754e7, which changes only recorded figures.
+- The CI run beside the release build was of commit b7ebf1d. No CI run
+  was made of commit 10754e7, which changes only recorded figures. A
+  later one of commit 990798c, which adds this record, passed in 38.7
+  minutes.
 
 .. image:: pictures/fme_engine.final.png
    :width: 600
