@@ -54,10 +54,14 @@ k     alpha      k     alpha      k     alpha      k     alpha      k     alpha
 4     (2,0,0)    9     (3,0,0)    14    (1,1,1)    19    (1,3,0)    24    (0,3,1)
 ====  =========  ====  =========  ====  =========  ====  =========  ====  =========
 
-For two components ``j`` and ``i``, ``alpha(j) - alpha(i)`` with every
-element at least 0 is again the multi-index of a component, written
-``k(alpha(j) - alpha(i))``. The same holds for ``alpha(i) - e`` where ``e`` is
-a unit vector and the element of ``alpha(i)`` on that axis is at least 1.
+The 25 components are the independent components of a traceless tensor
+of order 4. A component of a full Cartesian tensor with a raw index
+``(a, b, c + 2k)``, ``c`` in {0, 1}, is carried by the stored components
+``(a + 2i, b + 2(k - i), c)`` for ``i`` from 0 to ``k``, with the weight
+``(-1)^k C(k, i)``. This is the trace condition of a local,
+``L(a, b, c + 2) = -L(a + 2, b, c) - L(a, b + 2, c)``, applied ``k`` times.
+Every raw index of order 4 or less reduces onto stored indices of its own
+order, and every term keeps the parity of its index on each axis.
 
 1.2 Write-back rounding
 -----------------------
@@ -78,27 +82,35 @@ operands and coefficients. ``t`` is the tile number (0 to 7), with octant
 bits ``(t[0], t[1], t[2])`` for (x, y, z), and an octant ``k`` has its bits
 in the same order.
 
-========  ====================  ==========================================  =====================================  =======  =======
-Operator  Target of tile t      in[i]                                       C[j][i]                                bc_sign  op_flip
-========  ====================  ==========================================  =====================================  =======  =======
-M2L       child t of a parent   source multipole (section 2.2)              class coefficient from the store       offset   t
-M2M       parent t              child in octant k, brick address 8t + k     m(alpha(j) - alpha(i)) of d            k        0
-L2L       child t of a parent   parent local, brick address 0               m(alpha(i) - alpha(j)) of d            0        t
-P2M       leaf cell t           charge of particle i of cell t              m(alpha(j)) of particle i's position   0        0
-L2P       leaf cell t           local of cell t, brick address t            m(alpha(i) - e_pass) of particle j     0        0
-========  ====================  ==========================================  =====================================  =======  =======
+========  ===================  =======================================  =======================================  =======  =======
+Operator  Target of tile t     in[i]                                    C[j][i]                                  bc_sign  op_flip
+========  ===================  =======================================  =======================================  =======  =======
+M2L       child t of a parent  source multipole (section 2.2)           class coefficient from the store         offset   t
+M2M       parent t             child in octant k, brick address 8t + k  g(alpha(j), alpha(i)) of d               k        0
+L2L       child t of a parent  parent local, brick address 0            g(alpha(i), alpha(j)) of d               0        t
+P2M       leaf cell t          charge of particle i of cell t           g(alpha(j), 0) of particle i's position  0        0
+L2P       leaf cell t          local of cell t, brick address t         g(alpha(i), e) of particle j's position  0        0
+========  ===================  =======================================  =======================================  =======  =======
 
-A coefficient whose multi-index difference has a negative element is zero.
-For L2P with pass 0 (potential) the index is ``alpha(i)``; passes 1, 2 and 3
-take the gradient along x, y and z.
+The generator's coefficient ``g(t, delta)`` of a vector is the sum, over
+the raw indices ``gamma`` that reduce onto the stored index ``t``, of the
+weight of ``gamma`` times the monomial ``m(gamma - delta)``. A term whose
+index ``gamma - delta`` has a negative element is zero. For P2M,
+``g(alpha(j), 0)`` is the traceless moment polynomial of component ``j``,
+for example ``(x^2 - z^2) / 2`` for ``(2,0,0)``. For L2P, ``e`` is 0 in
+pass 0 (potential), and the unit vector along x, y and z in passes 1, 2 and
+3, which gives the gradient of the same polynomials. M2M and L2L shift a
+traceless multipole and local exactly, up to the truncation at order 4.
+Section 2.4 gives the arithmetic. The store's M2L coefficients are the
+derivative tensors of ``1/r``.
 
 2.1 Sign flips
 --------------
 
 Each coefficient carries three parity bits ``p = (px, py, pz)``. A tile
 negates the coefficient when the exclusive OR over the three axes of
-``p_a AND (bc_sign_a XOR op_flip_a)`` is 1. For a monomial ``m(beta)`` the
-parity is ``beta mod 2`` on each axis. For the operator store the parity is
+``p_a AND (bc_sign_a XOR op_flip_a)`` is 1. For ``g(t, delta)`` the
+parity is ``(t - delta) mod 2`` on each axis. For the operator store the parity is
 part of the stored word, and for M2L it is ``(alpha(j) + alpha(i)) mod 2``.
 
 2.2 M2L target sets
@@ -133,11 +145,11 @@ ignored (L2P).
 2.4 Monomial generator
 ----------------------
 
-The monomials are ``m(beta)(v) = P(bx, vx) P(by, vy) P(bz, vz)`` for a vector
-``v`` of three Q1.23 values and a multi-index ``beta`` of a component. Every
-value is Q2.16 in 18 bits. Each element is first rounded to Q2.16 as
-``u = floor((v + 64) / 128)``. The product ``mul(a, b)`` of two Q2.16 values
-is ``floor((a b + 2^15) / 2^16)``. With ``one = 65536``:
+The monomials are formed from the powers ``P(n, u)`` of each element of a
+vector ``v`` of three Q1.23 values. Every value is Q2.16 in 18 bits. Each
+element is first rounded to Q2.16 as ``u = floor((v + 64) / 128)``. The
+product ``mul(a, b)`` of two Q2.16 values is ``floor((a b + 2^15) / 2^16)``.
+With ``one = 65536``:
 
 =========  ================================================
 Power      Value
@@ -149,10 +161,30 @@ P(3, u)    mul(P(2, u), mul(u, 21845))
 P(4, u)    mul(P(3, u), mul(u, 16384))
 =========  ================================================
 
-and ``m(beta) = mul(mul(P(bx, ux), P(by, uy)), P(bz, uz))``. Every
-intermediate lies in [-2, 2), so no saturation occurs; ``u`` for the
-position ``-1.0`` is ``-65536``, and ``P(0)`` times any value returns that
-value exactly.
+For ``g(t, delta)``, let ``(a, b, c) = t - delta``, in which ``c`` lies
+between -1 and 1, and let ``P(n, u)`` be 0 for a negative ``n``. The raw
+indices that reduce onto ``t`` give at most four terms. They are grouped
+by their power of z, as the table shows. The group ``k = 1`` sums two x
+and y products, and the group ``k = 2`` has its x and y powers at 0 and
+the weight ``w``.
+
+=  ====================================================================  ================
+k  Sum of the x and y factors                                            z factor
+=  ====================================================================  ================
+0  ``s0 = mul(P(a, ux), P(b, uy))``                                      ``P(c, uz)``
+1  ``s1 = mul(P(a - 2, ux), P(b, uy)) + mul(P(a, ux), P(b - 2, uy))``    ``P(c + 2, uz)``
+2  ``w`` is 1, 2 or 1 for ``(a, b)`` = (4, 0), (2, 2) or (0, 4), else 0  ``P(c + 4, uz)``
+=  ====================================================================  ================
+
+The coefficient is rounded once:
+
+``g = floor((s0 P(c, uz) - s1 P(c + 2, uz) + w one P(c + 4, uz) + 2^15) / 2^16)``
+
+Every power, sum and coefficient lies in [-2, 2), so no saturation occurs.
+``u`` for the position -1.0 is -65536, and ``P(0)`` times any value
+returns that value exactly. ``w`` is nonzero only where ``c`` is at most 0.
+Where the group ``k = 0`` alone has a term,
+``g`` equals ``mul(mul(P(a, ux), P(b, uy)), P(c, uz))``.
 
 3 Top ports
 ===========
