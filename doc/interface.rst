@@ -195,7 +195,7 @@ rising edge of the named clock.
 ===================  =====  ======  =====================================================
 Port                 Width  Dir     Function
 ===================  =====  ======  =====================================================
-clk                  1      in      core clock, 1.5 GHz
+clk                  1      in      core clock, 1.6 GHz (625 ps)
 rst_n                1      in      core reset, active low, synchronous to clk
 aclk                 1      in      AXI4-Lite clock, clk divided by 2, edges aligned
 axil_aresetn         1      in      AXI4-Lite reset, active low, synchronous to aclk
@@ -239,7 +239,9 @@ driven low.
 The slave takes one write and one read at a time. The write address and
 data may arrive in either order or together, and the response follows
 once both have been taken. A read returns data in the cycle after its
-address is taken. A write that gets SLVERR changes nothing. A read of an
+address is taken. A write takes effect at the ``aclk`` edge that raises its
+response, so a read whose address is taken at that edge or earlier returns
+the old value, and one taken later returns the new value. A write that gets SLVERR changes nothing. A read of an
 unmapped address returns 0 with SLVERR, and a write to one or to a read-only
 register gets SLVERR, and so does a read of PUSH (data 0). Each reset input
 is registered twice in its own clock before it acts, so a domain is in reset
@@ -270,7 +272,8 @@ Offset   Name        Acc   Reset       Content
 0x18     DESC2       RW    0           descriptor word 2
 0x1C     DESC3       RW    0           descriptor word 3
 0x20     PUSH        WO    -           any write pushes DESC0 to DESC3 into the queue
-0x24     BATCHES     RO    0           bits 31:0 translations issued, modulo 2^32 (P2M, L2P: one per tile)
+0x24     BATCHES     RO    0           bits 31:0 translation batches issued, modulo 2^32: M2L 189, M2M 8,
+                                       L2L 1, P2M and L2P 8 (one a tile)
 0x40     SCALE0      RW    0           bits 5:0 write-back shift of level 0
 ...      ...         ...   ...         ...
 0x7C     SCALE15     RW    0           bits 5:0 write-back shift of level 15
@@ -279,19 +282,22 @@ Offset   Name        Acc   Reset       Content
 ``axil_irq`` is high while any of STATUS bits 5:1 is set with its enable.
 Writing 1 to bits 5:1 of STATUS clears them; writing 0 leaves them. A
 SCALE register keeps only bits 5:0 and reads 0 above. DESC registers keep
-all 32 bits.
+all 32 bits. Bits of STATUS and IRQ_ENABLE outside the listed fields read
+0, and writes to them are ignored.
 
 STATUS bit 1 (CORE_RESET) is set while the core is in reset and the AXI4-Lite
 registers are not, and it stays set until firmware clears it. A reset of
 ``aclk`` clears it. At power-up both resets are released on one ``aclk`` edge,
 and the core leaves reset before the registers do, so the bit reads 0. If
-``rst_n`` is held longer, the bit is set. Firmware writes 1 to it once after
+``rst_n`` rises three or more ``clk`` cycles after ``axil_aresetn``, the bit
+is set, and if it rises one or two cycles after, it stays clear. Firmware writes 1 to it once after
 power-up, which leaves it clear in either case.
 
 BUSY is 1 while the queue holds a descriptor, the sequencer runs
 one, or output words wait for the output stream. SATURATED is set by any
-saturated result, DONE when a descriptor completes (section 5.2), FRAMING
-when an input transfer's ``in_last`` disagrees with the length the
+saturated result. A descriptor that a reset of ``clk`` drops may or may not
+have set it. DONE is set when a descriptor completes (section 5.2), and
+FRAMING when an input transfer's ``in_last`` disagrees with the length the
 descriptor gives. ILLEGAL_OP is set when a descriptor whose OP is 6 to 15
 completes, on the same ``aclk`` edge at which COMPLETED counts it and DONE
 is set. Such a descriptor completes at once as in release 1.1, so the
@@ -305,7 +311,10 @@ STATUS tells the releases apart.
 --------------------
 
 A write to PUSH copies DESC0 to DESC3 into a queue of four. It gets SLVERR,
-and nothing is queued, when the queue is full or ``rst_n`` is low. A push
+and nothing is queued, when the queue is full. A PUSH whose response is
+raised while the ``clk`` domain is in reset (section 4) gets SLVERR, and
+nothing is queued. In the first two ``clk`` cycles of that reset, and in the
+two cycles after it, either response may come. A push
 while CORE_RESET is set is queued, but the sequencer takes no descriptor
 from the queue while CORE_RESET is set.
 
@@ -430,10 +439,10 @@ Case                                                   Outcome
 AXI write and read of one register in one cycle        the read returns the value before the write
 write to STATUS in the cycle a flag is set             the set wins; the flag stays 1
 PUSH while the queue is full                           SLVERR, queue unchanged
-PUSH while rst_n is low                                SLVERR, queue unchanged
+PUSH while the clk domain is in reset                  SLVERR, queue unchanged (section 4.2)
 PUSH while CORE_RESET is set                           queued; not started until CORE_RESET is cleared
 SCALE write while a descriptor runs                    used by the next descriptor taken
-input beats while CORE_RESET is set                    accepted and discarded
+input beats while CORE_RESET is set                    accepted and discarded, without setting FRAMING
 input beats while no descriptor expects them           held off (in_ready low)
 input stream writes and sequencer reads of one SRAM    never together: a LOAD finishes before the next
                                                        descriptor starts, and a class is written only into an
@@ -451,7 +460,8 @@ A reset of ``clk`` alone stops the sequencer and the tiles, empties the
 input and output streams and the outgoing buffers, drops any descriptor
 that was running and its output, and keeps the AXI4-Lite registers and the
 queue. While the clk domain is in reset (section 4), ``in_ready`` and
-``out_valid`` are low, a PUSH gets SLVERR, and CORE_RESET is set. After it, input beats are discarded until
+``out_valid`` are low, a PUSH gets SLVERR as section 4.2 gives, and
+CORE_RESET is set. After it, input beats are discarded until
 firmware clears CORE_RESET, and the queue is not served until then. Firmware
 clears CORE_RESET only once the fabric has ended or aborted any transfer
 that the reset cut.
@@ -460,11 +470,19 @@ A reset of ``aclk`` alone returns the AXI4-Lite channels and registers to
 their reset values (CORE_RESET among them, which is then clear) and empties
 the queue. A descriptor
 that is running finishes with the copy the sequencer made, and its output
-transfer is sent. A completion that comes after the reset has ended is
-counted as usual, and one during the reset is not. ILLEGAL_OP follows
+transfer is sent. Descriptors that the reset empties never run, so firmware
+waits for BUSY to read 0 and has the fabric abort their input transfers
+before it pushes again. A completion that comes after the reset has ended is
+counted as usual, and one during the reset is not, except that one in the
+last two ``clk`` cycles of the reset may be counted. ILLEGAL_OP follows
 COMPLETED: a descriptor with OP 6 to 15 sets it exactly when COMPLETED
 counts it. A reset of ``clk`` alone keeps ILLEGAL_OP and its enable, and
 a reset of ``aclk`` alone clears both.
+
+A reset of both domains leaves CORE_RESET as at power-up. While CORE_RESET
+is clear, input beats wait for a descriptor as usual, so the fabric must
+end or abort any transfer that the reset cut before firmware pushes a
+descriptor that takes input.
 
 Events between the domains use toggles, and each receiver copies the
 sender's toggle without acting on it while either reset is low, so a reset

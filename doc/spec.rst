@@ -398,7 +398,7 @@ input router                       reset                              runs on
 collector and output stream        reset, output dropped              run on, output sent
 =================================  =================================  ==========================
 
-After a reset of ``clk`` the input router discards beats until firmware
+After a reset of ``clk`` alone the input router discards beats until firmware
 clears CORE_RESET. A reset of ``aclk`` alone clears CORE_RESET, so a running
 LOAD or M2L takes the rest of its input and finishes. Every clock gate is open while its domain is in reset, by an OR of
 the reset into its enable, so that the registers behind a closed gate are
