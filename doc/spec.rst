@@ -377,6 +377,11 @@ either domain is in reset, so a reset of one domain raises no event in the
 other. Events of one kind never come closer than two ``clk`` cycles, and a
 count may advance by more than one between two ``aclk`` samples.
 
+The busy level can fall before the ``aclk`` edge at which DONE, COMPLETED
+and ILLEGAL_OP take in the completion that ended it. STATUS therefore
+reads BUSY as 1 also while the completion count differs from its ``aclk``
+copy, so BUSY reads 0 only once those registers show every completion.
+
 5.2 Resets
 ----------
 

@@ -321,12 +321,17 @@ module fme_control
   logic [31:0] read_value;
   logic        read_error;
   logic [31:0] status_value;
+  logic        busy;
+
+  // core_busy can fall before a completion reaches DONE, COMPLETED and
+  // ILLEGAL_OP, so a count not yet taken in holds BUSY too
+  assign busy = queue_valid || core_busy || done_step != 4'd0;
 
   assign read_word = axil_araddr[7:2];
   assign axil_arready = axil_rst_n && !read_valid;
   assign axil_rvalid = axil_rst_n && read_valid;
   assign status_value = {REVISION, 16'd0, queue_full, queue_count, 2'd0, flag_illegal, flag_framing,
-                         flag_done, flag_saturated, flag_core_reset, queue_valid || core_busy};
+                         flag_done, flag_saturated, flag_core_reset, busy};
 
   always_comb begin
     read_value = 32'd0;
