@@ -377,6 +377,14 @@ either domain is in reset, so a reset of one domain raises no event in the
 other. Events of one kind never come closer than two ``clk`` cycles, and a
 count may advance by more than one between two ``aclk`` samples.
 
+The completion count and the undefined-opcode toggle are the exception at
+a core reset. The core clears them three ``clk`` cycles after its other
+registers, and their receiver stops acting one ``aclk`` edge later than
+the others, on a copy of the core-in-reset level. A completion that the
+core counts on the first edge of its reset (a last output beat taken in
+the cycle before ``out_valid`` falls, for example) is therefore still
+counted, and the late clear is never taken for an event.
+
 The busy level can fall before the ``aclk`` edge at which DONE, COMPLETED
 and ILLEGAL_OP take in the completion that ended it. STATUS therefore
 reads BUSY as 1 also while the completion count differs from its ``aclk``

@@ -75,7 +75,11 @@ module fme_control
 
   // Each copies the sender every cycle and acts only outside a core reset.
   // During an aclk reset the registers that they update are held at reset.
+  // The completion count and the undefined-OP toggle are taken in for one
+  // aclk edge more, which the core covers by clearing them three cycles late.
   logic        acting;
+  logic        counting;
+  logic        core_reset_seen;
   logic        sat_seen;
   logic        framing_seen;
   logic        illegal_seen;
@@ -89,8 +93,10 @@ module fme_control
   logic [31:0] batch_step;
 
   assign acting = !core_in_reset;
+  assign counting = !core_reset_seen;
 
   always_ff @(posedge aclk) begin
+    core_reset_seen <= core_in_reset;
     pop_ack_toggle <= pop_toggle;
     sat_seen       <= sat_toggle;
     framing_seen   <= framing_toggle;
@@ -103,8 +109,8 @@ module fme_control
   assign pop_request = acting && pop_toggle != pop_ack_toggle;
   assign sat_event = acting && sat_toggle != sat_seen;
   assign framing_event = acting && framing_toggle != framing_seen;
-  assign illegal_event = acting && illegal_toggle != illegal_seen;
-  assign done_step = acting ? done_count - done_seen : 4'd0;
+  assign illegal_event = counting && illegal_toggle != illegal_seen;
+  assign done_step = counting ? done_count - done_seen : 4'd0;
   assign batch_step = acting ? batch_count - batch_seen : 32'd0;
 
   // ==========================================================================

@@ -656,26 +656,40 @@ module fme_sequencer
   always_ff @(posedge clk)
     core_in_reset <= !rst_n;
 
+  // The completion count and the undefined-OP toggle are reset three cycles
+  // after the rest of the core. A last beat taken just before out_valid falls
+  // reaches the count on the core reset's first edge, and the aclk side takes
+  // it in before the count is cleared.
+  logic [1:0] count_reset;
+
+  always_ff @(posedge clk)
+    count_reset <= {count_reset[0], core_in_reset};
+
   // Undefined OP, counted with its completion
   assign op_undefined = op > OP_L2P;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (count_reset[1])
       illegal_toggle <= 1'b0;
     else if (instant_done && op_undefined)
       illegal_toggle <= !illegal_toggle;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (count_reset[1])
       done_count <= '0;
+    else
+      done_count <= done_count + 4'(job_sent) + 4'(load_done) + 4'(instant_done);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       jobs_open <= '0;
       core_busy <= 1'b0;
       sat_toggle <= 1'b0;
       sat_pending <= 1'b0;
       sat_recent <= 1'b0;
     end else begin
-      done_count <= done_count + 4'(job_sent) + 4'(load_done) + 4'(instant_done);
       jobs_open <= jobs_open + 5'(job_open) - 5'(job_sent);
       core_busy <= state != SEQ_IDLE || pop_pending || jobs_open != 5'd0 || s3_valid;
       sat_recent <= (sat_event || sat_pending) && !sat_recent;
