@@ -333,6 +333,15 @@ word from each of them for a beat, so it sends a beat a cycle from the
 ``lout`` ring and one every two cycles from ``presult``. When the
 write-back and the stream meet on one SRAM, the write-back goes first.
 
+The stream captures read data at once into a buffer of three beats, which
+feeds the output register that drives ``out_data``, ``out_valid`` and
+``out_last``. A beat holds one of four places from its first read until
+it leaves the output register, and a read starts only on a free place, so
+no read depends on ``out_ready``. The read, the capture, the move to the
+output register and the departure take four cycles before the place
+serves the next read. With ``out_ready`` high the four places therefore
+keep both rates, also right after a stall of any length.
+
 5 Clocks, resets and modes
 ==========================
 
@@ -445,7 +454,7 @@ tile clock            8            clock root    for 48 cycles after each beat's
 operand feeder        24           feeder        three a feeder, while staging or selecting operands
 coefficient path      1            spine centre  while a step command is in S3 to edge 3
 input stream buffer   1            west flange   while a beat is offered or held
-output stream buffer  1            east flange   while output words wait
+output stream buffer  7            east flange   while a beat is stored or moved to the port
 local register        25 per tile  tile          on the last step of output ``j``
 ====================  ===========  ============  =============================================
 

@@ -33,27 +33,29 @@ module fme_output_stream (
 );
 
   localparam int BEATS = 20;
+  localparam int ENTRIES = 3;
 
   // ==========================================================================
   // Read sequence
   // ==========================================================================
 
   // A beat is counted from its first read until it leaves the output register.
-  // Two fit, one in the hold register and one at the port, so a read starts
-  // only with at most one beat counted and never depends on out_ready.
+  // Its place is free for a read four cycles after the one that took it, at
+  // the soonest, so four places (three buffer entries and the output register)
+  // keep a beat a cycle going, and a read never depends on out_ready.
   logic       active;
   logic       particle;
   logic       second;
   logic [7:0] address;
   logic [4:0] beat;
-  logic [1:0] occupancy;
+  logic [2:0] occupancy;
   logic       space;
   logic       first_read;
   logic       beat_read;
   logic       departure;
 
   assign send_taken = !active && send_valid;
-  assign space = occupancy <= 2'd1;
+  assign space = occupancy != 3'(ENTRIES + 1);
 
   assign read_lout = active && !particle && space && !lout_busy;
   assign read_presult = active && particle && (second || space) && !presult_busy;
@@ -72,7 +74,7 @@ module fme_output_stream (
       beat      <= '0;
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 2'(first_read) - 2'(departure);
+      occupancy <= occupancy + 3'(first_read) - 3'(departure);
 
       // lout words 2b and 2b+1 share a row, presult words are read one by one
       if (send_taken) begin
@@ -100,17 +102,23 @@ module fme_output_stream (
   // ==========================================================================
 
   // SRAM data is valid only in the cycle after the read, so it is held at once
-  logic         capture_lout;
-  logic         capture_first;
-  logic         capture_second;
-  logic         capture_last;
-  logic         hold_valid;
-  logic         hold_last;
-  logic [127:0] hold_low;
-  logic [127:0] hold_high;
-  logic         hold_low_clock;
-  logic         hold_high_clock;
-  logic         move;
+  logic       capture_lout;
+  logic       capture_first;
+  logic       capture_second;
+  logic       capture_last;
+  logic       capture_done;
+  logic [1:0] stored;
+  logic [1:0] stored_next;
+  logic       buffered;
+  logic       move;
+
+  // Entry pointers, one-hot
+  logic [ENTRIES-1:0] fill;
+  logic [ENTRIES-1:0] drain;
+
+  logic [ENTRIES-1:0][127:0] entry_low;
+  logic [ENTRIES-1:0][127:0] entry_high;
+  logic [ENTRIES-1:0]        entry_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,37 +134,64 @@ module fme_output_stream (
     end
   end
 
-  fme_clock_gate u_hold_low_gate (
-    .clk_in      (clk),
-    .enable      (capture_lout || capture_first || !rst_n),
-    .test_enable (scan_en),
-    .clk_out     (hold_low_clock)
-  );
+  assign capture_done = capture_lout || capture_second;
 
-  fme_clock_gate u_hold_high_gate (
-    .clk_in      (clk),
-    .enable      (capture_lout || capture_second || !rst_n),
-    .test_enable (scan_en),
-    .clk_out     (hold_high_clock)
-  );
+  // Buffer entries, each half behind its own gate
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic         low_clock;
+    logic         high_clock;
+    logic         filling;
+    logic [127:0] low;
+    logic [127:0] high;
+    logic         last;
 
-  always_ff @(posedge hold_low_clock)
-    hold_low <= capture_lout ? lout0_read_data : presult_read_data;
+    assign filling = fill[index];
 
-  always_ff @(posedge hold_high_clock)
-    hold_high <= capture_lout ? lout1_read_data : presult_read_data;
+    fme_clock_gate u_low_gate (
+      .clk_in      (clk),
+      .enable      ((filling && (capture_lout || capture_first)) || !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (low_clock)
+    );
+
+    fme_clock_gate u_high_gate (
+      .clk_in      (clk),
+      .enable      ((filling && capture_done) || !rst_n),
+      .test_enable (scan_en),
+      .clk_out     (high_clock)
+    );
+
+    always_ff @(posedge low_clock)
+      low <= capture_lout ? lout0_read_data : presult_read_data;
+
+    always_ff @(posedge high_clock) begin
+      high <= capture_lout ? lout1_read_data : presult_read_data;
+      last <= capture_last;
+    end
+
+    assign entry_low[index] = low;
+    assign entry_high[index] = high;
+    assign entry_last[index] = last;
+  end
+
+  // Entry pointers and count. buffered holds stored != 0 in a register of
+  // its own, so the output gate's enable, which takes out_ready late in the
+  // cycle, meets no decode of the count.
+  assign stored_next = stored + 2'(capture_done) - 2'(move);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
-      hold_last  <= 1'b0;
+      fill     <= ENTRIES'(1);
+      drain    <= ENTRIES'(1);
+      stored   <= '0;
+      buffered <= 1'b0;
     end else begin
-      if (capture_lout || capture_second) begin
-        hold_valid <= 1'b1;
-        hold_last  <= capture_last;
-      end else if (move) begin
-        hold_valid <= 1'b0;
-      end
+      if (capture_done)
+        fill <= {fill[ENTRIES-2:0], fill[ENTRIES-1]};
+      if (move)
+        drain <= {drain[ENTRIES-2:0], drain[ENTRIES-1]};
+      stored   <= stored_next;
+      buffered <= stored_next != 2'd0;
     end
   end
 
@@ -164,14 +199,27 @@ module fme_output_stream (
   // Output register
   // ==========================================================================
 
-  logic output_clock;
-  logic valid_register;
+  logic         output_clock;
+  logic         valid_register;
+  logic [255:0] drain_data;
+  logic         drain_last;
+
+  always_comb begin
+    drain_data = '0;
+    drain_last = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (drain[index]) begin
+        drain_data = drain_data | {entry_high[index], entry_low[index]};
+        drain_last = drain_last | entry_last[index];
+      end
+    end
+  end
 
   // The port falls with its own copy of the registered reset, a cycle
   // before the register
   assign out_valid = valid_register && port_rst_n;
 
-  assign move = hold_valid && (!out_valid || out_ready);
+  assign move = buffered && (!out_valid || out_ready);
 
   fme_clock_gate u_output_gate (
     .clk_in      (clk),
@@ -184,7 +232,7 @@ module fme_output_stream (
     if (!rst_n)
       out_data <= '0;
     else
-      out_data <= {hold_high, hold_low};
+      out_data <= drain_data;
   end
 
   always_ff @(posedge clk) begin
@@ -195,7 +243,7 @@ module fme_output_stream (
     end else begin
       if (move) begin
         valid_register <= 1'b1;
-        out_last  <= hold_last;
+        out_last  <= drain_last;
       end else if (out_ready) begin
         valid_register <= 1'b0;
       end
