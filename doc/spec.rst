@@ -333,6 +333,15 @@ word from each of them for a beat, so it sends a beat a cycle from the
 ``lout`` ring and one every two cycles from ``presult``. When the
 write-back and the stream meet on one SRAM, the write-back goes first.
 
+The stream captures read data at once into a buffer of three beats, which
+feeds the output register that drives ``out_data``, ``out_valid`` and
+``out_last``. A beat holds one of four places from its first read until
+it leaves the output register, and a read starts only on a free place, so
+no read depends on ``out_ready``. The read, the capture, the move to the
+output register and the departure take four cycles before the place
+serves the next read. With ``out_ready`` high the four places therefore
+keep both rates, also right after a stall of any length.
+
 5 Clocks, resets and modes
 ==========================
 
@@ -376,6 +385,19 @@ A receiver copies an incoming toggle or count without acting on it while
 either domain is in reset, so a reset of one domain raises no event in the
 other. Events of one kind never come closer than two ``clk`` cycles, and a
 count may advance by more than one between two ``aclk`` samples.
+
+The completion count and the undefined-opcode toggle are the exception at
+a core reset. The core clears them three ``clk`` cycles after its other
+registers, and their receiver stops acting one ``aclk`` edge later than
+the others, on a copy of the core-in-reset level. A completion that the
+core counts on the first edge of its reset (a last output beat taken in
+the cycle before ``out_valid`` falls, for example) is therefore still
+counted, and the late clear is never taken for an event.
+
+The busy level can fall before the ``aclk`` edge at which DONE, COMPLETED
+and ILLEGAL_OP take in the completion that ended it. STATUS therefore
+reads BUSY as 1 also while the completion count differs from its ``aclk``
+copy, so BUSY reads 0 only once those registers show every completion.
 
 5.2 Resets
 ----------
@@ -432,7 +454,7 @@ tile clock            8            clock root    for 48 cycles after each beat's
 operand feeder        24           feeder        three a feeder, while staging or selecting operands
 coefficient path      1            spine centre  while a step command is in S3 to edge 3
 input stream buffer   1            west flange   while a beat is offered or held
-output stream buffer  1            east flange   while output words wait
+output stream buffer  7            east flange   while a beat is stored or moved to the port
 local register        25 per tile  tile          on the last step of output ``j``
 ====================  ===========  ============  =============================================
 
