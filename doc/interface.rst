@@ -294,7 +294,8 @@ is set, and if it rises one or two cycles after, it stays clear. Firmware writes
 power-up, which leaves it clear in either case.
 
 BUSY is 1 while the queue holds a descriptor, the sequencer runs
-one, or output words wait for the output stream. SATURATED is set by any
+one, or output words wait for the output stream. It reads 0 only once
+DONE, COMPLETED and ILLEGAL_OP show every completion. SATURATED is set by any
 saturated result. A descriptor that a reset of ``clk`` drops may or may not
 have set it. DONE is set when a descriptor completes (section 5.2), and
 FRAMING when an input transfer's ``in_last`` disagrees with the length the
