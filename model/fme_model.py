@@ -84,10 +84,6 @@ def difference(first, second):
     return beta
 
 
-def parity(beta):
-    return tuple(element & 1 for element in beta)
-
-
 # ----------------------------------------------------------------------------
 # Write-back rounding
 # ----------------------------------------------------------------------------
@@ -144,6 +140,33 @@ def monomial(beta, table):
     py = table[1][beta[1]]
     pz = table[2][beta[2]]
     return multiply(multiply(px, py), pz)
+
+
+# Weight of the z^4 group by the x and y orders of t - delta
+Z4_WEIGHT = {(4, 0): 1, (2, 2): 2, (0, 4): 1}
+
+
+def _power(table, axis, order):
+    if order < 0:
+        return 0
+    return table[axis][order]
+
+
+def traceless(target, delta, table):
+    """g(target, delta) from the powers of a vector, with its parity."""
+    a, b, c = (t - d for t, d in zip(target, delta))
+
+    # x and y factors grouped by the power of z
+    first = multiply(_power(table, 0, a), _power(table, 1, b))
+    second = (multiply(_power(table, 0, a - 2), _power(table, 1, b))
+              + multiply(_power(table, 0, a), _power(table, 1, b - 2)))
+    weight = Z4_WEIGHT.get((a, b), 0)
+
+    total = first * _power(table, 2, c) - second * _power(table, 2, c + 2)
+    if weight:
+        total += weight * ONE * _power(table, 2, c + 4)
+    value = (total + (1 << 15)) >> 16
+    return value, (a & 1, b & 1, c & 1)
 
 
 # ----------------------------------------------------------------------------
@@ -304,36 +327,27 @@ def shift_coefficients(vector, downward):
     for output in range(COMPONENTS):
         for element in range(COMPONENTS):
             if downward:
-                beta = difference(ALPHA[element], ALPHA[output])
+                pair = (ALPHA[element], ALPHA[output])
             else:
-                beta = difference(ALPHA[output], ALPHA[element])
-            if beta is None:
-                continue
-            coefficients[output][element] = monomial(beta, table)
-            parities[output][element] = parity(beta)
+                pair = (ALPHA[output], ALPHA[element])
+            coefficients[output][element], parities[output][element] = traceless(*pair, table)
     return coefficients, parities
 
 
 def p2m_coefficients(positions):
-    """C[j][i] = m(alpha(j)) of the position of particle i."""
+    """C[j][i] = g(alpha(j), 0) of the position of particle i."""
     tables = [vector_powers(position) for position in positions]
-    return [[monomial(ALPHA[output], tables[element]) for element in range(COMPONENTS)]
+    return [[traceless(ALPHA[output], (0, 0, 0), tables[element])[0] for element in range(COMPONENTS)]
             for output in range(COMPONENTS)]
 
 
 def l2p_coefficients(positions, pass_number):
-    """C[j][i] = m(alpha(i) - e_pass) of the position of particle j."""
+    """C[j][i] = g(alpha(i), e) of the position of particle j, e = 0 or the unit vector of the pass."""
+    delta = (0, 0, 0) if pass_number == 0 else UNIT[pass_number - 1]
     coefficients = []
     for output in range(COMPONENTS):
         table = vector_powers(positions[output])
-        row = []
-        for element in range(COMPONENTS):
-            if pass_number == 0:
-                beta = ALPHA[element]
-            else:
-                beta = difference(ALPHA[element], UNIT[pass_number - 1])
-            row.append(0 if beta is None else monomial(beta, table))
-        coefficients.append(row)
+        coefficients.append([traceless(ALPHA[element], delta, table)[0] for element in range(COMPONENTS)])
     return coefficients
 
 

@@ -2,6 +2,9 @@
 # test_model.py : known values and cross-checks of the reference model
 # ============================================================================
 
+import functools
+import itertools
+import math
 import os
 import random
 import sys
@@ -413,10 +416,150 @@ class RegisterMap(unittest.TestCase):
 # Generated operators
 # ----------------------------------------------------------------------------
 
+@functools.lru_cache(maxsize=None)
+def raw_terms(target):
+    """Raw indices of order 4 or less that reduce onto a stored index, with their weights."""
+    terms = []
+    for order in range(5):
+        for gz in range(order + 1):
+            for gx in range(order - gz + 1):
+                gamma = (gx, order - gz - gx, gz)
+                k, c = divmod(gamma[2], 2)
+                for i in range(k + 1):
+                    if (gamma[0] + 2 * i, gamma[1] + 2 * (k - i), c) == target:
+                        terms.append((gamma, (-1) ** k * math.comb(k, i)))
+    return tuple(terms)
+
+
+def traceless_real(target, delta, vector):
+    """g(target, delta) in real arithmetic, straight from the reduction of raw indices."""
+    total = 0.0
+    for gamma, weight in raw_terms(target):
+        beta = [g - d for g, d in zip(gamma, delta)]
+        if min(beta) < 0:
+            continue
+        total += weight * math.prod(x ** b / math.factorial(b) for x, b in zip(vector, beta))
+    return total
+
+
+def has_terms(target, delta):
+    return any(min(g - d for g, d in zip(gamma, delta)) >= 0 for gamma, _ in raw_terms(target))
+
+
+def position(value):
+    return value / (1 << 23)
+
+
+# Every mix of these on the three axes, and random vectors
+EXTREMES = (MINUS_ONE, NEAR_ONE, 0, -1, 1 << 22, -(1 << 22))
+
+
+def sample_vectors(count, seed=3):
+    generator = random.Random(seed)
+    vectors = list(itertools.product(EXTREMES, repeat=3))
+    vectors += [tuple(model.to_signed(generator.getrandbits(24), 24) for _ in range(3)) for _ in range(count)]
+    return vectors
+
+
+class TracelessGenerator(unittest.TestCase):
+
+    def test_raw_terms(self):
+        self.assertEqual(raw_terms((2, 0, 0)), (((2, 0, 0), 1), ((0, 0, 2), -1)))
+        self.assertEqual(sorted(raw_terms((2, 2, 0))),
+                         [((0, 0, 4), 2), ((0, 2, 2), -1), ((2, 0, 2), -1), ((2, 2, 0), 1)])
+        self.assertEqual(raw_terms((1, 0, 1)), (((1, 0, 1), 1),))
+        terms = [gamma for alpha in model.ALPHA for gamma, _ in raw_terms(alpha)]
+        self.assertEqual((len(set(terms)), len(terms)), (35, 46))
+
+    def test_known_values(self):
+        corner = model.vector_powers((MINUS_ONE, MINUS_ONE, MINUS_ONE))
+        self.assertEqual(model.traceless((4, 0, 0), (0, 0, 0), corner), (-10922, (0, 0, 0)))
+        self.assertEqual(model.traceless((2, 2, 0), (0, 0, 0), corner), (-10922, (0, 0, 0)))
+        self.assertEqual(model.traceless((0, 0, 0), (0, 0, 0), corner), (65536, (0, 0, 0)))
+        half = model.vector_powers((0, 0, 1 << 22))
+        self.assertEqual(model.traceless((2, 0, 0), (0, 0, 0), half), (-8192, (0, 0, 0)))
+        self.assertEqual(model.traceless((2, 0, 0), (0, 0, 1), half), (-32768, (0, 0, 1)))
+        self.assertEqual(model.traceless((4, 0, 0), (0, 0, 1), half), (1365, (0, 0, 1)))
+        self.assertEqual(model.traceless((2, 0, 0), (2, 0, 0), half), (65536, (0, 0, 0)))
+
+    def test_single_group_is_monomial(self):
+        """Where group k = 0 alone has a term, g is the plain monomial."""
+        for vector in sample_vectors(20):
+            table = model.vector_powers(vector)
+            for target in model.ALPHA:
+                for delta in model.ALPHA:
+                    a, b, c = (t - d for t, d in zip(target, delta))
+                    if a > 1 or b > 1:
+                        continue
+                    expected = model.monomial((a, b, c), table) if min(a, b, c) >= 0 else 0
+                    self.assertEqual(model.traceless(target, delta, table)[0], expected)
+
+    def test_zero_exactly_without_terms(self):
+        generic = model.vector_powers((2500000, -3700000, 5100000))
+        vectors = [model.vector_powers(vector) for vector in sample_vectors(20)]
+        for target in model.ALPHA:
+            for delta in model.ALPHA:
+                if has_terms(target, delta):
+                    self.assertNotEqual(model.traceless(target, delta, generic)[0], 0, (target, delta))
+                else:
+                    for table in vectors:
+                        self.assertEqual(model.traceless(target, delta, table)[0], 0)
+
+    def test_against_real_arithmetic(self):
+        """Within 3 LSB of the real sum at the rounded elements: each product rounds by half an LSB."""
+        for vector in sample_vectors(100):
+            table = model.vector_powers(vector)
+            elements = [model.to_q216(value) / model.ONE for value in vector]
+            for target in model.ALPHA:
+                for delta in model.ALPHA:
+                    value = model.traceless(target, delta, table)[0]
+                    self.assertLessEqual(abs(value - model.ONE * traceless_real(target, delta, elements)), 3,
+                                         (target, delta, vector))
+
+    def test_parity(self):
+        """A reflected axis multiplies g by (-1) to the power of its parity bit, within 3 LSB.
+
+        The rounding of the elements and of each product is not symmetric about zero.
+        """
+        generator = random.Random(8)
+        for _ in range(20):
+            vector = tuple(model.to_signed(generator.getrandbits(24), 24) for _ in range(3))
+            table = model.vector_powers(vector)
+            for reflection in range(1, 8):
+                axes = model.bits3(reflection)
+                mirrored = model.vector_powers(tuple(-v if flip else v for v, flip in zip(vector, axes)))
+                for target in model.ALPHA:
+                    for delta in model.ALPHA:
+                        value, parity = model.traceless(target, delta, table)
+                        self.assertEqual(parity, tuple((t - d) % 2 for t, d in zip(target, delta)))
+                        sign = -1 if model.flip_applies(parity, reflection, 0) else 1
+                        self.assertLessEqual(abs(model.traceless(target, delta, mirrored)[0] - sign * value), 3)
+
+    def test_range(self):
+        """Every coefficient of every operator and pass fits 18 bits for vectors at the limits."""
+        vectors = sample_vectors(209)
+        matrices = []
+        for vector in vectors:
+            matrices += [model.shift_coefficients(vector, False)[0], model.shift_coefficients(vector, True)[0]]
+        for first in range(0, len(vectors), 25):
+            positions = vectors[first:first + 25]
+            matrices.append(model.p2m_coefficients(positions))
+            matrices += [model.l2p_coefficients(positions, number) for number in range(4)]
+
+        low = high = 0
+        for matrix in matrices:
+            for row in matrix:
+                low = min(low, min(row))
+                high = max(high, max(row))
+        self.assertGreaterEqual(low, -(1 << 17))
+        self.assertLessEqual(high, (1 << 17) - 1)
+        self.assertEqual((low, high), (-65536, 65536))
+
+
 class GeneratedOperators(unittest.TestCase):
 
     def test_single_term(self):
-        """L2L of a unit local with one nonzero component gives the shifted monomials."""
+        """L2L of a local whose one component has a single raw term gives shifted monomials."""
         image = model.MemoryImage()
         image.brick[0] = [0] * 25
         image.brick[0][model.COMPONENT[(1, 0, 1)]] = 1
@@ -443,6 +586,11 @@ class GeneratedOperators(unittest.TestCase):
         self.assertEqual(potential.sums[2][0], 65536 + 32768 + 8192 + 1365 + 171)
         self.assertEqual(gradient.sums[2][0], 65536 + 32768 + 8192 + 1365)
 
+        # z gradient at (0.5, 0, 0): 1, x, x^2/2 and x^3/6 from (0,0,1), (1,0,1), (2,0,1) and
+        # (3,0,1), while every other term has a factor of y or z
+        across = model.execute(model.descriptor(model.OP_L2P, target=3), image, [0] * 16, 5)
+        self.assertEqual(across.sums[2][0], 65536 + 32768 + 8192 + 1365)
+
     def test_m2m_octant_sign(self):
         image = model.MemoryImage()
         image.brick[8 * 3 + 5] = [0, 1] + [0] * 23
@@ -452,6 +600,78 @@ class GeneratedOperators(unittest.TestCase):
         self.assertEqual(result.sums[3][model.COMPONENT[(2, 0, 0)]], -model.monomial((1, 0, 0), table))
         self.assertEqual(result.sums[3][model.COMPONENT[(1, 1, 0)]], model.monomial((0, 1, 0), table))
         self.assertEqual(result.sums[3][0], 0)
+
+        # (3,0,0) takes (x^2 - z^2) / 2 of the shift, which is even in x and z
+        self.assertEqual(result.sums[3][model.COMPONENT[(3, 0, 0)]], 8192 - 512)
+
+    def test_p2m_quadrupole(self):
+        """Two cells with equal charge and dipole differ in (x^2 - z^2) / 2 and (y^2 - z^2) / 2."""
+        image = model.MemoryImage()
+        image.pdata[0] = (0, 0, 256000, 2000)
+        image.pdata[25] = (0, 0, 384000, 1000)
+        image.pdata[26] = (0, 0, 128000, 1000)
+        result = model.execute(model.descriptor(model.OP_P2M, level=0), image, [0] * 16, 5)
+        first, second = result.results[0], result.results[1]
+
+        self.assertEqual((first[4], first[6]), (-62000, -62000))
+        self.assertEqual((second[4], second[6]), (-77000, -77000))
+        self.assertEqual((first[3], second[3]), (4000000, 4000000))
+        self.assertEqual(first[:4], second[:4])
+
+        # Near -61,000 and -76,300 in real arithmetic, within one coefficient LSB per unit charge
+        for cell, particles in ((first, [image.pdata[0]]), (second, image.pdata[25:27])):
+            expected = sum(q * (position(x) ** 2 - position(z) ** 2) / 2 for x, _, z, q in particles) * model.ONE
+            self.assertLessEqual(abs(cell[4] - expected), sum(q for *_, q in particles))
+            expected = sum(q * (position(y) ** 2 - position(z) ** 2) / 2 for _, y, z, q in particles) * model.ONE
+            self.assertLessEqual(abs(cell[6] - expected), sum(q for *_, q in particles))
+
+    def test_l2p_trace_term(self):
+        """Potential and z gradient of 65536 (x^2 - z^2) / 2 at z = 0.5."""
+        image = model.MemoryImage()
+        image.brick[0] = [0] * 25
+        image.brick[0][model.COMPONENT[(2, 0, 0)]] = 65536
+        image.pdata[0] = (0, 0, 4194304, 0)
+        scales = [0, 0, 16] + [0] * 13
+        results = [model.execute(model.descriptor(model.OP_L2P, level=2, target=number), image, scales, 5).results[0][0]
+                   for number in range(4)]
+        self.assertEqual(results, [-8192, 0, 0, -32768])
+
+        z = position(4194304)
+        self.assertEqual(results[0], 65536 * (0 - z ** 2) / 2)
+        self.assertEqual(results[3], 65536 * -z)
+
+    def test_l2l_trace_term(self):
+        """The local 65536 (x^2 - z^2) / 2 shifted to children at z = +-0.25."""
+        image = model.MemoryImage()
+        image.brick[0] = [0] * 25
+        image.brick[0][model.COMPONENT[(2, 0, 0)]] = 65536
+        scales = [0, 0, 16] + [0] * 13
+        result = model.execute(model.descriptor(model.OP_L2L, level=2, vector=(0, 0, 2097152)), image, scales, 5)
+        for tile in range(8):
+            z = position(2097152) * (-1 if tile & 4 else 1)
+            local = result.results[tile]
+            self.assertEqual(local[0], -2048)
+            self.assertEqual(local[3], 16384 if tile & 4 else -16384)
+            self.assertEqual(local[4], 65536)
+            self.assertEqual(local[0], 65536 * -z ** 2 / 2)
+            self.assertEqual(local[3], 65536 * -z)
+            self.assertEqual([k for k in range(25) if local[k]], [0, 3, 4])
+
+    def test_m2m_trace_term(self):
+        """A charge q at a child's centre, shifted by h along z, gives -q h^2 / 2 in component 4."""
+        charge = 100
+        image = model.MemoryImage()
+        image.brick[0] = [charge] + [0] * 24
+        image.brick[8 + 4] = [charge] + [0] * 24
+        result = model.execute(model.descriptor(model.OP_M2M, level=0, vector=(0, 0, 2097152)), image, [0] * 16, 5)
+        h = position(2097152)
+        for tile, sign in ((0, 1), (1, -1)):
+            parent = result.results[tile]
+            self.assertEqual(parent[4], -204800)
+            self.assertEqual(parent[4], model.ONE * -charge * h ** 2 / 2)
+            self.assertEqual(parent[6], parent[4])
+            self.assertEqual(parent[3], sign * model.ONE * charge * h)
+            self.assertEqual(parent[0], model.ONE * charge)
 
 
 # ----------------------------------------------------------------------------

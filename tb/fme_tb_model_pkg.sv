@@ -217,6 +217,50 @@ package fme_tb_model_pkg;
     return mul_q216(mul_q216(px, py), pz);
   endfunction
 
+  function automatic longint power_or_zero(input int n, input longint u);
+    if (n < 0)
+      return 0;
+    return power_q216(n, u);
+  endfunction
+
+  // g(t, delta)(v) for a vector of three Q1.23 values, grouped by the power of z and rounded once
+  function automatic longint traceless(input int tx, input int ty, input int tz,
+                                       input int ex, input int ey, input int ez,
+                                       input int vx, input int vy, input int vz);
+    int a;
+    int b;
+    int c;
+    longint ux;
+    longint uy;
+    longint uz;
+    longint first;
+    longint second;
+    longint weight;
+    longint total;
+    a = tx - ex;
+    b = ty - ey;
+    c = tz - ez;
+    ux = to_q216(vx);
+    uy = to_q216(vy);
+    uz = to_q216(vz);
+
+    first = mul_q216(power_or_zero(a, ux), power_or_zero(b, uy));
+    second = mul_q216(power_or_zero(a - 2, ux), power_or_zero(b, uy))
+           + mul_q216(power_or_zero(a, ux), power_or_zero(b - 2, uy));
+    if (a == 2 && b == 2)
+      weight = 2;
+    else if ((a == 4 && b == 0) || (a == 0 && b == 4))
+      weight = 1;
+    else
+      weight = 0;
+
+    total = first * power_or_zero(c, uz) - second * power_or_zero(c + 2, uz);
+    // c + 4 reaches 5 only where the weight is zero
+    if (weight != 0)
+      total = total + weight * 65536 * power_or_zero(c + 4, uz);
+    return (total + 32768) >>> 16;
+  endfunction
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
@@ -428,30 +472,18 @@ package fme_tb_model_pkg;
     finish_results(acc, shift);
   endfunction
 
-  // Shift coefficients m(alpha(j) - alpha(i)) (M2M) or m(alpha(i) - alpha(j)) (L2L) of d
+  // Shift coefficients g(alpha(j), alpha(i)) (M2M) or g(alpha(i), alpha(j)) (L2L) of d
   function automatic void shift_matrix(input bit upward, input int dx, input int dy, input int dz,
                                        output longint coef [25][25], output bit [2:0] parity [25][25]);
-    int bx;
-    int by;
-    int bz;
     for (int j = 0; j < component_count; j++)
       for (int i = 0; i < component_count; i++) begin
-        if (upward) begin
-          bx = ALPHA_X[j] - ALPHA_X[i];
-          by = ALPHA_Y[j] - ALPHA_Y[i];
-          bz = ALPHA_Z[j] - ALPHA_Z[i];
-        end else begin
-          bx = ALPHA_X[i] - ALPHA_X[j];
-          by = ALPHA_Y[i] - ALPHA_Y[j];
-          bz = ALPHA_Z[i] - ALPHA_Z[j];
-        end
-        if (bx < 0 || by < 0 || bz < 0) begin
-          coef[j][i] = 0;
-          parity[j][i] = 3'b000;
-        end else begin
-          coef[j][i] = monomial(bx, by, bz, dx, dy, dz);
-          parity[j][i] = {1'(bz % 2), 1'(by % 2), 1'(bx % 2)};
-        end
+        if (upward)
+          coef[j][i] = traceless(ALPHA_X[j], ALPHA_Y[j], ALPHA_Z[j], ALPHA_X[i], ALPHA_Y[i], ALPHA_Z[i], dx, dy, dz);
+        else
+          coef[j][i] = traceless(ALPHA_X[i], ALPHA_Y[i], ALPHA_Z[i], ALPHA_X[j], ALPHA_Y[j], ALPHA_Z[j], dx, dy, dz);
+        parity[j][i] = {1'((ALPHA_Z[j] + ALPHA_Z[i]) % 2),
+                        1'((ALPHA_Y[j] + ALPHA_Y[i]) % 2),
+                        1'((ALPHA_X[j] + ALPHA_X[i]) % 2)};
       end
   endfunction
 
@@ -520,8 +552,8 @@ package fme_tb_model_pkg;
         if (!pdata_known[address])
           result_known[t] = 1'b0;
         for (int j = 0; j < component_count; j++)
-          acc[t][j] = acc[t][j] + monomial(ALPHA_X[j], ALPHA_Y[j], ALPHA_Z[j], pdata_mem[address][0],
-                                           pdata_mem[address][1], pdata_mem[address][2])
+          acc[t][j] = acc[t][j] + traceless(ALPHA_X[j], ALPHA_Y[j], ALPHA_Z[j], 0, 0, 0, pdata_mem[address][0],
+                                            pdata_mem[address][1], pdata_mem[address][2])
                                   * longint'(pdata_mem[address][3]);
       end
     end
@@ -532,9 +564,12 @@ package fme_tb_model_pkg;
   function automatic void compute_l2p(input int pass, input int shift);
     longint acc [8][25];
     int address;
-    int bx;
-    int by;
-    int bz;
+    int ex;
+    int ey;
+    int ez;
+    ex = pass == 1 ? 1 : 0;
+    ey = pass == 2 ? 1 : 0;
+    ez = pass == 3 ? 1 : 0;
     for (int t = 0; t < tile_count; t++) begin
       result_known[t] = brick_known[t];
       for (int j = 0; j < component_count; j++) begin
@@ -542,14 +577,10 @@ package fme_tb_model_pkg;
         if (!pdata_known[address])
           result_known[t] = 1'b0;
         acc[t][j] = 0;
-        for (int i = 0; i < component_count; i++) begin
-          bx = ALPHA_X[i] - (pass == 1 ? 1 : 0);
-          by = ALPHA_Y[i] - (pass == 2 ? 1 : 0);
-          bz = ALPHA_Z[i] - (pass == 3 ? 1 : 0);
-          if (bx >= 0 && by >= 0 && bz >= 0)
-            acc[t][j] = acc[t][j] + monomial(bx, by, bz, pdata_mem[address][0], pdata_mem[address][1],
-                                             pdata_mem[address][2]) * longint'(brick_mem[t][i]);
-        end
+        for (int i = 0; i < component_count; i++)
+          acc[t][j] = acc[t][j] + traceless(ALPHA_X[i], ALPHA_Y[i], ALPHA_Z[i], ex, ey, ez, pdata_mem[address][0],
+                                            pdata_mem[address][1], pdata_mem[address][2])
+                                  * longint'(brick_mem[t][i]);
       end
     end
     finish_results(acc, shift);
