@@ -675,6 +675,148 @@ class GeneratedOperators(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Expansion chain against direct summation
+# ----------------------------------------------------------------------------
+
+def factorial(index):
+    return math.prod(math.factorial(element) for element in index)
+
+
+def derivative_tensor(point):
+    """(-1)^|alpha(j)| D^(alpha(j) + alpha(i)) (1/r) at a source offset, as M2L of this model's moments needs.
+
+    The classes of the committed cases are divided by (alpha(j) + alpha(i))! and serve as stimulus only.
+    """
+    rows = []
+    for alpha_j in model.ALPHA:
+        row = []
+        for alpha_i in model.ALPHA:
+            gamma = tuple(a + b for a, b in zip(alpha_j, alpha_i))
+            row.append((-1) ** sum(alpha_j) * factorial(gamma) * make_case.taylor_coefficient(gamma, point))
+        rows.append(row)
+    return rows
+
+
+def derivative_exponent(class_vector):
+    largest = max(abs(value) for row in derivative_tensor(class_vector) for value in row)
+    return math.floor(math.log2(((1 << 17) - 1) / largest))
+
+
+def derivative_class_words(class_vector, layout):
+    scale = 2.0 ** derivative_exponent(class_vector)
+    coefficients = [[round(value * scale) for value in row] for row in derivative_tensor(class_vector)]
+    parities = [[tuple((a + b) & 1 for a, b in zip(alpha_j, alpha_i)) for alpha_i in model.ALPHA]
+                for alpha_j in model.ALPHA]
+    return model.encode_class(coefficients, parities, layout)
+
+
+def legendre_tail(reach, distance):
+    """Bounds of 1/r and its gradient past order 4 of the series in y - x, |y - x| <= reach."""
+    potential = sum(reach ** n / distance ** (n + 1) for n in range(5, 200))
+    gradient = sum(math.sqrt(n * (n + 1)) * reach ** (n - 1) / distance ** (n + 1) for n in range(5, 200))
+    return potential, gradient
+
+
+class ExpansionChain(unittest.TestCase):
+    """P2M, M2L and L2P of one source cell against direct summation of its charges.
+
+    The source cell sits at offset (3, -2, 1) from the target cell, in cell sides,
+    and every position is within 0.3 of its cell's centre on each axis. The scales
+    keep the results in charge units times 2^7: P2M shifts by 9, M2L by the class
+    exponent and L2P by 16.
+
+    The chain keeps every term of 1/|o + x - y| up to order 4 in y - x. What it
+    leaves out is part of the Legendre series past order 4, whose terms of order n
+    are at most |q| rho^n / R^(n + 1), and their gradients sqrt(n (n + 1)) times
+    rho^(n - 1) / R^(n + 1), with rho = |x| + |y| and R = |o|. Those sums, plus
+    0.25 charge units for the rounding of the chain, are the tolerances. Moments
+    that drop the z^2 terms are wrong from order 2 on, so their error grows as
+    rho^2 / R^3 and exceeds them.
+    """
+
+    OFFSET = (3, -2, 1)
+    CHARGES = (12000, -7000, 9000, 5000)
+    P2M_SHIFT = 9
+    L2P_SHIFT = 16
+    UNIT = 2.0 ** (32 - P2M_SHIFT - L2P_SHIFT)
+
+    # Rounding of the fixed-point chain, in charge units: 32 output LSBs
+    ARITHMETIC = 0.25
+
+    @classmethod
+    def setUpClass(cls):
+        generator = random.Random(2)
+        span = int(0.3 * (1 << 23))
+        cls.sources = [tuple(generator.randint(-span, span) for _ in range(3)) + (charge,) for charge in cls.CHARGES]
+        cls.targets = [tuple(generator.randint(-span, span) for _ in range(3)) for _ in range(5)]
+        cls.direct = [cls.direct_sum(target) for target in cls.targets]
+
+    @classmethod
+    def direct_sum(cls, target):
+        """Potential and gradient at a target from the source charges, in real arithmetic."""
+        potential = 0.0
+        gradient = [0.0, 0.0, 0.0]
+        for *source, charge in cls.sources:
+            separation = [position(y) - position(x) - o for y, x, o in zip(target, source, cls.OFFSET)]
+            distance = math.sqrt(sum(element ** 2 for element in separation))
+            potential += charge / distance
+            for axis in range(3):
+                gradient[axis] -= charge * separation[axis] / distance ** 3
+        return [potential] + gradient
+
+    def chain(self):
+        """Potential and gradient at each target through the bit-exact operators."""
+        layout = model.Layout(5)
+        class_vector = tuple(abs(element) for element in self.OFFSET)
+        scales = [0] * 16
+        scales[1] = self.P2M_SHIFT
+        scales[2] = derivative_exponent(class_vector)
+        scales[3] = self.L2P_SHIFT
+
+        image = model.MemoryImage()
+        image.pdata[:len(self.sources)] = self.sources
+        multipole = model.execute(model.descriptor(model.OP_P2M, level=1), image, scales, 5).results[0]
+
+        image.brick[model.brick_address([2 + element for element in self.OFFSET])] = multipole
+        image.classes = [derivative_class_words(vector, layout) if vector == class_vector
+                         else [0] * layout.class_words for vector in model.M2L_CLASSES]
+        local = model.execute(model.descriptor(model.OP_M2L, level=2), image, scales, 5).results[0]
+
+        image.brick[0] = local
+        image.pdata = [target + (0,) for target in self.targets] + [(0, 0, 0, 0)] * (256 - len(self.targets))
+        passes = [model.execute(model.descriptor(model.OP_L2P, level=3, target=number), image, scales, 5).results[0]
+                  for number in range(4)]
+        return [[passes[number][j] / self.UNIT for number in range(4)] for j in range(len(self.targets))]
+
+    def test_against_direct_sum(self):
+        distance = math.sqrt(sum(element ** 2 for element in self.OFFSET))
+        results = self.chain()
+        for target, values, direct in zip(self.targets, results, self.direct):
+            bounds = [self.ARITHMETIC, self.ARITHMETIC]
+            for *source, charge in self.sources:
+                reach = math.dist([position(v) for v in target], (0, 0, 0)) + \
+                    math.dist([position(v) for v in source], (0, 0, 0))
+                for number, tail in enumerate(legendre_tail(reach, distance)):
+                    bounds[number] += abs(charge) * tail
+            for number in range(4):
+                self.assertLessEqual(abs(values[number] - direct[number]), bounds[min(number, 1)],
+                                     "target %s pass %d" % (target, number))
+
+    def test_against_real_chain(self):
+        """The same truncated chain in real arithmetic agrees within the rounding alone."""
+        multipole = [sum(q * traceless_real(alpha, (0, 0, 0), [position(v) for v in x]) for *x, q in self.sources)
+                     for alpha in model.ALPHA]
+        tensor = derivative_tensor(self.OFFSET)
+        local = [sum(tensor[j][i] * multipole[i] for i in range(25)) for j in range(25)]
+        results = self.chain()
+        for target, values in zip(self.targets, results):
+            for number, delta in enumerate(((0, 0, 0),) + model.UNIT):
+                expected = sum(local[i] * traceless_real(alpha, delta, [position(v) for v in target])
+                               for i, alpha in enumerate(model.ALPHA))
+                self.assertLessEqual(abs(values[number] - expected), self.ARITHMETIC)
+
+
+# ----------------------------------------------------------------------------
 # Committed cases
 # ----------------------------------------------------------------------------
 
