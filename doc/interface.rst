@@ -101,8 +101,11 @@ for example ``(x^2 - z^2) / 2`` for ``(2,0,0)``. For L2P, ``e`` is 0 in
 pass 0 (potential), and the unit vector along x, y and z in passes 1, 2 and
 3, which gives the gradient of the same polynomials. M2M and L2L shift a
 traceless multipole and local exactly, up to the truncation at order 4.
-Section 2.4 gives the arithmetic. The store's M2L coefficients are the
-derivative tensors of ``1/r``.
+Section 2.4 gives the arithmetic. Firmware fills the operator store. For
+these multipoles and locals, the M2L coefficient of output ``j`` and input
+``i`` is ``(-1)^|alpha(j)|`` times the derivative ``D^(alpha(j) + alpha(i))``
+of ``1/r`` at the offset from the target to the source, with a scale that
+firmware chooses for each class.
 
 2.1 Sign flips
 --------------
