@@ -67,13 +67,13 @@
       "+test=operators",
       "+test=rounding",
       "+test=backpressure",
-      "+test=levels",
-      "+test=phases +aclk_phase=0",
-      "+test=phases +aclk_phase=1",
+      "+test=phases",
       "+test=core_reset",
       "+test=axil_reset",
       "+test=registers",
-      "+test=illegal"
+      "+test=illegal",
+      "+test=traceless",
+      "+test=completion"
     ]
   },
   "spec": "doc/spec.rst",

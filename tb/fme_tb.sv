@@ -223,6 +223,14 @@ module fme_tb;
   logic [255:0] out_stalled_data = '0;
   bit     out_stalled_last = 1'b0;
 
+  // Last complete transfer and the cycle at which each of its beats was taken
+  logic [255:0] last_transfer  [20];
+  longint       out_beat_cycle [20];
+
+  // Failures that a sequence counts before it fails
+  int     misses_seen      = 0;
+  string  first_failure;
+
   // Expected counters and flags
   int     exp_completed = 0;
   longint exp_batches   = 0;
@@ -388,10 +396,12 @@ module fme_tb;
       if (s_out_last != (out_beat == 19))
         fail($sformatf("out_last %b on beat %0d of a transfer (interface 5.2)", s_out_last, out_beat));
       out_beats[out_beat] = s_out_data;
+      out_beat_cycle[out_beat] = cycle;
       out_beat = out_beat + 1;
       if (out_beat == 20) begin
         out_beat = 0;
         out_transfers = out_transfers + 1;
+        last_transfer = out_beats;
         check_output_transfer();
       end
     end
@@ -404,6 +414,148 @@ module fme_tb;
       default:      out_ready <= 1'b1;
     endcase
   end
+
+  // A held stream let go a number of cycles after its first beat is offered (output) or after the count
+  // is set (input), so that a completion can be moved by single clk cycles
+  int release_output_after = -1;
+  int release_input_after  = -1;
+
+  always @(negedge clk) begin : stream_release
+    if (release_output_after >= 0 && out_valid === 1'b1) begin
+      if (release_output_after == 0)
+        out_mode = OUT_ALWAYS;
+      release_output_after = release_output_after - 1;
+    end
+    if (release_input_after >= 0) begin
+      if (release_input_after == 0)
+        in_pause = 1'b0;
+      release_input_after = release_input_after - 1;
+    end
+  end
+
+  // ==========================================================================
+  // Physical operator store
+  // ==========================================================================
+  // Class coefficients that turn a traceless multipole into the local of a target, so that P2M, M2L and
+  // L2P together give the potential of the charges. With the multipole and the local of the generator's
+  // polynomials, the local is L(j) = sum over i of (-1)^|alpha(j)| D^(alpha(j) + alpha(i)) (1/r) M(i), taken
+  // at the source centre minus the target centre. Positions are in half cells, since Q1.23 spans one
+  // cell, so a class vector of c cells lies at 2c. Every class is scaled by one power of two, the
+  // largest that keeps every coefficient of every class inside 18 bits.
+
+  localparam int CLASSES_PHYSICAL = 2;
+
+  int  taylor_order      = 8;
+  real taylor [729];
+  real physical_coef [CLASSES][25][25];
+  int  physical_exponent = 0;
+
+  function automatic int taylor_index(input int gx, input int gy, input int gz);
+    return gx + 9 * gy + 81 * gz;
+  endfunction
+
+  function automatic real factorial(input int n);
+    real f;
+    f = 1.0;
+    for (int k = 2; k <= n; k++)
+      f = f * k;
+    return f;
+  endfunction
+
+  function automatic real magnitude(input real x);
+    return x < 0.0 ? -x : x;
+  endfunction
+
+  function automatic real power(input real x, input int n);
+    real p;
+    p = 1.0;
+    for (int k = 0; k < n; k++)
+      p = p * x;
+    return p;
+  endfunction
+
+  // Taylor coefficients b(g) = D^g (1/r) / g! at a point, by the recurrence
+  // n r^2 b(g) = -(2n - 1) sum over a of p_a b(g - e_a) - (n - 1) sum over a of b(g - 2 e_a)
+  function automatic void taylor_at(input real px, input real py, input real pz);
+    real r2;
+    real first;
+    real second;
+    int gz;
+    r2 = px * px + py * py + pz * pz;
+    for (int n = 0; n <= taylor_order; n++)
+      for (int gx = n; gx >= 0; gx--)
+        for (int gy = n - gx; gy >= 0; gy--) begin
+          gz = n - gx - gy;
+          if (n == 0) begin
+            taylor[0] = 1.0 / $sqrt(r2);
+            continue;
+          end
+          first = 0.0;
+          second = 0.0;
+          if (gx >= 1)
+            first += px * taylor[taylor_index(gx - 1, gy, gz)];
+          if (gy >= 1)
+            first += py * taylor[taylor_index(gx, gy - 1, gz)];
+          if (gz >= 1)
+            first += pz * taylor[taylor_index(gx, gy, gz - 1)];
+          if (gx >= 2)
+            second += taylor[taylor_index(gx - 2, gy, gz)];
+          if (gy >= 2)
+            second += taylor[taylor_index(gx, gy - 2, gz)];
+          if (gz >= 2)
+            second += taylor[taylor_index(gx, gy, gz - 2)];
+          taylor[taylor_index(gx, gy, gz)] = -((2 * n - 1) * first + (n - 1) * second) / (n * r2);
+        end
+  endfunction
+
+  // (-1)^|alpha(j)| D^(alpha(j) + alpha(i)) (1/r) at the point last given to taylor_at
+  function automatic real local_coefficient(input int j, input int i);
+    int gx;
+    int gy;
+    int gz;
+    real value;
+    gx = ALPHA_X[j] + ALPHA_X[i];
+    gy = ALPHA_Y[j] + ALPHA_Y[i];
+    gz = ALPHA_Z[j] + ALPHA_Z[i];
+    value = taylor[taylor_index(gx, gy, gz)] * factorial(gx) * factorial(gy) * factorial(gz);
+    return ((ALPHA_X[j] + ALPHA_Y[j] + ALPHA_Z[j]) % 2 == 1) ? -value : value;
+  endfunction
+
+  function automatic void fill_physical_classes();
+    real largest;
+    real scale;
+    largest = 0.0;
+    for (int c = 0; c < class_count; c++) begin
+      taylor_at(2.0 * class_cx[c], 2.0 * class_cy[c], 2.0 * class_cz[c]);
+      for (int j = 0; j < component_count; j++)
+        for (int i = 0; i < component_count; i++) begin
+          physical_coef[c][j][i] = local_coefficient(j, i);
+          if (physical_coef[c][j][i] > largest)
+            largest = physical_coef[c][j][i];
+          else if (-physical_coef[c][j][i] > largest)
+            largest = -physical_coef[c][j][i];
+        end
+    end
+    physical_exponent = 0;
+    while (largest * power(2.0, physical_exponent + 1) <= 131071.0)
+      physical_exponent++;
+    scale = power(2.0, physical_exponent);
+    for (int c = 0; c < class_count; c++)
+      for (int j = 0; j < component_count; j++)
+        for (int i = 0; i < component_count; i++) begin
+          class_coef[c][j][i] = int'($floor(physical_coef[c][j][i] * scale + 0.5));
+          class_parity[c][j][i] = {1'((ALPHA_Z[j] + ALPHA_Z[i]) % 2),
+                                   1'((ALPHA_Y[j] + ALPHA_Y[i]) % 2),
+                                   1'((ALPHA_X[j] + ALPHA_X[i]) % 2)};
+        end
+  endfunction
+
+  function automatic void select_classes(input longint unsigned seed, input int mode);
+    if (mode == CLASSES_PHYSICAL)
+      fill_physical_classes();
+    else
+      make_classes(seed, mode);
+  endfunction
 
   // ==========================================================================
   // Model bookkeeping
@@ -496,7 +648,7 @@ module fme_tb;
   function automatic void compute_descriptor(input int id);
     case (descs[id].op)
       OP_M2L: begin
-        make_classes(descs[id].seed, descs[id].class_mode);
+        select_classes(descs[id].seed, descs[id].class_mode);
         compute_m2l(descs[id].shift);
       end
       OP_M2M: compute_m2m(descs[id].dx, descs[id].dy, descs[id].dz, descs[id].shift);
@@ -740,6 +892,128 @@ module fme_tb;
     end
   endtask
 
+  // A PUSH, then STATUS reads back to back from a number of aclk cycles after its response, each
+  // address offered as soon as the last one was taken. Once a read shows DONE with BUSY clear,
+  // COMPLETED is read once and the sequence ends. Every read is kept with the aclk edge, counted from
+  // the PUSH's B handshake, at which its address was taken.
+  logic [7:0]  poll_address  [$];
+  logic [31:0] poll_data     [$];
+  logic [1:0]  poll_response [$];
+  int          poll_edge     [$];
+  logic [1:0]  poll_push_response;
+
+  task automatic do_push_poll(input int delay, input int limit);
+    int n;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit ar_fire;
+    bit ar_waiting;
+    bit r_fire;
+    bit want_completed;
+    bit completed_sent;
+    bit finished;
+    logic [7:0] offered;
+    logic [7:0] pending [$];
+    poll_address.delete();
+    poll_data.delete();
+    poll_response.delete();
+    poll_edge.delete();
+    poll_push_response = 2'bxx;
+
+    // PUSH
+    n = 0;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    @(posedge aclk);
+    axil_awaddr <= REG_PUSH;
+    axil_wdata <= drive32();
+    axil_wstrb <= 4'b1111;
+    axil_awvalid <= 1'b1;
+    axil_wvalid <= 1'b1;
+    axil_bready <= 1'b1;
+    while (!b_done) begin
+      aclk_sample();
+      aw_fire = axil_awvalid && axil_awready === 1'b1;
+      w_fire = axil_wvalid && axil_wready === 1'b1;
+      b_fire = axil_bvalid === 1'b1 && axil_bready;
+      if (b_fire)
+        poll_push_response = axil_bresp;
+      @(posedge aclk);
+      n++;
+      if (aw_fire)
+        aw_done = 1'b1;
+      if (w_fire)
+        w_done = 1'b1;
+      if (b_fire)
+        b_done = 1'b1;
+      axil_awvalid <= !aw_done;
+      axil_wvalid <= !w_done;
+      axil_bready <= !b_done;
+      if (n > 400)
+        fail("PUSH got no response");
+    end
+
+    // STATUS reads
+    n = 0;
+    repeat (delay) begin
+      @(posedge aclk);
+      n++;
+    end
+    offered = REG_STATUS;
+    axil_araddr <= offered;
+    axil_arvalid <= 1'b1;
+    axil_rready <= 1'b1;
+    want_completed = 1'b0;
+    completed_sent = 1'b0;
+    finished = 1'b0;
+    while (!finished) begin
+      aclk_sample();
+      ar_fire = axil_arvalid && axil_arready === 1'b1;
+      ar_waiting = axil_arvalid && !ar_fire;
+      r_fire = axil_rvalid === 1'b1 && axil_rready;
+      if (r_fire) begin
+        if (pending.size() == 0)
+          fail("read data with no read address taken");
+        poll_address.push_back(pending.pop_front());
+        poll_data.push_back(axil_rdata);
+        poll_response.push_back(axil_rresp);
+        if (poll_address[$] == REG_STATUS && axil_rdata[ST_DONE] === 1'b1 && axil_rdata[ST_BUSY] === 1'b0)
+          want_completed = 1'b1;
+        if (poll_address[$] == REG_COMPLETED)
+          finished = 1'b1;
+      end
+      @(posedge aclk);
+      n++;
+      if (ar_fire) begin
+        pending.push_back(offered);
+        poll_edge.push_back(n);
+      end
+      if (!ar_waiting) begin
+        if (!want_completed) begin
+          offered = REG_STATUS;
+          axil_araddr <= offered;
+          axil_arvalid <= 1'b1;
+        end else if (!completed_sent) begin
+          offered = REG_COMPLETED;
+          axil_araddr <= offered;
+          axil_arvalid <= 1'b1;
+          completed_sent = 1'b1;
+        end else begin
+          axil_arvalid <= 1'b0;
+        end
+      end
+      if (n > limit)
+        fail($sformatf("STATUS never showed the descriptor complete and the engine idle in %0d aclk cycles", limit));
+    end
+    axil_arvalid <= 1'b0;
+    axil_rready <= 1'b0;
+  endtask
+
   // The test sequences hand their accesses to this process. The ports must be driven from a module
   // process, since the compiled bench does not re-evaluate the design's logic after a class method
   // writes a port.
@@ -748,6 +1022,7 @@ module fme_tb;
   localparam int REQUEST_WRITE_READ = 3;
   localparam int REQUEST_HELD_READ  = 4;
   localparam int REQUEST_QUIET      = 5;
+  localparam int REQUEST_PUSH_POLL  = 6;
 
   int          request_kind;
   int          request_count = 0;
@@ -773,6 +1048,7 @@ module fme_tb;
                             answer_response);
       REQUEST_WRITE_READ: do_write_read(request_address, request_data, answer_data, answer_response,
                                         answer_read_response, answer_write_edge, answer_read_edge);
+      REQUEST_PUSH_POLL: do_push_poll(request_delay[0], request_delay[1]);
       REQUEST_HELD_READ: begin
         @(posedge aclk);
         axil_araddr <= request_address;
@@ -889,6 +1165,21 @@ module fme_tb;
       axil_aresetn_drive = level;
       reset_requests = reset_requests + 1;
       wait (reset_served == reset_requests);
+    endtask
+
+    task automatic drive_both_resets(input bit level);
+      rst_n_drive = level;
+      axil_aresetn_drive = level;
+      reset_requests = reset_requests + 1;
+      wait (reset_served == reset_requests);
+    endtask
+
+    task automatic axi_push_poll(input int delay, input int limit);
+      request_kind = REQUEST_PUSH_POLL;
+      request_delay[0] = delay;
+      request_delay[1] = limit;
+      request_count = request_count + 1;
+      wait (done_count == request_count);
     endtask
 
     // ==========================================================================
@@ -1047,7 +1338,7 @@ module fme_tb;
           end
         end
       end else if (descs[id].op == OP_M2L) begin
-        make_classes(descs[id].seed, descs[id].class_mode);
+        select_classes(descs[id].seed, descs[id].class_mode);
         for (int c = 0; c < class_count; c++) begin
           b.transfer = in_next_transfer;
           in_next_transfer++;
@@ -1276,8 +1567,9 @@ module fme_tb;
       end
     endtask
 
-    // Both resets, released in power-up order, then CORE_RESET cleared; every start and change of aclk phase
-    task automatic restart(input int phase);
+    // Both resets, released in power-up order or on one aclk edge, then CORE_RESET cleared; every start
+    // and change of aclk phase
+    task automatic restart(input int phase, input bit together = 1'b0);
       checks_armed = 1'b0;
       @(posedge aclk);
       drive_core_reset(1'b0);
@@ -1303,15 +1595,23 @@ module fme_tb;
         scale_shadow[l] = 0;
       forget_model();
 
-      // Power-up order: the core leaves reset after the AXI4-Lite side, so CORE_RESET is set
+      // Power-up order: the core leaves reset after the AXI4-Lite side, so CORE_RESET is set. Released
+      // on one aclk edge, the core leaves first and the bit stays clear.
       @(posedge aclk);
-      drive_axil_reset(1'b1);
-      repeat (4) @(posedge aclk);
-      drive_core_reset(1'b1);
+      if (together) begin
+        drive_both_resets(1'b1);
+      end else begin
+        drive_axil_reset(1'b1);
+        repeat (4) @(posedge aclk);
+        drive_core_reset(1'b1);
+      end
       wait_clk(8);
       checks_armed = 1'b1;
       in_pause = 1'b0;
-      reg_expect(REG_STATUS, 32'h0000_0002, STATUS_MASK, "STATUS after power-up");
+      if (together)
+        reg_expect(REG_STATUS, 32'h0000_0000, STATUS_MASK, "STATUS after both resets rose on one aclk edge");
+      else
+        reg_expect(REG_STATUS, 32'h0000_0002, STATUS_MASK, "STATUS after power-up");
       clear_status(32'h0000_0002);
       reg_expect(REG_STATUS, 32'h0000_0000, STATUS_MASK, "STATUS after clearing CORE_RESET");
     endtask
@@ -2089,6 +2389,12 @@ module fme_tb;
       op_shift(OP_M2M, 7, stim_signed(24), stim_signed(24), stim_signed(24));
       wait_idle(20000);
       check_state("SCALE written while a descriptor ran");
+    endtask
+
+    // Operators and levels in one run, since the sign-off takes at most twelve runs of a bench
+    task automatic test_operators_and_levels();
+      test_operators();
+      test_levels();
     endtask
 
     // ==========================================================================
@@ -3434,6 +3740,643 @@ module fme_tb;
 
 
     // ==========================================================================
+    // Test: traceless coefficients of the generator
+    // ==========================================================================
+    // Directed cases whose results follow from interface section 2.4 by hand, written out in full
+
+    int expected_result [8][25];
+    string first_miss;
+
+    // Result j of tile t in the last transfer: component j, or for L2P particle j
+    function automatic int transfer_result(input int t, input int j);
+      int w;
+      w = 5 * t + j / 5;
+      return sext24(last_transfer[w / 2][128 * (w % 2) + 24 * (j % 5) +: 24]);
+    endfunction
+
+    function automatic void expect_zero();
+      for (int t = 0; t < tile_count; t++)
+        for (int j = 0; j < component_count; j++)
+          expected_result[t][j] = 0;
+    endfunction
+
+    function automatic void expect_tile(input int t, input int values [25]);
+      for (int j = 0; j < component_count; j++)
+        expected_result[t][j] = values[j];
+    endfunction
+
+    function automatic void check_expected(input string what, input string rule);
+      int mismatches;
+      int got;
+      mismatches = 0;
+      for (int t = 0; t < tile_count; t++)
+        for (int j = 0; j < component_count; j++) begin
+          got = transfer_result(t, j);
+          if (got != expected_result[t][j]) begin
+            if (mismatches == 0)
+              first_miss = $sformatf("tile %0d result %0d is %0d, expected %0d", t, j, got, expected_result[t][j]);
+            if (mismatches < 16)
+              note($sformatf("%s: tile %0d result %0d is %0d, expected %0d", what, t, j, got, expected_result[t][j]));
+            mismatches++;
+          end
+        end
+      if (mismatches != 0)
+        fail($sformatf("%s: %0d results differ, first %s (%s)", what, mismatches, first_miss, rule));
+    endfunction
+
+    // Charges on the z axis: component 4 is q (x^2 - z^2) / 2 and component 6 q (y^2 - z^2) / 2. At
+    // shift 0 component 0, q x 65536, saturates, and in cell 1 the -z^3 / 6 of components 13 and 15
+    // rounds to -1 for the charge at 384000 and to zero for the one at 128000.
+    task automatic test_traceless_p2m();
+      restart(aclk_phase);
+      set_scale(0, 0);
+      out_mode = OUT_ALWAYS;
+      for (int p = 0; p < 200; p++)
+        case (p)
+          0:       stage_particle(0, 0, 256000, 2000);
+          25:      stage_particle(0, 0, 384000, 1000);
+          26:      stage_particle(0, 0, 128000, 1000);
+          default: stage_particle(stim_signed(24), stim_signed(24), stim_signed(24), 0);
+        endcase
+      load(1, 0, 200);
+      op_particles(OP_P2M, 0, 0);
+      wait_idle(20000);
+      expect_zero();
+      expect_tile(0, '{8388607, 0, 0, 4000000, -62000, 0, -62000, 0, 0, 0, 0, 0, 0,
+                       0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+      expect_tile(1, '{8388607, 0, 0, 4000000, -77000, 0, -77000, 0, 0, 0, 0, 0, 0,
+                       -1000, 0, -1000, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+      check_expected("P2M of charges on the z axis", "traceless moments, interface 2 and 2.4");
+      check_state("traceless P2M");
+    endtask
+
+    // The local (x^2 - z^2) / 2, 65536 in component 4, at (0, 0, 1/2), (1/2, 0, 0) and (0, 1/2, 0):
+    // potential -1/8, 1/8 and 0, field (0, 0, -1/2), (1/2, 0, 0) and 0
+    task automatic test_traceless_l2p();
+      restart(aclk_phase);
+      set_scale(3, 16);
+      out_mode = OUT_ALWAYS;
+      for (int a = 0; a < 8; a++)
+        for (int c = 0; c < component_count; c++)
+          stage.push_back((a == 0 && c == 4) ? 65536 : 0);
+      load(0, 0, 8);
+      for (int p = 0; p < 200; p++)
+        case (p)
+          0:       stage_particle(0, 0, 4194304, 0);
+          1:       stage_particle(4194304, 0, 0, 0);
+          2:       stage_particle(0, 4194304, 0, 0);
+          default: stage_particle(p < 25 ? 0 : stim_signed(24), p < 25 ? 0 : stim_signed(24),
+                                  p < 25 ? 0 : stim_signed(24), stim_signed(24));
+        endcase
+      load(1, 0, 200);
+      for (int pass = 0; pass < 4; pass++) begin
+        op_particles(OP_L2P, 3, pass);
+        wait_idle(20000);
+        expect_zero();
+        case (pass)
+          0: begin
+            expected_result[0][0] = -8192;
+            expected_result[0][1] = 8192;
+          end
+          1: expected_result[0][1] = 32768;
+          3: expected_result[0][0] = -32768;
+          default: ;
+        endcase
+        check_expected($sformatf("L2P pass %0d of the local (x^2 - z^2) / 2", pass),
+                       "traceless polynomials and their gradients, interface 2 and 2.4");
+      end
+      check_state("traceless L2P");
+    endtask
+
+    // The same local shifted by d = (0, 0, 1/4): potential -d^2 / 2 = -1/32 and z field -d = -1/4,
+    // with the z field of tiles 4 to 7 reflected
+    task automatic test_traceless_l2l();
+      restart(aclk_phase);
+      set_scale(4, 16);
+      out_mode = OUT_ALWAYS;
+      for (int c = 0; c < component_count; c++)
+        stage.push_back(c == 4 ? 65536 : 0);
+      load(0, 0, 1);
+      op_shift(OP_L2L, 4, 0, 0, 2097152);
+      wait_idle(20000);
+      for (int t = 0; t < tile_count; t++)
+        expect_tile(t, '{-2048, 0, 0, t < 4 ? -16384 : 16384, 65536, 0, 0, 0, 0, 0, 0, 0, 0,
+                         0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+      check_expected("L2L of the local (x^2 - z^2) / 2 by (0, 0, 1/4)", "exact traceless shift, interface 2 and 2.4");
+      check_state("traceless L2L");
+    endtask
+
+    // A charge of 65536 at the centre of child 0 of parent 0 and of child 4 of parent 1, shifted by
+    // d = (0, 0, 1/4): each parent holds the moments of a charge at (0, 0, 1/4) or (0, 0, -1/4).
+    // Component 4 is -q h^2 / 2 = -2048 exactly, and -q h^3 / 6 and q h^4 / 24 round to 171 and 11.
+    task automatic test_traceless_m2m();
+      restart(aclk_phase);
+      set_scale(5, 16);
+      out_mode = OUT_ALWAYS;
+      for (int a = 0; a < 64; a++)
+        for (int c = 0; c < component_count; c++)
+          stage.push_back((c == 0 && (a == 0 || a == 12)) ? 65536 : 0);
+      load(0, 0, 64);
+      op_shift(OP_M2M, 5, 0, 0, 2097152);
+      wait_idle(20000);
+      expect_zero();
+      expect_tile(0, '{65536, 0, 0, 16384, -2048, 0, -2048, 0, 0, 0, 0, 0, 0,
+                       -171, 0, -171, 11, 0, 22, 0, 11, 0, 0, 0, 0});
+      expect_tile(1, '{65536, 0, 0, -16384, -2048, 0, -2048, 0, 0, 0, 0, 0, 0,
+                       171, 0, 171, 11, 0, 22, 0, 11, 0, 0, 0, 0});
+      check_expected("M2M of a charge at the child centre by (0, 0, 1/4)", "exact traceless shift, interface 2 and 2.4");
+      check_state("traceless M2M");
+    endtask
+
+    // ==========================================================================
+    // Test: P2M, M2L and L2P against the direct sum
+    // ==========================================================================
+    // Three charges in one source cell, an M2L target set whose brick holds only their multipole, and
+    // L2P at three particles of every target cell, against the potential and field of the charges summed
+    // directly. The tolerance adds two bounds.
+    //
+    // Truncation: the term of degree n in the source position and m in the target position is at most
+    // C(n + m, n) a^n b^m / R^(n + m + 1) per unit charge, since a symmetric form of 1/r takes its
+    // largest value on equal unit vectors, where it is a Legendre polynomial. With a and b the
+    // distances from the two centres and R the distance between them, the terms with n or m above 4
+    // sum to 1 / (1 - s) less the kept ones, s = (a + b) / R. The field sums (n + m + 1) C(n + m, n)
+    // over degree m in the target position, to 1 / (1 - s)^2.
+    //
+    // Fixed point: a generator coefficient is within 8 LSB of its real value (0.5 for the position,
+    // up to 1.5 for a power, 0.5 for each rounded product, over the terms of interface 2.4), a store
+    // coefficient within 0.5, and each write-back adds 0.5. These carry through the three sums.
+
+    localparam int  CHAIN_P2M_LEVEL = 1;
+    localparam int  CHAIN_M2L_LEVEL = 2;
+    localparam int  CHAIN_L2P_LEVEL = 3;
+    localparam int  CHAIN_P2M_SHIFT = 8;
+    localparam int  CHAIN_M2L_SHIFT = 16;
+    localparam int  CHAIN_L2P_SHIFT = 16;
+    localparam int  CHAIN_BRICK     = 89;
+    localparam real GENERATOR_ERROR = 8.0;
+
+    // Sources in Q1.23 with their charges, targets in Q1.23
+    int chain_source [3][4] = '{'{2516582, -1677722, 2936013, 10000},
+                                '{-2097152, 2516582, -2516582, 9000},
+                                '{838861, 2097152, -3355443, 7000}};
+    int chain_target [3][3] = '{'{2936013, 2097152, -2516582},
+                                '{-2516582, -2936013, 2516582},
+                                '{419430, -838861, 3774874}};
+
+    function automatic real real_monomial(input int a, input int b, input int c, input real x, input real y,
+                                          input real z);
+      if (a < 0 || b < 0 || c < 0)
+        return 0.0;
+      return power(x, a) * power(y, b) * power(z, c) / (factorial(a) * factorial(b) * factorial(c));
+    endfunction
+
+    // g(alpha(t), delta) of interface 2 in real arithmetic
+    function automatic real real_coefficient(input int t, input int dx, input int dy, input int dz, input real x,
+                                             input real y, input real z);
+      int a;
+      int b;
+      int c;
+      real value;
+      a = ALPHA_X[t] - dx;
+      b = ALPHA_Y[t] - dy;
+      c = ALPHA_Z[t] - dz;
+      value = real_monomial(a, b, c, x, y, z) - real_monomial(a - 2, b, c + 2, x, y, z)
+              - real_monomial(a, b - 2, c + 2, x, y, z);
+      if ((a == 4 && b == 0) || (a == 0 && b == 4))
+        value += real_monomial(0, 0, c + 4, x, y, z);
+      else if (a == 2 && b == 2)
+        value += 2.0 * real_monomial(0, 0, c + 4, x, y, z);
+      return value;
+    endfunction
+
+    function automatic real binomial(input int n, input int k);
+      return factorial(n) / (factorial(k) * factorial(n - k));
+    endfunction
+
+    function automatic real truncation_potential(input real alpha, input real beta);
+      real kept;
+      kept = 0.0;
+      for (int n = 0; n <= 4; n++)
+        for (int m = 0; m <= 4; m++)
+          kept += binomial(n + m, n) * power(alpha, n) * power(beta, m);
+      return 1.0 / (1.0 - alpha - beta) - kept;
+    endfunction
+
+    function automatic real truncation_field(input real alpha, input real beta);
+      real kept;
+      kept = 0.0;
+      for (int n = 0; n <= 4; n++)
+        for (int m = 0; m <= 3; m++)
+          kept += (n + m + 1) * binomial(n + m, n) * power(alpha, n) * power(beta, m);
+      return 1.0 / ((1.0 - alpha - beta) * (1.0 - alpha - beta)) - kept;
+    endfunction
+
+    task automatic test_traceless_chain();
+      int  id;
+      int  multipole [25];
+      int  locals [8][25];
+      int  results [4][8][3];
+      real charge_sum;
+      real source_radius;
+      real multipole_error;
+      real local_error [25];
+      real separation [3];
+      real target [3];
+      real distance;
+      real target_radius;
+      real scale;
+      real direct;
+      real offset [3];
+      real span;
+      real truncation;
+      real fixed_point;
+      real error;
+      real worst;
+      int  misses;
+      string quantity;
+
+      restart(aclk_phase);
+      set_scale(CHAIN_P2M_LEVEL, CHAIN_P2M_SHIFT);
+      set_scale(CHAIN_M2L_LEVEL, CHAIN_M2L_SHIFT);
+      set_scale(CHAIN_L2P_LEVEL, CHAIN_L2P_SHIFT);
+      in_gap_percent = 0;
+      out_mode = OUT_ALWAYS;
+
+      // P2M of the sources in cell 0
+      for (int p = 0; p < 200; p++)
+        if (p < 3)
+          stage_particle(chain_source[p][0], chain_source[p][1], chain_source[p][2], chain_source[p][3]);
+        else
+          stage_particle(stim_signed(24), stim_signed(24), stim_signed(24), 0);
+      load(1, 0, 200);
+      op_particles(OP_P2M, CHAIN_P2M_LEVEL, 0);
+      wait_idle(20000);
+      for (int j = 0; j < component_count; j++)
+        multipole[j] = transfer_result(0, j);
+      for (int t = 1; t < tile_count; t++)
+        for (int j = 0; j < component_count; j++)
+          if (transfer_result(t, j) != 0)
+            fail($sformatf("chain: P2M of cell %0d, which holds no charge, gave %0d in component %0d", t,
+                           transfer_result(t, j), j));
+
+      // M2L with that multipole alone, at brick position (5, 2, 2)
+      for (int a = 0; a < 216; a++)
+        for (int c = 0; c < component_count; c++)
+          stage.push_back(a == CHAIN_BRICK ? multipole[c] : 0);
+      load(0, 0, 216);
+      id = make_m2l(CHAIN_M2L_LEVEL, 0, CLASSES_PHYSICAL);
+      enqueue_input(id);
+      push(id);
+      wait_idle(30000 * STEPS);
+      for (int t = 0; t < tile_count; t++)
+        for (int j = 0; j < component_count; j++)
+          locals[t][j] = transfer_result(t, j);
+
+      // Locals into brick 0 to 7, targets into every cell, then the potential and the field
+      for (int t = 0; t < tile_count; t++)
+        for (int j = 0; j < component_count; j++)
+          stage.push_back(locals[t][j]);
+      load(0, 0, 8);
+      for (int p = 0; p < 200; p++)
+        if (p % 25 < 3)
+          stage_particle(chain_target[p % 25][0], chain_target[p % 25][1], chain_target[p % 25][2], 0);
+        else
+          stage_particle(stim_signed(24), stim_signed(24), stim_signed(24), 0);
+      load(1, 0, 200);
+      for (int pass = 0; pass < 4; pass++) begin
+        op_particles(OP_L2P, CHAIN_L2P_LEVEL, pass);
+        wait_idle(20000);
+        for (int t = 0; t < tile_count; t++)
+          for (int k = 0; k < 3; k++)
+            results[pass][t][k] = transfer_result(t, k);
+      end
+
+      // Against the direct sum
+      scale = power(2.0, 32 - CHAIN_P2M_SHIFT - CHAIN_M2L_SHIFT - CHAIN_L2P_SHIFT + physical_exponent);
+      charge_sum = 0.0;
+      source_radius = 0.0;
+      for (int p = 0; p < 3; p++) begin
+        charge_sum += (chain_source[p][3] < 0) ? -chain_source[p][3] : chain_source[p][3];
+        for (int k = 0; k < 3; k++)
+          offset[k] = chain_source[p][k] / 8388608.0;
+        span = $sqrt(offset[0] * offset[0] + offset[1] * offset[1] + offset[2] * offset[2]);
+        if (span > source_radius)
+          source_radius = span;
+      end
+      multipole_error = 0.5 + charge_sum * GENERATOR_ERROR / power(2.0, CHAIN_P2M_SHIFT);
+      worst = 0.0;
+      misses = 0;
+      for (int t = 0; t < tile_count; t++) begin
+        separation[0] = 2.0 * (3 - t % 2);
+        separation[1] = -2.0 * ((t / 2) % 2);
+        separation[2] = -2.0 * (t / 4);
+        distance = $sqrt(separation[0] * separation[0] + separation[1] * separation[1]
+                         + separation[2] * separation[2]);
+        taylor_at(separation[0], separation[1], separation[2]);
+        for (int j = 0; j < component_count; j++) begin
+          local_error[j] = 0.0;
+          for (int i = 0; i < component_count; i++)
+            local_error[j] += 0.5 * ((multipole[i] < 0) ? -multipole[i] : multipole[i])
+                              + magnitude(local_coefficient(j, i)) * power(2.0, physical_exponent) * multipole_error;
+          local_error[j] = 0.5 + local_error[j] / power(2.0, CHAIN_M2L_SHIFT);
+        end
+        for (int k = 0; k < 3; k++) begin
+          for (int axis = 0; axis < 3; axis++)
+            target[axis] = chain_target[k][axis] / 8388608.0;
+          target_radius = $sqrt(target[0] * target[0] + target[1] * target[1] + target[2] * target[2]);
+          for (int pass = 0; pass < 4; pass++) begin
+            direct = 0.0;
+            for (int p = 0; p < 3; p++) begin
+              for (int axis = 0; axis < 3; axis++)
+                offset[axis] = target[axis] - separation[axis] - chain_source[p][axis] / 8388608.0;
+              span = $sqrt(offset[0] * offset[0] + offset[1] * offset[1] + offset[2] * offset[2]);
+              if (pass == 0)
+                direct += chain_source[p][3] / span;
+              else
+                direct -= chain_source[p][3] * offset[pass - 1] / (span * span * span);
+            end
+            if (pass == 0)
+              truncation = charge_sum / distance * truncation_potential(source_radius / distance,
+                                                                        target_radius / distance);
+            else
+              truncation = charge_sum / (distance * distance) * truncation_field(source_radius / distance,
+                                                                                 target_radius / distance);
+            fixed_point = 0.0;
+            for (int i = 0; i < component_count; i++)
+              fixed_point += GENERATOR_ERROR * ((locals[t][i] < 0) ? -locals[t][i] : locals[t][i])
+                             + 65536.0 * magnitude(real_coefficient(i, pass == 1, pass == 2, pass == 3, target[0],
+                                                               target[1], target[2])) * local_error[i];
+            fixed_point = 0.5 + fixed_point / power(2.0, CHAIN_L2P_SHIFT);
+            error = results[pass][t][k] - direct * scale;
+            if (magnitude(error) / (truncation * scale + fixed_point) > worst)
+              worst = magnitude(error) / (truncation * scale + fixed_point);
+            if (magnitude(error) > truncation * scale + fixed_point) begin
+              case (pass)
+                0: quantity = "potential";
+                1: quantity = "field x";
+                2: quantity = "field y";
+                default: quantity = "field z";
+              endcase
+              if (misses == 0)
+                first_miss = $sformatf("tile %0d target %0d %s %0d, direct sum %0.1f, error %0.1f, tolerance %0.1f",
+                                       t, k, quantity, results[pass][t][k], direct * scale, error,
+                                       truncation * scale + fixed_point);
+              note($sformatf("chain: tile %0d target %0d %s: %0d, direct sum %0.1f, error %0.1f above the tolerance %0.1f (truncation %0.1f, fixed point %0.1f)",
+                             t, k, quantity, results[pass][t][k], direct * scale, error,
+                             truncation * scale + fixed_point, truncation * scale, fixed_point));
+              misses++;
+            end
+          end
+        end
+      end
+      note($sformatf("chain: store exponent %0d, largest error %0.3f of its tolerance", physical_exponent, worst));
+      if (misses != 0)
+        fail($sformatf("P2M, M2L and L2P against the direct sum: %0d of 96 results outside the tolerance, first %s",
+                       misses, first_miss));
+      check_state("P2M, M2L and L2P chain");
+    endtask
+
+    // Every traceless sequence in one run, since the sign-off takes at most twelve runs of a bench
+    task automatic test_traceless();
+      test_traceless_p2m();
+      test_traceless_l2p();
+      test_traceless_l2l();
+      test_traceless_m2m();
+      test_traceless_chain();
+    endtask
+
+    // ==========================================================================
+    // Test: output stream rate
+    // ==========================================================================
+
+    task automatic wait_output_valid(input int limit);
+      int n;
+      n = 0;
+      while (!s_out_valid) begin
+        @(posedge clk);
+        n++;
+        if (n > limit)
+          fail($sformatf("no output beat offered in %0d cycles", limit));
+      end
+    endtask
+
+    // Cycles between the beats of the last transfer; a miss is counted and the sequence goes on. The
+    // count is cleared by a function because the compiled bench carried a zero written in the
+    // sequence itself past the calls that count.
+    function automatic void clear_misses();
+      misses_seen = 0;
+    endfunction
+
+    function automatic void count_miss(input string message);
+      note(message);
+      if (misses_seen == 0)
+        first_failure = message;
+      misses_seen++;
+    endfunction
+
+    // Gaps must equal the spacing, or with at_most set not exceed it
+    task automatic check_beat_spacing(input string what, input int spacing, input bit at_most = 1'b0);
+      string gaps;
+      string rate;
+      bit uneven;
+      longint gap;
+      gaps = "";
+      uneven = 1'b0;
+      for (int b = 1; b < 20; b++) begin
+        gap = out_beat_cycle[b] - out_beat_cycle[b - 1];
+        gaps = {gaps, $sformatf(" %0d", gap)};
+        if (gap > spacing || (gap < spacing && !at_most))
+          uneven = 1'b1;
+      end
+      if (spacing == 1)
+        rate = "one a cycle from the lout ring";
+      else if (at_most)
+        rate = "at least one every two cycles from presult";
+      else
+        rate = "one every two cycles from presult";
+      if (uneven)
+        count_miss($sformatf("%s: beats taken over %0d cycles, first to last, with gaps%s; expected %s (spec 4.4)",
+                             what, out_beat_cycle[19] - out_beat_cycle[0] + 1, gaps, rate));
+      else
+        note($sformatf("%s: beats taken over %0d cycles", what, out_beat_cycle[19] - out_beat_cycle[0] + 1));
+    endtask
+
+    task automatic held_output(input int cycles);
+      wait_output_valid(20000);
+      wait_clk(cycles);
+      out_mode = OUT_ALWAYS;
+    endtask
+
+    task automatic test_output_rate();
+      clear_misses();
+      restart(aclk_phase);
+      set_scale(3, 20);
+      set_scale(4, 20);
+      in_gap_percent = 0;
+      out_mode = OUT_ALWAYS;
+      load_random_brick(0, 8, 2);
+      load_random_particles(0, 200, 12);
+      wait_idle(20000);
+
+      // From the lout ring
+      op_shift(OP_L2L, 4, stim_signed(24), stim_signed(24), stim_signed(24));
+      wait_idle(20000);
+      check_beat_spacing("L2L with out_ready high", 1);
+      out_mode = OUT_HOLD;
+      op_shift(OP_L2L, 4, stim_signed(24), stim_signed(24), stim_signed(24));
+      held_output(500);
+      wait_idle(20000);
+      check_beat_spacing("L2L with out_ready low for 500 cycles after out_valid rose", 1);
+
+      // From presult. A beat that waited may have the next one ready behind it, so after a stall only the
+      // rate is held.
+      op_particles(OP_L2P, 3, 0);
+      wait_idle(20000);
+      check_beat_spacing("L2P with out_ready high", 2);
+      out_mode = OUT_HOLD;
+      op_particles(OP_L2P, 3, 3);
+      held_output(500);
+      wait_idle(20000);
+      check_beat_spacing("L2P with out_ready low for 500 cycles after out_valid rose", 2, 1'b1);
+      check_state("output rate");
+      if (misses_seen != 0)
+        fail($sformatf("%0d of 4 transfers at the wrong rate, first %s", misses_seen, first_failure));
+    endtask
+
+    // ==========================================================================
+    // Test: BUSY until a descriptor completes
+    // ==========================================================================
+    // STATUS is read back to back from the PUSH of the only descriptor until it shows the completion.
+    // Every read must show BUSY, or else DONE (and ILLEGAL_OP for an undefined operation), and the
+    // COMPLETED read after it must have counted the descriptor.
+
+    localparam int BUSY_UNDEFINED  = 0;
+    localparam int BUSY_EMPTY_LOAD = 1;
+    localparam int BUSY_PDATA_LOAD = 2;
+    localparam int BUSY_L2L        = 3;
+    localparam int BUSY_P2M        = 4;
+
+    task automatic busy_case(input int kind, input int phase, input int delay, input int skew);
+      int id;
+      int misses_before;
+      bit undefined;
+      bit shown;
+      logic [31:0] completed;
+      logic [31:0] status;
+      string what;
+      restart(phase, 1'b1);
+      set_scale(2, 20);
+      out_mode = OUT_ALWAYS;
+      if (kind == BUSY_L2L)
+        load_random_brick(0, 1, 2);
+      if (kind == BUSY_P2M)
+        load_random_particles(0, 200, 12);
+      wait_idle(20000);
+      clear_status(32'h0000_003C);
+      reg_read(REG_COMPLETED, completed);
+
+      undefined = 1'b0;
+      case (kind)
+        BUSY_UNDEFINED: begin
+          id = new_descriptor(10, 0, 0, 0, 0, 0, 0, 0);
+          for (int w = 0; w < 4; w++)
+            descs[id].words[w] = (w == 0) ? 32'h0000_000A : 32'h0;
+          undefined = 1'b1;
+          what = "OP 10";
+        end
+        BUSY_EMPTY_LOAD: begin
+          id = make_load(1, 0, 0);
+          what = "empty LOAD";
+        end
+        BUSY_PDATA_LOAD: begin
+          for (int p = 0; p < 6; p++)
+            stage_particle_random(12);
+          id = make_load(1, 0, 6);
+          in_pause = 1'b1;
+          enqueue_input(id);
+          what = "pdata LOAD";
+        end
+        BUSY_L2L: begin
+          id = new_descriptor(OP_L2L, 2, 0, 0, 0, stim_signed(24), stim_signed(24), stim_signed(24));
+          what = "L2L";
+        end
+        default: begin
+          id = new_descriptor(OP_P2M, 2, 0, 0, 0, 0, 0, 0);
+          what = "P2M";
+        end
+      endcase
+      if (kind == BUSY_PDATA_LOAD)
+        what = $sformatf("%s with its input held %0d cycles more", what, skew);
+      else if (kind != BUSY_UNDEFINED && kind != BUSY_EMPTY_LOAD)
+        what = $sformatf("%s with its output held %0d cycles more", what, skew);
+      what = $sformatf("%s at aclk phase %0d, reads from %0d aclk cycles after the PUSH's response", what, phase,
+                       delay);
+      for (int w = 0; w < 4; w++)
+        reg_write(REG_DESC0 + 8'(4 * w), descs[id].words[w]);
+      pend.push_back(id);
+
+      // The completion moves with the release of the input beats or of the output
+      if (kind == BUSY_PDATA_LOAD)
+        release_input_after = 60 + skew;
+      if (kind == BUSY_L2L || kind == BUSY_P2M) begin
+        out_mode = OUT_HOLD;
+        release_output_after = 16 + skew;
+      end
+      axi_push_poll(delay, 2000 * STEPS);
+      if (poll_push_response !== OKAY)
+        fail($sformatf("%s: PUSH response %b", what, poll_push_response));
+
+      misses_before = misses_seen;
+      foreach (poll_data[k]) begin
+        if (misses_seen != misses_before)
+          break;
+        if (poll_response[k] !== OKAY)
+          fail($sformatf("%s: read %0d of %h: response %b", what, k, poll_address[k], poll_response[k]));
+        if (poll_address[k] == REG_STATUS) begin
+          status = poll_data[k];
+          shown = status[ST_DONE] === 1'b1 && (!undefined || status[ST_ILLEGAL_OP] === 1'b1);
+          if (status[ST_BUSY] !== 1'b1 && !shown)
+            count_miss($sformatf("%s: STATUS read %0d, address taken %0d aclk (%0d clk) cycles after the PUSH's B handshake, returned %h (BUSY 0, DONE %b, ILLEGAL_OP %b), neither busy nor complete (interface 4.1)",
+                                 what, k, poll_edge[k], 2 * poll_edge[k], status, status[ST_DONE],
+                                 status[ST_ILLEGAL_OP]));
+          if (undefined && status[ST_DONE] !== status[ST_ILLEGAL_OP])
+            count_miss($sformatf("%s: STATUS read %0d returned %h, DONE and ILLEGAL_OP apart (interface 4.1)", what,
+                                 k, status));
+          if (!undefined && status[ST_ILLEGAL_OP] !== 1'b0)
+            count_miss($sformatf("%s: STATUS read %0d returned %h, ILLEGAL_OP set (interface 4.1)", what, k,
+                                 status));
+        end else if (poll_data[k][15:0] !== completed[15:0] + 16'd1) begin
+          count_miss($sformatf("%s: COMPLETED %0d after STATUS showed DONE, expected %0d (interface 4.1)", what,
+                               poll_data[k][15:0], completed[15:0] + 16'd1));
+        end
+      end
+      wait_idle(20000);
+      check_state(what);
+    endtask
+
+    task automatic test_busy();
+      int cases;
+      clear_misses();
+      cases = 0;
+      for (int kind = BUSY_UNDEFINED; kind <= BUSY_P2M; kind++)
+        for (int phase = 0; phase < 2; phase++)
+          for (int delay = 0; delay < 4; delay++)
+            for (int skew = 0; skew < (kind >= BUSY_PDATA_LOAD ? 2 : 1); skew++) begin
+              busy_case(kind, phase, delay, skew);
+              cases++;
+            end
+      if (misses_seen != 0)
+        fail($sformatf("%0d of %0d cases showed a descriptor neither busy nor complete, first %s", misses_seen, cases,
+                       first_failure));
+    endtask
+
+    // Output rate and BUSY in one run, since the sign-off takes at most twelve runs of a bench
+    task automatic test_completion();
+      test_output_rate();
+      test_busy();
+    endtask
+
+    // ==========================================================================
     // Test: every ILLEGAL_OP sequence in one run
     // ==========================================================================
     // The sign-off takes at most twelve runs of a bench, so the design description lists this one
@@ -3482,7 +4425,7 @@ module fme_tb;
     case (test_name)
       "workload":     begin watchdog_cycles = 150000 * STEPS / 5; tests.test_workload(); end
       "m2l":          begin watchdog_cycles = 150000 * STEPS / 5; tests.test_m2l(); end
-      "operators":    begin watchdog_cycles = 100000 * STEPS / 5; tests.test_operators(); end
+      "operators":    begin watchdog_cycles = 200000 * STEPS / 5; tests.test_operators_and_levels(); end
       "rounding":     begin watchdog_cycles = 100000 * STEPS / 5; tests.test_rounding(); end
       "backpressure": begin watchdog_cycles = 150000 * STEPS / 5; tests.test_backpressure(); end
       "levels":       begin watchdog_cycles = 100000 * STEPS / 5; tests.test_levels(); end
@@ -3498,6 +4441,15 @@ module fme_tb;
       "revision":     begin watchdog_cycles = 60000 * STEPS / 5; tests.test_revision(); end
       "illegal_core_reset": begin watchdog_cycles = 100000 * STEPS / 5; tests.test_illegal_core_reset(); end
       "illegal_axil_reset": begin watchdog_cycles = 100000 * STEPS / 5; tests.test_illegal_axil_reset(); end
+      "traceless":    begin watchdog_cycles = 120000 * STEPS / 5; tests.test_traceless(); end
+      "traceless_p2m": begin watchdog_cycles = 20000 * STEPS / 5; tests.test_traceless_p2m(); end
+      "traceless_l2p": begin watchdog_cycles = 30000 * STEPS / 5; tests.test_traceless_l2p(); end
+      "traceless_l2l": begin watchdog_cycles = 20000 * STEPS / 5; tests.test_traceless_l2l(); end
+      "traceless_m2m": begin watchdog_cycles = 20000 * STEPS / 5; tests.test_traceless_m2m(); end
+      "traceless_chain": begin watchdog_cycles = 80000 * STEPS / 5; tests.test_traceless_chain(); end
+      "completion":   begin watchdog_cycles = 200000 * STEPS / 5; tests.test_completion(); end
+      "output_rate":  begin watchdog_cycles = 30000 * STEPS / 5; tests.test_output_rate(); end
+      "busy":         begin watchdog_cycles = 200000 * STEPS / 5; tests.test_busy(); end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d cycles, %0d input beats, %0d output transfers", cycle, in_beats_taken, out_transfers));
