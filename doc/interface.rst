@@ -104,8 +104,8 @@ traceless multipole and local exactly, up to the truncation at order 4.
 Section 2.4 gives the arithmetic. Firmware fills the operator store. For
 these multipoles and locals, the M2L coefficient of output ``j`` and input
 ``i`` is ``(-1)^|alpha(j)|`` times the derivative ``D^(alpha(j) + alpha(i))``
-of ``1/r`` at the offset from the target to the source, with a scale that
-firmware chooses for each class.
+of ``1/r`` at the offset from the target to the source. One write-back
+shift covers a target set, so every class of a level takes the same scale.
 
 2.1 Sign flips
 --------------
