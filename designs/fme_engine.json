@@ -18,6 +18,7 @@
     "rtl/fme_operand_feeder.sv",
     "rtl/fme_output_stream.sv",
     "rtl/fme_product_rows.sv",
+    "rtl/fme_product_sum_rows.sv",
     "rtl/fme_reduction_tree.sv",
     "rtl/fme_reset_pipe.sv",
     "rtl/fme_sequencer.sv",

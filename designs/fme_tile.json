@@ -38,6 +38,7 @@
       "rtl/fme_operand_feeder.sv",
       "rtl/fme_output_stream.sv",
       "rtl/fme_product_rows.sv",
+      "rtl/fme_product_sum_rows.sv",
       "rtl/fme_reset_pipe.sv",
       "rtl/fme_sequencer.sv",
       "rtl/fme_sram.sv",
