@@ -21,7 +21,7 @@ module fme_monomial_powers (
   output logic [4:0]        write_slot,
   output logic [3:0][17:0]  write_x,
   output logic [3:0][17:0]  write_y,
-  output logic [17:0]       write_z
+  output logic [3:0][17:0]  write_z
 );
 
   localparam logic [2:0] PHASE_IDLE   = 3'd0;
@@ -104,7 +104,7 @@ module fme_monomial_powers (
   end
 
   // ==========================================================================
-  // Powers of x and y
+  // Powers of x, y and z
   // ==========================================================================
 
   logic               load_clock;
@@ -118,16 +118,22 @@ module fme_monomial_powers (
   logic signed [17:0] first_z;
   logic signed [17:0] chain_x;
   logic signed [17:0] chain_y;
+  logic signed [17:0] chain_z;
   logic signed [17:0] factor_x;
   logic signed [17:0] factor_y;
+  logic signed [17:0] factor_z;
   logic signed [17:0] square_x;
   logic signed [17:0] square_y;
+  logic signed [17:0] square_z;
   logic signed [17:0] cube_x;
   logic signed [17:0] cube_y;
+  logic signed [17:0] cube_z;
   logic signed [17:0] product_x;
   logic signed [17:0] product_y;
+  logic signed [17:0] product_z;
   logic signed [17:0] third_x;
   logic signed [17:0] third_y;
+  logic signed [17:0] third_z;
 
   assign running = phase == PHASE_SQUARE || phase == PHASE_CUBE || phase == PHASE_FOURTH;
 
@@ -172,6 +178,12 @@ module fme_monomial_powers (
     .product      (product_y)
   );
 
+  fme_fixed_multiply u_multiply_z (
+    .multiplicand (chain_z),
+    .multiplier   (factor_z),
+    .product      (product_z)
+  );
+
   fme_fixed_multiply u_third_x (
     .multiplicand (first_x),
     .multiplier   (THIRD),
@@ -182,6 +194,12 @@ module fme_monomial_powers (
     .multiplicand (first_y),
     .multiplier   (THIRD),
     .product      (third_y)
+  );
+
+  fme_fixed_multiply u_third_z (
+    .multiplicand (first_z),
+    .multiplier   (THIRD),
+    .product      (third_z)
   );
 
   // First powers and slot
@@ -204,22 +222,29 @@ module fme_monomial_powers (
     if (!rst_n) begin
       chain_x  <= '0;
       chain_y  <= '0;
+      chain_z  <= '0;
       factor_x <= '0;
       factor_y <= '0;
+      factor_z <= '0;
     end else if (start) begin
       chain_x  <= incoming_x;
       chain_y  <= incoming_y;
+      chain_z  <= incoming_z;
       factor_x <= 18'((incoming_x + 18'sd1) >>> 1);
       factor_y <= 18'((incoming_y + 18'sd1) >>> 1);
+      factor_z <= 18'((incoming_z + 18'sd1) >>> 1);
     end else begin
       chain_x <= product_x;
       chain_y <= product_y;
+      chain_z <= product_z;
       if (phase == PHASE_SQUARE) begin
         factor_x <= third_x;
         factor_y <= third_y;
+        factor_z <= third_z;
       end else begin
         factor_x <= 18'((first_x + 18'sd2) >>> 2);
         factor_y <= 18'((first_y + 18'sd2) >>> 2);
+        factor_z <= 18'((first_z + 18'sd2) >>> 2);
       end
     end
   end
@@ -228,9 +253,11 @@ module fme_monomial_powers (
     if (!rst_n) begin
       square_x <= '0;
       square_y <= '0;
+      square_z <= '0;
     end else begin
       square_x <= chain_x;
       square_y <= chain_y;
+      square_z <= chain_z;
     end
   end
 
@@ -238,9 +265,11 @@ module fme_monomial_powers (
     if (!rst_n) begin
       cube_x <= '0;
       cube_y <= '0;
+      cube_z <= '0;
     end else begin
       cube_x <= chain_x;
       cube_y <= chain_y;
+      cube_z <= chain_z;
     end
   end
 
@@ -252,6 +281,6 @@ module fme_monomial_powers (
   assign write_slot = slot;
   assign write_x = {chain_x, cube_x, square_x, first_x};
   assign write_y = {chain_y, cube_y, square_y, first_y};
-  assign write_z = first_z;
+  assign write_z = {chain_z, cube_z, square_z, first_z};
 
 endmodule
