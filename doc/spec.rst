@@ -193,31 +193,61 @@ the brick.
 3.4 Monomial generator
 ----------------------
 
-The generator computes the coefficients of M2M, L2L, P2M and L2P with the
-arithmetic of the interface section *Monomial generator*, bit for bit.
-``P(n, u)`` is ``u^n / n!`` in Q2.16 (the constants 32768, 21845 and 16384
-stand for 1/2, 1/3 and 1/4), so a monomial is ``v^beta / beta!``. Every
-element ``u`` lies in ``[-1, 1]``, so every rounded product fits 18 bits
-without saturation.
+The generator computes the coefficients ``g(t, delta)`` of M2M, L2L, P2M
+and L2P with the arithmetic of the interface section *Monomial generator*,
+bit for bit. ``P(n, u)`` is ``u^n / n!`` in Q2.16 (the constants 32768,
+21845 and 16384 stand for 1/2, 1/3 and 1/4). Every element ``u`` lies in
+``[-1, 1]``, so every rounded product and sum fits 18 bits without
+saturation.
 
-The generator keeps a table of ``P(1)`` to ``P(4)`` for the three axes of
-25 vector slots. A fill path computes the powers of one vector a cycle and
-writes them into the slot that the sequencer names. Slot 0 holds the shift
-vector of M2M and L2L. For P2M and L2P, slot ``p`` holds the position of
-particle ``p`` of the current cell, read from pdata. The sequencer loads a
-slot only when no request in flight uses it.
+The generator keeps a table of ``P(1)`` to ``P(4)`` of x, y and z for 25
+vector slots, 5,400 bits in all. A fill path with its own multipliers for
+each axis computes the powers of one vector in four cycles and writes them
+into the slot that the sequencer names. Slot 0 holds the shift vector of
+M2M and L2L. For P2M and L2P, slot ``p`` holds the position of particle
+``p`` of the current cell, read from pdata. The sequencer loads a slot only
+when no request in flight uses it.
 
 A request names the operator, the output ``j``, the step ``s`` and, for
-L2P, the pass. For each lane it forms ``beta`` for element
+L2P, the pass. Lane ``l`` forms ``(a, b, c) = t - delta`` for element
 ``i = LANES s + l`` as the interface's operator table gives, and returns
-``m(beta)`` with the parity ``beta mod 2``, or zero when an element of
-``beta`` is negative or ``i`` is past 24. The four stages are the table
-read, the product of the x and y powers, the product with the z power, and
-the result register. Each product crosses its register as two carry-save
-rows, and its final add and rounding follow in the next stage, so the
-product with the z power is added and rounded between the result register
-and the lane register. A request presented in cycle ``c`` has its result
-at ``gen_coef`` in cycle ``c + 4``, and results follow requests in order.
+``g`` with the parity ``(a, b, c) mod 2``. A lane whose element is past 24
+returns 0 with parity 0. Two exact rearrangements leave each lane with two
+products of x and y powers and two products by z powers:
+
+- ``a + b`` is at most 4, so both products of ``s1`` are nonzero only at
+  ``(a, b) = (2, 2)``, where the second one is ``P(2, ux)`` exactly. The
+  lane forms ``s1`` as one product, ``P(a - 2, ux) P(b, uy)`` for ``a`` of
+  2 or more and ``P(a, ux) P(b - 2, uy)`` otherwise, plus ``P(2, ux)`` at
+  ``(2, 2)``.
+- ``w`` is nonzero only where ``c`` is 0 or -1, where ``P(c)`` is one or 0.
+  The first z product is ``s0`` by ``P(1, uz)`` for ``c = 1``, and
+  ``s0 + w P(4, uz)`` or ``w P(3, uz)`` by one for ``c = 0`` or -1. The
+  second is ``s1`` by ``-P(c + 2, uz)``.
+
+The generator has four register stages, each behind its own clock gate,
+which opens while a request is in the stage before. The following table
+gives what each stage computes for a request presented in cycle ``n``.
+
+=====  ========  ==============================================================
+Edge   Register  Content
+=====  ========  ==============================================================
+n + 1  select    decode of ``(a, b, c)``, ``w`` and the power selects from the
+                 request, in parallel with the read of the table, and the
+                 selected powers of each lane
+n + 2  pair      both x and y products as Booth partial products compressed
+                 to two rows, kept from bit 8 up, with the carry out of the
+                 bits below
+n + 3  term      ``s0`` and ``s1`` added and rounded, the first term's
+                 ``w P(c + 4)`` added in, and the Booth digits of both z
+                 factors, with the sign of ``-P(c + 2)`` in its digits
+n + 4  result    both z products and the rounding constant, 19 rows
+                 compressed to two
+=====  ========  ==============================================================
+
+The two result rows are added after the result register, so ``gen_coef``
+holds the coefficient in cycle ``n + 4``, and results follow requests in
+order.
 
 4 Pipelines
 ===========
