@@ -67,17 +67,17 @@ set_propagated_clock [all_clocks]
 # tile, and its branch is balanced against the tile's port registers.
 puts "Feeder active clones moved to their shadow clone's leaf: [feeder_gates::pair_leaves $feeder_clones]"
 
-# The generator's deepest paths run from its pair registers into its result
-# registers, behind two gates. The result gate hangs on the pair gate's
+# The generator's z products run from its term registers into its result
+# registers, behind two gates. The result gate hangs on the term gate's
 # leaf, so that those paths keep the credit for their common clock path
-# (43 ps at SS in run 09, where the builder had put both on one leaf).
+# (33 ps at SS on the worst of them).
 set block [ord::get_db_block]
-set pair_leaf [[[$block findInst u_generator.u_pair_gate.u_icg] findITerm CLK] getNet]
+set term_leaf [[[$block findInst u_generator.u_term_gate.u_icg] findITerm CLK] getNet]
 set result_clock [[$block findInst u_generator.u_result_gate.u_icg] findITerm CLK]
-if {[$result_clock getNet] ne $pair_leaf} {
+if {[$result_clock getNet] ne $term_leaf} {
   $result_clock disconnect
-  $result_clock connect $pair_leaf
-  puts "Generator result gate moved to the pair gate's leaf"
+  $result_clock connect $term_leaf
+  puts "Generator result gate moved to the term gate's leaf"
 }
 
 # Port budgets count from the mean arrival of the built tree
