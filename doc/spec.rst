@@ -881,12 +881,17 @@ runs are listed below.
 ==================  ===================================================================
 Run                 Checks
 ==================  ===================================================================
-operators           every operator against the model at ``LANES`` 5 and 2, and M2L over
-                    all 189 offsets and all eight octants
+operators           every operator against the model at ``LANES`` 5 and 2, M2L over
+                    all 189 offsets and all eight octants, and consecutive target sets
+                    at different levels, each drained at its own shift
+traceless           P2M, L2P, L2L and M2M cases whose results hold z^2 terms, written
+                    out from the interface's arithmetic, and the chain P2M, M2L and L2P
+                    against direct summation of ``q / r`` and its gradient
+completion          the output rate (20 ``lout`` beats on consecutive cycles, ``presult``
+                    beats one every two cycles) and STATUS read back to back around
+                    each completion, in which BUSY or the completion shows
 sustained workload  M2L target sets back to back and an idle window, giving the figure
                     below and the activity for idle and full-load power
-levels              consecutive target sets at different levels, each drained at its
-                    own shift
 rounding            ties, negative values, shifts 0 and 63, saturation both ways, the
                     sticky flag
 back-pressure       ``out_ready`` low through L2L and M2L sets until the sequencer
