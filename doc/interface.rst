@@ -298,7 +298,8 @@ power-up, which leaves it clear in either case.
 
 BUSY is 1 while the queue holds a descriptor, the sequencer runs
 one, or output words wait for the output stream. It reads 0 only once
-DONE, COMPLETED and ILLEGAL_OP show every completion. SATURATED is set by any
+DONE, COMPLETED and ILLEGAL_OP show every completion that section 8
+counts. SATURATED is set by any
 saturated result. A descriptor that a reset of ``clk`` drops may or may not
 have set it. DONE is set when a descriptor completes (section 5.2), and
 FRAMING when an input transfer's ``in_last`` disagrees with the length the
@@ -468,7 +469,9 @@ queue. While the clk domain is in reset (section 4), ``in_ready`` and
 CORE_RESET is set. After it, input beats are discarded until
 firmware clears CORE_RESET, and the queue is not served until then. Firmware
 clears CORE_RESET only once the fabric has ended or aborted any transfer
-that the reset cut.
+that the reset cut. A translation issued, or an ``in_last`` mismatch found,
+in the last cycle before a reset of ``clk`` may or may not be counted in
+BATCHES or set FRAMING.
 
 A reset of ``aclk`` alone returns the AXI4-Lite channels and registers to
 their reset values (CORE_RESET among them, which is then clear) and empties

@@ -55,8 +55,9 @@ L2P       generator        one tile   brick            8             1 at a time
 A target set is the work that one descriptor gives one tile. For M2L, M2M
 and L2L it is every translation of the descriptor. For P2M and L2P each
 tile has a set of one translation, and the tiles run in turn from tile 0.
-Throughput is specified for M2L alone, and the particle operators run at
-one eighth of the contraction rate.
+Throughput is specified for M2L alone. A particle operator takes at least
+8 x (4 x 25 + 125) = 1,800 cycles at 5 lanes, since the generator fills
+its 25 vector slots, four cycles each, before each tile's translation.
 
 1.2 Units
 ---------
@@ -426,8 +427,9 @@ counted, and the late clear is never taken for an event.
 
 The busy level can fall before the ``aclk`` edge at which DONE, COMPLETED
 and ILLEGAL_OP take in the completion that ended it. STATUS therefore
-reads BUSY as 1 also while the completion count differs from its ``aclk``
-copy, so BUSY reads 0 only once those registers show every completion.
+reads BUSY as 1 also while a completion is counted in ``clk`` and not yet
+taken in on the ``aclk`` side, outside a core reset, so BUSY reads 0 only
+once those registers show every completion that they count.
 
 5.2 Resets
 ----------
@@ -473,7 +475,9 @@ open through its test enable.
 
 The engine idles through most of a timestep, and its standard-cell power
 when enabled but idle is at most 15% of its full-load power on the
-sustained workload. The clock is gated at the points below. Every gate is
+sustained workload. The main gates are listed below. The generator, the
+coefficient path, the input router, the collector and the queue also gate
+their own pipeline stages and buffers. Every gate is
 the kit's ICG cell behind the wrapper ``fme_clock_gate``, with its test
 enable on ``scan_en`` and its enable ORed with the reset of its domain.
 
@@ -503,7 +507,7 @@ A bit's copy therefore crosses no unshared clock branch but its two
 clones, and its hold needs little or no delay. Where taking out the
 builder's buffers below a pair made its registers more than 11 ps early at
 SS against the balanced tree, one buffer goes in above both clones. Each
-clone passes exactly the edges of the gate that it copies. The table above
+clone passes exactly the edges of the gate that it copies. The feeder row
 counts the gates of the RTL; the layout holds 512 clones of the feeders'
 shadow and active gates besides their 8 output gates.
 
@@ -872,7 +876,10 @@ packs them. ``model/make_case.py`` writes the testbench cases in
 level scales, the descriptors, the input beats with ``in_last``, the
 expected output beats and the expected STATUS, COMPLETED and BATCHES
 values. The M2L cases use the Taylor coefficients of ``1/r`` for the 56
-classes, scaled by a power of two for each class.
+classes, scaled by a power of two for each class. They serve as store
+contents for the bit-exact checks, and are not the coefficients that the
+interface gives for physical use, which the bench's traceless run builds
+for its chain.
 
 The self-checking top-level testbench is written from this specification
 and the interface, and compares every output beat with the model. Its
