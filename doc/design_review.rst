@@ -29,7 +29,15 @@ cases S1 to S6. The plan of fixes for that grade (specification section
 further reader with no part in them, who worked paths of the layouts of
 e8a1d15 through the plan, which added cases V1 to V8. The rows E1 to E7
 name checks of release 1.2's ECO, which stand at 6b31160 and were run on
-that commit (run 12).
+that commit (run 12). Cases F1 to F6 are faults of release 2.0 that
+concrete cases showed after its release, each with a bench run that fails
+on release 2.0 and passes on the mended design, or a check of the views
+and constraints. The mends (the traceless generator, the output stream's
+four places, BUSY held until a completion shows, the views' scan arcs and
+the bound on the skew of ``aclk`` against ``clk``) were read against the
+requirements and the specification by a reader with no part in them, who
+worked cases through the documents and the RTL, which added cases G1 to
+G6.
 
 2 Findings
 ==========
@@ -81,7 +89,7 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - At a change of level the overlapped drain used the next set's shift.
      - medium
      - The tile takes ``cfg_shift`` at each set's start and drains with that copy.
-     - bench ``levels``
+     - bench ``operators`` (its levels sequence)
    * - R8
      - The broadcast depth was counted from the read's issue and used all five allowed edges.
      - medium
@@ -257,6 +265,66 @@ plusargs (``+test=NAME``) in ``designs/fme_engine.json``.
      - low
      - None. The figures are measured.
      - ``make power-windows``, the sign-off's ``power`` and ``ir`` checks of both levels
+   * - F1
+     - P2M of charges on the z axis gave two cells with different quadrupoles identical results, with only components 0 and 3 nonzero; L2P of the local 65536 (x^2 - z^2) / 2 at z = 0.5 gave 0 for the potential (-8192) and the z gradient (-32768); L2L and M2M along z lost the same terms. The generator formed single monomials and kept only powers 0 and 1 of z, so every z^2 term of a traceless expansion was lost.
+     - high
+     - The generator forms the traceless sums ``g(t, delta)`` of the interface (sections 2 and 2.4): z's powers 2 to 4 in the table, two x y products and one carry-save tree of both z products a lane, at the same latency (specification section 3.4).
+     - bench ``traceless`` (the four cases and the chain P2M, M2L and L2P against direct summation), ``make model-test`` (the same cases and chain in the model)
+   * - F2
+     - With ``out_ready`` high, one L2L's 20 beats left at n, n + 1, n + 4, n + 5 and so on, over 38 cycles, and an L2P's over 48. A read started only with at most one beat counted, and two places could not cover the four-cycle loop from read to departure.
+     - medium
+     - The stream keeps four places, a buffer of three beats and the output register, and starts a read on a free place (specification section 4.4).
+     - bench ``completion`` (20 ``lout`` beats on consecutive cycles, ``presult`` beats one every two cycles)
+   * - F3
+     - After a PUSH of OP 10, the STATUS read whose address was taken 2 ``clk`` cycles after the B handshake returned BUSY 0 with DONE 0 and ILLEGAL_OP 0, and the next returned the completion. The core's busy level fell before the ``aclk`` side took in the count.
+     - medium
+     - BUSY is held at 1 while a completion is counted and not yet taken in (specification section 5.1, interface section 4.1).
+     - bench ``completion`` (64 cases over five descriptor kinds, both ``aclk`` phases and several read delays)
+   * - F4
+     - The top's Liberty views, written from the functional constraints, gave ``scan_in[0]`` to ``scan_in[15]`` a hold arc and no setup arc, so a chip timed on them could not time setup into those inputs in any mode.
+     - medium
+     - The views are written without the functional mode's false paths on the scan links (integration notes, section 1).
+     - ``make handoff-view-check``, which fails on an input without both arcs (``handoff-view-check-fails``)
+   * - F5
+     - The constraints generated ``aclk`` from the ``clk`` port with no skew, so the sign-off assumed that the two pins switch together, while the chip drives them from two trees. With 20 ps of skew, release 2.0's crossings from ``clk`` to ``aclk`` read -9.9 ps of setup at SS and -8.1 ps of hold.
+     - medium
+     - The integration notes bound the skew at the pins to 20 ps either way, and the functional constraints add it to the uncertainty of every path between the clocks, for setup and hold, in the flow's repair and the sign-off alike.
+     - the sign-off's ``slack`` check of the top, ``make path-classes`` (aclk-clk crossings)
+   * - F6
+     - With the faster stream, a core reset just after a descriptor's last beat left COMPLETED one short: the beat's completion reached the count on the edge that cleared it.
+     - low
+     - The completion count and the undefined-opcode toggle are cleared three ``clk`` cycles after the rest of the core, and their ``aclk`` receiver stops one edge later (specification section 5.1).
+     - bench ``core_reset`` (its sweep of reset times after each operator)
+   * - G1
+     - The sentence that BUSY reads 1 while the completion count differs from its ``aclk`` copy failed at a core reset, where the count clears while the copy holds, and BUSY rightly reads 0.
+     - low
+     - The sentence holds outside a core reset (specification section 5.1).
+     - bench ``completion``, ``core_reset``
+   * - G2
+     - A completion during a reset of ``aclk`` alone is never counted, yet BUSY later reads 0, which the rule "every completion" forbade.
+     - low
+     - The rule names every completion that section 8 counts (interface section 4.1).
+     - bench ``axil_reset``
+   * - G3
+     - A translation issued, or an ``in_last`` mismatch found, in the last cycle before a reset of ``clk`` was counted at one ``aclk`` phase and lost at the other, and the interface gave neither outcome.
+     - low
+     - The interface says that BATCHES and FRAMING may or may not take it (section 8).
+     - bench ``core_reset`` (both phases)
+   * - G4
+     - The particle operators were said to run at one eighth of the contraction rate, but the generator fills 25 slots, four cycles each, before each tile's translation, so a P2M takes at least 1,800 cycles.
+     - low
+     - The specification gives the cycle count (section 1.1).
+     - none needed: no limit applies to the particle operators
+   * - G5
+     - The clock-gate table was said to count the RTL's gates, and lacked the generator's 34 and other stages' gates.
+     - low
+     - The table lists the main gates, and the text names the units that gate their own stages (specification section 5.4).
+     - ``make power-windows`` (idle share on the layouts)
+   * - G6
+     - The M2L cases of the model hold Taylor coefficients scaled per class, not the store coefficients that the interface gives for physical use.
+     - low
+     - None. They serve as store contents for the bit-exact checks; the chain test builds the physical coefficients (specification section 12).
+     - bench ``traceless`` (chain), ``make model-test``
 
 3 Figures found in agreement
 ============================
