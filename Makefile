@@ -201,7 +201,7 @@ include scripts/path_classes.mk
 # ============================================================================
 ci: periods-check periods-check-fails model-test bench-fails bench lanes2 gate-checks gate-checks-fails tile signoff-function engine-final floorplan-checks \
     check-floorplan-fails early own-checks own-checks-fails equivalence equivalence-fails \
-    handoff handoff-sdc-check handoff-sdc-check-fails handoff-release-fails \
+    handoff handoff-sdc-check handoff-sdc-check-fails handoff-view-check handoff-view-check-fails handoff-release-fails \
     scan-enable-timing scan-enable-timing-fails
 
 # ============================================================================

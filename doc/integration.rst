@@ -50,8 +50,9 @@ File                   Corners       Built from
 ``L.lef``              none          final database, abstract with every used layer
                                      obstructed
 ``L.CORNER.lib``       its own       final database and SPEF, one corner a session,
-                                     functional constraints without port drivers
-                                     and with ``scan_en`` free
+                                     functional constraints without port drivers,
+                                     with ``scan_en`` free and without the false
+                                     paths on the scan links
 ``L.v``                all           final database, without fill and taps
 ``L.CORNER.spef``      its own       extraction of the final database with the
                                      kit's rules, one extraction a corner
@@ -75,6 +76,16 @@ kit's single typical view, so every arc through an SRAM is an estimate
 ``fakeram_256x128`` as cells. The SDC files read on their own in OpenSTA,
 without any file of the project or of the sign-off, and give times in ps
 and capacitances in fF.
+
+The chip times the block on the Liberty views in both modes and sets the
+mode at its own ``scan_en``. The functional constraints take the scan
+links of ``scan_in`` and ``scan_out`` 0 to 15 out of setup timing, which
+holds only while ``scan_en`` is 0, so the views are written without those
+false paths. Every input of a view but the two clocks therefore has a setup
+and a hold arc, and every output a delay arc. The four byte-offset bits
+``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` drive nothing and have no
+arc. ``make handoff-view-check`` holds every view of both levels to this,
+pin by pin against its abstract.
 
 2 Outline, pins and layers
 ==========================

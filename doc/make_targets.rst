@@ -104,6 +104,9 @@ Target                            Result
                                   local changes)
 ``make handoff-sdc-check``        hand-off SDC in sta against the final
                                   stage's slack at SS
+``make handoff-view-check``       every input of each hand-off Liberty view
+                                  with a setup and a hold arc, and every
+                                  output with a delay arc
 ``make scan-enable-timing``       setup and hold of the scan enable's switch
                                   at every load, on the hand-off
 ``make integration-tables``       measured tables of ``doc/integration.rst``

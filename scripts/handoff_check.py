@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
-# handoff_check.py : hand-off SDC in sta against the flow's slack
+# handoff_check.py : hand-off constraints and timing views
 # ============================================================================
-"""Usage: handoff_check.py --handoff DIR --build DIR --out DIR [options]
+"""Usage: handoff_check.py --handoff DIR [--build DIR --out DIR] [options]
 
-Reads each level's hand-off SDC of each mode in sta, with the hand-off
-netlist and SS parasitics, and sets its worst setup and hold slack beside the
-final stage's report (SS for func, shift_SS for shift), which --final
-DESIGN=DIR takes from DIR in place of BUILD/LEVEL/final. The SS SPEF must
-equal the final stage's byte for byte, or with --spef-by-name once every
+Part sdc reads each level's hand-off SDC of each mode in sta, with the
+hand-off netlist and SS parasitics, and sets its worst setup and hold slack
+beside the final stage's report (SS for func, shift_SS for shift), which
+--final DESIGN=DIR takes from DIR in place of BUILD/LEVEL/final. The SS SPEF
+must equal the final stage's byte for byte, or with --spef-by-name once every
 index of both name maps is replaced by its name. Shift mode is read
 from the copy for OpenSTA (DESIGN.shift.sta.sdc), which must hold the shift
 SDC's lines but the case analysis of scan_en, in its place only case analysis
@@ -18,15 +18,26 @@ sign-off's helper, a copy that holds more than that, an unread report or a
 failed session fails, unless signoff/pending holds the row
 DESIGN_handoff_MODE_ITEM (ITEM one of plain, copy, setup, hold and
 constrained).
+
+Part views reads each level's Liberty view of each corner (DESIGN.CORNER.lib,
+or the file that --lib DESIGN.CORNER=PATH names) against the signal pins of
+its abstract (DESIGN.lef). Every pin of the abstract must stand in the view
+with the same direction, every input but a clock needs a setup and a hold
+arc, and every output a delay arc. An input that the level's sign-off
+configuration (signoff/DESIGN.toml) allows as unread may have no arc at all.
+An unparsed statement, a missing file or pin, or a pin without its arcs
+fails, unless signoff/pending holds the row DESIGN_handoff_views.
 """
 
 import argparse
+import fnmatch
 import hashlib
 import itertools
 import re
 import shlex
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 SCRIPT = "scripts/handoff_check.tcl"
@@ -53,10 +64,10 @@ NOT_PLAIN = [
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, type=Path)
-    parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--build", type=Path)
     parser.add_argument("--final", action="append", default=[],
                         help="DESIGN=DIR reads the level's final stage from DIR")
-    parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--out", type=Path)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", default="3")
     parser.add_argument("--spef-by-name", action="store_true")
@@ -66,6 +77,9 @@ def parse_arguments():
     parser.add_argument("--mode", action="append", choices=sorted(SCENES))
     parser.add_argument("--sdc", action="append", default=[],
                         help="DESIGN.MODE=PATH reads PATH in place of the hand-off SDC")
+    parser.add_argument("--part", action="append", choices=["sdc", "views"])
+    parser.add_argument("--lib", action="append", default=[],
+                        help="DESIGN.CORNER=PATH reads PATH in place of the hand-off Liberty view")
     parser.add_argument("--timeout", type=int, default=900)
     return parser.parse_args()
 
@@ -211,6 +225,239 @@ def same_by_name(first, second):
     return True
 
 
+# ----------------------------------------------------------------------------
+# Liberty views
+# ----------------------------------------------------------------------------
+CORNERS = ["SS", "TT", "FF"]
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\\n]|\\.)*"|[{}();:,]|[^\s{}();:,"\\]+', re.S)
+SETUP_ARCS = {"setup_rising", "setup_falling"}
+HOLD_ARCS = {"hold_rising", "hold_falling"}
+DELAY_ARCS = {"combinational", "combinational_rise", "combinational_fall", "rising_edge", "falling_edge",
+              "three_state_enable", "three_state_disable"}
+PUNCTUATION = {";", "{", "}", "(", ")", ":", ","}
+
+
+def unquoted(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+class Group:
+    def __init__(self, kind, arguments):
+        self.kind = kind
+        self.arguments = arguments
+        self.attributes = {}
+        self.children = []
+
+    def name(self):
+        return self.arguments[0] if self.arguments else ""
+
+    def groups(self, kind):
+        return [child for child in self.children if child.kind == kind]
+
+
+def liberty_tokens(text):
+    """Tokens and the logical line of each, where a backslash continues a line."""
+    tokens = []
+    lines = []
+    line = 0
+    position = 0
+    for found in LIBERTY_TOKEN.finditer(text):
+        if found.start() != position:
+            break
+        position = found.end()
+        token = found.group(0)
+        if token[0].isspace() or token.startswith("/*"):
+            line += token.count("\n")
+            continue
+        if token == "\\\n":
+            continue
+        tokens.append(token)
+        lines.append(line)
+    if position != len(text):
+        raise ValueError(f"unparsed text on line {text.count(chr(10), 0, position) + 1}: "
+                         f"{text[position:position + 40].splitlines()[0]!r}")
+    return tokens, lines
+
+
+def parse_liberty(path):
+    """The library group of a Liberty file, every statement parsed or an error."""
+    tokens, lines = liberty_tokens(path.read_text())
+    position = 0
+
+    def expect(token):
+        nonlocal position
+        if position >= len(tokens) or tokens[position] != token:
+            found = tokens[position] if position < len(tokens) else "the end"
+            raise ValueError(f"{token!r} expected, {found!r} found at token {position}")
+        position += 1
+
+    def statements(group):
+        nonlocal position
+        while position < len(tokens) and tokens[position] != "}":
+            name = tokens[position]
+            if name in PUNCTUATION or name.startswith('"'):
+                raise ValueError(f"statement expected, {name!r} found at token {position}")
+            position += 1
+            if position < len(tokens) and tokens[position] == ":":
+                # A simple attribute ends at its semicolon or at the end of its line
+                line = lines[position]
+                position += 1
+                value = []
+                while position < len(tokens) and tokens[position] not in PUNCTUATION and lines[position] == line:
+                    value.append(unquoted(tokens[position]))
+                    position += 1
+                if not value:
+                    raise ValueError(f"attribute {name} has no value")
+                if position < len(tokens) and tokens[position] == ";":
+                    position += 1
+                elif position < len(tokens) and lines[position] == line and tokens[position] != "}":
+                    raise ValueError(f"attribute {name} ends in {tokens[position]!r}")
+                group.attributes[name] = " ".join(value)
+                continue
+            expect("(")
+            arguments = []
+            while position < len(tokens) and tokens[position] != ")":
+                if tokens[position] != ",":
+                    arguments.append(unquoted(tokens[position]))
+                position += 1
+            expect(")")
+            if position < len(tokens) and tokens[position] == "{":
+                position += 1
+                child = Group(name, arguments)
+                statements(child)
+                expect("}")
+                group.children.append(child)
+            elif position < len(tokens) and tokens[position] == ";":
+                position += 1
+
+    root = Group("file", [])
+    statements(root)
+    if position != len(tokens) or len(root.groups("library")) != 1 or len(root.children) != 1:
+        raise ValueError("not one library group")
+    return root.groups("library")[0]
+
+
+def view_pins(library, design):
+    """{pin: (direction, clock, kinds of its arcs from a related pin)} of the design's cell, bus bits one by one."""
+    cells = [cell for cell in library.groups("cell") if cell.name() == design]
+    if len(cells) != 1:
+        raise ValueError(f"{len(cells)} cells named {design}")
+    types = {group.name(): group for group in library.groups("type")}
+    pins = {}
+
+    def add(pin, inherited):
+        attributes = {**inherited, **pin.attributes}
+        arcs = {timing.attributes.get("timing_type", "combinational") for timing in pin.groups("timing")
+                if timing.attributes.get("related_pin")}
+        if "direction" not in attributes:
+            raise ValueError(f"pin {pin.name()} has no direction")
+        pins[pin.name()] = (attributes["direction"], attributes.get("clock") == "true", arcs)
+
+    for child in cells[0].children:
+        if child.kind == "pin":
+            add(child, {})
+        elif child.kind == "bus":
+            bus_type = types.get(child.attributes.get("bus_type", ""))
+            if bus_type is None:
+                raise ValueError(f"bus {child.name()} has no type in the library")
+            first, last = int(bus_type.attributes["bit_from"]), int(bus_type.attributes["bit_to"])
+            bits = {f"{child.name()}[{bit}]" for bit in range(min(first, last), max(first, last) + 1)}
+            members = {pin.name() for pin in child.groups("pin")}
+            if members != bits:
+                raise ValueError(f"bus {child.name()} holds {len(members)} pins for {len(bits)} bits")
+            inherited = {key: child.attributes[key] for key in ("direction", "clock") if key in child.attributes}
+            for pin in child.groups("pin"):
+                add(pin, inherited)
+    return pins
+
+
+def abstract_pins(path):
+    """{pin: direction} of the abstract's signal and clock pins."""
+    pins = {}
+    name = None
+    fields = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["PIN"] and len(words) == 2:
+            name, fields = words[1], {}
+        elif name and words[:1] in (["DIRECTION"], ["USE"]):
+            fields[words[0]] = words[1].lower()
+        elif name and words == ["END", name]:
+            if fields.get("USE", "signal") in ("signal", "clock"):
+                pins[name] = fields.get("DIRECTION", "")
+            name = None
+    if not pins:
+        raise ValueError(f"{path.name} holds no signal pin")
+    return pins
+
+
+def listed(names, most=8):
+    names = sorted(names)
+    return " ".join(names[:most]) + (f" and {len(names) - most} more" if len(names) > most else "")
+
+
+def unread_inputs(design):
+    """Patterns of the inputs that the level's sign-off allows to drive nothing."""
+    configuration = tomllib.loads((Path("signoff") / f"{design}.toml").read_text())
+    return [name for entry in configuration.get("allow", []) if entry.get("what") == "unread_input"
+            for name in entry.get("names", [])]
+
+
+def view_faults(view, abstract, design):
+    pins = view_pins(parse_liberty(view), design)
+    allowed = unread_inputs(design)
+    expected = abstract_pins(abstract)
+    faults = []
+    missing = set(expected) - set(pins)
+    extra = set(pins) - set(expected)
+    turned = {name for name in set(expected) & set(pins) if expected[name] != pins[name][0]}
+    if missing:
+        faults.append(f"pins of {abstract.name} missing ({len(missing)}): {listed(missing)}")
+    if extra:
+        faults.append(f"pins not in {abstract.name} ({len(extra)}): {listed(extra)}")
+    if turned:
+        faults.append(f"pins with another direction ({len(turned)}): {listed(turned)}")
+
+    inputs = {name: arcs for name, (direction, clock, arcs) in pins.items() if direction == "input" and not clock}
+    unread = {name for name, arcs in inputs.items()
+              if not arcs and any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in allowed)}
+    inputs = {name: arcs for name, arcs in inputs.items() if name not in unread}
+    outputs = {name: arcs for name, (direction, clock, arcs) in pins.items() if direction == "output"}
+    clocks = [name for name, (direction, clock, arcs) in pins.items() if direction == "input" and clock]
+    other = [name for name, (direction, clock, arcs) in pins.items() if direction not in ("input", "output")]
+    no_setup = [name for name, arcs in inputs.items() if not arcs & SETUP_ARCS]
+    no_hold = [name for name, arcs in inputs.items() if not arcs & HOLD_ARCS]
+    no_delay = [name for name, arcs in outputs.items() if not arcs & DELAY_ARCS]
+    if not clocks:
+        faults.append("no clock pin")
+    if other:
+        faults.append(f"pins neither input nor output ({len(other)}): {listed(other)}")
+    if no_setup:
+        faults.append(f"inputs without a setup arc ({len(no_setup)}): {listed(no_setup)}")
+    if no_hold:
+        faults.append(f"inputs without a hold arc ({len(no_hold)}): {listed(no_hold)}")
+    if no_delay:
+        faults.append(f"outputs without a delay arc ({len(no_delay)}): {listed(no_delay)}")
+    summary = (f"{len(inputs)} inputs with setup and hold arcs, {len(outputs)} outputs with a delay arc, "
+               f"clocks {' '.join(sorted(clocks))}" + (f", unread {listed(unread)}" if unread else ""))
+    return faults, summary
+
+
+def check_views(arguments, design, verdict):
+    level = arguments.handoff / design
+    overrides = dict(item.split("=", 1) for item in arguments.lib)
+    for corner in CORNERS:
+        view = Path(overrides.get(f"{design}.{corner}", level / f"{design}.{corner}.lib"))
+        name = f"{design} {corner} view"
+        try:
+            faults, summary = view_faults(view, level / f"{design}.lef", design)
+        except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+            verdict(False, name, f"{view.name}: {error}", f"{design}_handoff_views")
+            continue
+        verdict(not faults, name, f"{view.name}: {summary}" if not faults else f"{view.name}: {'; '.join(faults)}",
+                f"{design}_handoff_views")
+
+
 def main():
     arguments = parse_arguments()
     keys = pending_keys(arguments.pending)
@@ -230,7 +477,15 @@ def main():
             print(f"FAIL {name}: {detail}")
             failed += 1
 
+    parts = arguments.part or ["sdc", "views"]
+    if "sdc" in parts and not (arguments.build and arguments.out):
+        raise SystemExit("FAIL part sdc needs --build and --out")
+
     for design in arguments.level or list(LEVELS):
+        if "views" in parts:
+            check_views(arguments, design, verdict)
+        if "sdc" not in parts:
+            continue
         level = arguments.handoff / design
         final = finals.get(design, arguments.build / LEVELS[design] / "final")
         report = final / f"{design}.final.rpt"
@@ -283,7 +538,7 @@ def main():
                     f"{count} unconstrained endpoints" + (f"; {'; '.join(others[:3])}" if others else ""),
                     f"{key}_constrained")
 
-    print(f"handoff-sdc-check: {'FAIL' if failed else 'PASS'} ({failed} unlisted misses)")
+    print(f"handoff check of {' and '.join(parts)}: {'FAIL' if failed else 'PASS'} ({failed} unlisted misses)")
     sys.exit(1 if failed else 0)
 
 

@@ -23,13 +23,17 @@ source $kit_rc
 # The chip drives the block's pins from its own cells, so the view is written
 # from the functional constraints without the port drivers, which would
 # otherwise be counted into every arc. scan_en is left free, so that the
-# view keeps the scan arcs and the chip sets the mode at its own port.
+# view keeps the scan arcs and the chip sets the mode at its own port. The
+# false paths on the scan links hold only while scan_en is 0, and would
+# strip the setup arcs of scan_in 0 to 15, so they are left out as well and
+# one view serves both modes.
 set views $build/views
 file mkdir $views
 set source [open $::env(ENGINE_SDC)]
 set constraints [open $views/$design.$corner.sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match "set_driving_cell *" $line] && ![string match "set_case_analysis *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_case_analysis *" $line]
+      && ![string match "set_false_path *" $line]} {
     puts $constraints $line
   }
 }
