@@ -17,6 +17,19 @@ create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_port
 set_clock_uncertainty -setup 20 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk aclk}]
 
+# The chip drives the two pins from two trees, and aclk may switch up to
+# 20 ps before or after clk (integration notes, section 3). Paths between
+# the clocks take that skew on top of their uncertainty, each way, for setup
+# and hold. It is set as uncertainty between the two clocks, not as a
+# source latency window on aclk, because the router's timer gives a port
+# budget with a reference pin no credit for such a window and would take
+# twice the skew from every AXI4-Lite port.
+set aclk_skew 20
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {20 + $aclk_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold  [expr {8 + $aclk_skew}]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

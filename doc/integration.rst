@@ -85,7 +85,9 @@ false paths. Every input of a view but the two clocks therefore has a setup
 and a hold arc, and every output a delay arc. The four byte-offset bits
 ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` drive nothing and have no
 arc. ``make handoff-view-check`` holds every view of both levels to this,
-pin by pin against its abstract.
+pin by pin against its abstract. A view holds no path between ``clk`` and
+``aclk``, so the chip must keep the skew between the two pins within the
+bound of section 3.
 
 2 Outline, pins and layers
 ==========================
@@ -128,13 +130,41 @@ mode both run at 5 ns (200 MHz), as before.
 ``clk`` enters at the middle of the north edge and feeds the top's tree,
 the eight tile clock gates near the root and, behind each gate, the tile's
 own tree. ``aclk`` must be ``clk`` divided by 2 outside the block, with its
-rising edges on alternate rising edges of ``clk`` at the two pins. The SDC
-declares it as a clock generated from the ``clk`` port by division by 2,
-so every path between the domains is timed as a synchronous path of one
-``clk`` period. The chip's own constraints should generate ``aclk`` at its
-divider, and any skew between the two pins comes off those paths. OpenSTA
-warns (1062) that no path inside the block joins the two pins, which is
-expected.
+rising edges on alternate rising edges of ``clk``. At the two pins, each
+rising edge of ``aclk`` may come at most 20 ps before or 20 ps after the
+rising edge of ``clk`` that it goes with, at every corner. The bound is
+3.2% of the ``clk`` period and less than half the 47 ps over which the
+top's own tree spreads its ``clk`` flops at SS, so two trees balanced
+against each other from the divider's input can meet it.
+
+The SDC declares ``aclk`` as a clock generated from the ``clk`` port by
+division by 2, so every path between the domains is timed as a
+synchronous path of one ``clk`` period. Such a path takes the 20 ps of
+skew on top of its uncertainty, either way, which makes 40 ps for setup
+and 28 ps for hold. The chip's own constraints should generate ``aclk`` at
+its divider. The Liberty views hold no path between their two clocks, so a
+chip timed on them does not see the crossings inside the block, and the
+skew bound is what the chip must keep for them. OpenSTA warns (1062) that
+no path inside the block joins the two pins, which is expected.
+
+The crossings end at 313 registers in ``aclk`` and 89 in ``clk``. The
+table gives their worst slack in ps with the bound, on the top built from
+the run 15 placement with the present constraints (run 16).
+
+============  ==========  =========  =========
+Direction     Setup, SS   Hold, SS   Hold, FF
+============  ==========  =========  =========
+clk to aclk   +11.3       +21.5      +10.1
+aclk to clk   +86.0       +84.5      +22.3
+============  ==========  =========  =========
+
+The sign-off's slack check read the worst of them, the count crossing
+into ``u_control.batches``, at +15.1 ps of setup at SS on the same layout.
+
+Release 2.0's top (run 15) was closed without the bound, and with it its
+crossings from ``clk`` to ``aclk`` read -9.9 ps of setup at SS and -8.1 ps
+and -5.1 ps of hold at SS and FF (run 16), so release 2.0 holds only for a
+chip whose two pins switch together.
 
 The following table gives the clock arrival inside the top from its
 pins, in ps, as the mean of early and late arrival of the rising edge.

@@ -349,12 +349,15 @@ aclk   AXI4-Lite slave and its registers     1,250 ps (800 MHz)    5.0 ns
 =====  ====================================  ====================  ===============
 
 ``aclk`` is ``clk`` divided by 2 outside the block, with its rising edges
-on alternate rising edges of ``clk`` at the pins. The constraints declare
-it as a clock generated from ``clk`` by division by 2, so every path
-between the domains is timed as a synchronous path of one ``clk`` period,
-and the clock tree balances the two trees at their crossings. The
-AXI4-Lite ports are constrained on ``aclk``. Setup uncertainty is 20 ps and
-hold uncertainty 8 ps in every mode.
+on alternate rising edges of ``clk``. The chip drives the two pins from
+two trees, and at the pins an edge of ``aclk`` may come up to 20 ps before
+or after its edge of ``clk``. The constraints declare ``aclk`` as a clock
+generated from ``clk`` by division by 2, so every path between the domains
+is timed as a synchronous path of one ``clk`` period, and the clock tree
+balances the two trees at their crossings. The AXI4-Lite ports are
+constrained on ``aclk``. Setup uncertainty is 20 ps and hold uncertainty
+8 ps in every mode, and a path between the two clocks adds the 20 ps of
+skew to both, for 40 ps and 28 ps.
 
 Because ``aclk`` samples only alternate ``clk`` edges, no signal crosses
 between the domains as a one-cycle pulse. The crossings are listed below.
@@ -690,9 +693,11 @@ placed cell area at 68% utilization. Synthesis of one level stays below
 -------------------
 
 A register-to-register path has 605 ps in ``clk`` (625 ps less 20 ps of
-setup uncertainty) and 1,230 ps in ``aclk``. Every path between a top
-register and a tile register has one register at each end. The ports are
-budgeted as follows.
+setup uncertainty) and 1,230 ps in ``aclk``. A path between the two clocks
+has 585 ps, since the skew of up to 20 ps between their pins comes off it
+too, and its hold is checked with 28 ps of uncertainty. Every path between
+a top register and a tile register has one register at each end. The
+ports are budgeted as follows.
 
 ======================  ==============  ================
 Ports                   External delay  Internal budget

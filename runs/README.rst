@@ -65,6 +65,10 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 14   fme_engine  flat         +3.0       0         +8.1       -         -      -            -
 15   fme_tile    sign-off     +21.6      -         +8.1       0         0      2,233.6      12,479
 15   fme_engine  sign-off     +6.1       -         +5.9       2,893 **  0      13,528.1     86,601
+16   fme_engine  clock tree   +12.8      0         +8.0       -         -      14,074.8     87,381
+16   fme_engine  route        +11.3      0         +4.2       1,742 **  0      14,284.0     87,924
+16   fme_engine  ECO stage    +11.3      0         +8.1       -         0      14,284.8     87,939
+16   fme_engine  slack check  +15.1      -         +5.8       -         -      -            -
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. Overflow marked ** counts
@@ -101,3 +105,6 @@ The records are:
 - ``15-release-2.0.rst``: release 2.0 at 1.6 GHz from a clean checkout,
   its record and release sign-offs, hand-off and DRC windows, against
   release 1.2
+- ``16-clock-skew.rst``: the skew bound between ``clk`` and ``aclk``, its
+  form and its closure from the placed top, and the top's timing views
+  with setup arcs on every input

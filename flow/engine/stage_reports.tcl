@@ -79,6 +79,69 @@ proc report_tile_balance {path scenes} {
 }
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and aclk
+# ----------------------------------------------------------------------------
+# Worst setup and hold slack of the paths between the two clocks, each way,
+# in every functional scene, and the worst path of each kind at SS and FF.
+# Their uncertainty holds the skew that the chip may leave between the pins.
+# The worst setup at SS and hold at SS and FF over both ways are returned.
+proc crossing_paths {from to check scene} {
+  return [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check \
+    -scenes $scene -group_path_count 10000 -endpoint_path_count 1]
+}
+
+proc report_crossings {path} {
+  set file [open $path w]
+  puts $file "Paths between clk and aclk: worst slack in ps, and endpoints in all and with negative slack"
+  puts $file [format "  %-12s %-6s %10s %9s %10s %9s %9s" direction scene "setup WNS" negative "hold WNS" negative endpoints]
+  set worst {}
+  set figures {}
+  foreach {from to} {clk aclk aclk clk} {
+    foreach scene {SS TT FF} {
+      set row [list "$from to $to" $scene]
+      set ends {}
+      foreach check {max min} {
+        set paths [crossing_paths $from $to $check $scene]
+        if {![llength $paths]} {
+          error "stage_reports: no $check path from $from to $to at $scene"
+        }
+        set least ""
+        set negative 0
+        foreach timing_path $paths {
+          set slack [get_property $timing_path slack]
+          dict set ends [get_full_name [get_property $timing_path endpoint]] 1
+          if {$slack < 0} {
+            incr negative
+          }
+          if {$least eq "" || $slack < $least} {
+            set least $slack
+            dict set worst "$from $to $check $scene" \
+              [list [get_property $timing_path startpoint] [get_property $timing_path endpoint]]
+          }
+        }
+        lappend row $least $negative
+        if {![dict exists $figures "$check $scene"] || $least < [dict get $figures "$check $scene"]} {
+          dict set figures "$check $scene" $least
+        }
+      }
+      puts $file [format "  %-12s %-6s %10.1f %9d %10.1f %9d %9d" {*}$row [dict size $ends]]
+    }
+  }
+  foreach {from to} {clk aclk aclk clk} {
+    foreach {check scene} {max SS min SS min FF} {
+      lassign [dict get $worst "$from $to $check $scene"] start end
+      with_output_to_variable text {
+        report_checks -path_delay $check -scenes $scene -from $start -to $end -format full_clock_expanded -digits 1
+      }
+      puts $file "\n==== $from to $to, [expr {$check eq "max" ? "setup" : "hold"}] at $scene"
+      puts $file $text
+    }
+  }
+  close $file
+  return [list [dict get $figures "max SS"] [dict get $figures "min SS"] [dict get $figures "min FF"]]
+}
+
+# ----------------------------------------------------------------------------
 # Stage summary
 # ----------------------------------------------------------------------------
 # Paths, limits, clock arrival and a one-page summary of every scene. Setup
@@ -108,6 +171,7 @@ proc report_stage_results {stage output start} {
   close $skew
   report_port_clock $output/$design.ports.rpt {SS TT FF}
   report_tile_balance $output/$design.tiles.rpt {SS TT FF}
+  set crossings [report_crossings $output/$design.crossings.rpt]
 
   set report [open $output/$design.$stage.rpt w]
   puts $report "Timing of $design after $stage, propagated clocks"
@@ -130,6 +194,8 @@ proc report_stage_results {stage output start} {
     set box [$row getBBox]
     set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
   }
+  puts $report [format "  %-24s %.1f ps" "crossings setup SS" [lindex $crossings 0]]
+  puts $report [format "  %-24s %.1f / %.1f ps" "crossings hold SS / FF" {*}[lrange $crossings 1 2]]
   puts $report [format "  %-24s %.1f um2" "standard cell area" $cell_area]
   puts $report [format "  %-24s %.1f%%" "utilization" [expr {100 * $cell_area / $row_area}]]
   puts $report [format "  %-24s %d" "instances" [llength [$block getInsts]]]
