@@ -735,9 +735,11 @@ Level  Logic at        Placed cells  Routed cells  Derivation
 tile   10,400          11,600        13,600        scan flops, taps and placement repair
                                                    add about 12%, the clock tree and
                                                    hold repair about 17% more
-top    60,000          80,500        110,000       the same steps, with buffers on the
-                                                   long wires of the spine
-block  -               173,000       218,000       8 tiles and the top
+top    82,100          106,100       111,000       the same steps, with buffers on the
+                                                   long wires of the spine, and about
+                                                   20,000 cells of the generator's
+                                                   traceless sums
+block  -               198,900       219,800       8 tiles and the top
 =====  ==============  ============  ============  =====================================
 
 Cells are counted at synthesis, at placement and after routing of each
