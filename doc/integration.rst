@@ -179,7 +179,7 @@ the two domains are timed as synchronous. Each feeder's
 shadow and active clock gates are split into 32 clone pairs, each pair on
 one leaf and with one buffer above it where the tree needed it
 (specification, section 5.4), and the generator's result gate shares its
-pair gate's leaf.
+term gate's leaf.
 
 .. begin generated: engine-clocks
 

@@ -52,6 +52,51 @@ if {[llength $edits] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable at the feeder gate clones
+# ----------------------------------------------------------------------------
+# The tree stage splits the feeders' gates into clones after placement has
+# built the scan_en tree, and repair passes over the port that the
+# functional constraints hold at 0, so a clone's test enable can end with a
+# slow edge (375 ps against 320 at sign-off in the build of a655e49). The
+# tree's nets are repaired alone, with the hold lifted, on the routes' own
+# wires and with a margin for the rest of the gap to extraction. Repair of
+# every net with that margin cost the generator 70 ps.
+set scan_enable_nets {}
+set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend scan_enable_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend queue [$pin getNet]
+        }
+      }
+    }
+  }
+}
+puts "scan_en tree: [llength $scan_enable_nets] nets"
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets $scan_enable_nets]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 25
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_touch [get_nets *]
+detailed_placement
+check_placement
+global_connect
+global_route -end_incremental
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route {*}$route_args
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # The global routes leave the deepest generator logic and the long scan
