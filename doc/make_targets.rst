@@ -101,7 +101,8 @@ Target                            Result
                                   budgets resolved, for each level in
                                   ``build/handoff/``, with a manifest
                                   (``HANDOFF_RELEASE=1`` refuses a tree with
-                                  local changes)
+                                  local changes, and ``HANDOFF_NAME`` names
+                                  the release in the manifest)
 ``make handoff-sdc-check``        hand-off SDC in sta against the final
                                   stage's slack at SS
 ``make handoff-view-check``       every input of each hand-off Liberty view

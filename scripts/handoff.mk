@@ -27,9 +27,10 @@ handoff_timing = $(2) THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) \
 # level, one folder a level, and the manifest of both. A release hand-off
 # (HANDOFF_RELEASE=1) is refused before any view is written when a tracked
 # file differs from the commit, and any other such hand-off is flagged as
-# not a release in its manifest.
+# not a release in its manifest. A release's hand-off names it
+# (HANDOFF_NAME="release 2.0").
 HANDOFF_RELEASE  ?=
-HANDOFF_NAME     ?= release 2.0
+HANDOFF_NAME     ?=
 HANDOFF_MANIFEST := python3 scripts/handoff_manifest.py $(if $(HANDOFF_RELEASE),--release) \
   --name "$(HANDOFF_NAME)" --goal handoff
 
