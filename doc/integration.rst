@@ -13,18 +13,21 @@ with the AXI4-Lite clock ``aclk`` at half that rate. The ports, registers
 and transfer rules are given in *Zlinka-FME engine interface*, and the
 design in the specification.
 
-These notes describe the views of release 2.0, the 1.6 GHz grade, with
-``clk`` at 625 ps and ``aclk`` at 1,250 ps. It has the function, register
-map, outline and pins of release 1.2 and takes the same place in the chip's
-floorplan. Releases 1.0, 1.1 and 1.2, for 1.5 GHz, build from their
-commits 069adf5, 91e23cf and 6b31160, and section 10 gives what release
-2.0 changes against them.
+These notes describe the views of commit a8015ed, the 1.6 GHz grade
+with ``clk`` at 625 ps and ``aclk`` at 1,250 ps. It has the register map,
+outline and pins of release 2.0 and takes the same place in the chip's
+floorplan, with release 2.0's faults mended: the generator's coefficients
+for P2M, M2M, L2L and L2P are the traceless ones of the interface, the
+output stream sends a ``lout`` beat every cycle, BUSY holds until a
+completion shows, the timing views carry a setup arc on every input, and
+the skew of ``aclk`` against ``clk`` is bounded (section 3). Release 2.0
+builds from commit 10754e7, and releases 1.0, 1.1 and 1.2, for 1.5 GHz,
+from their commits 069adf5, 91e23cf and 6b31160. Section 10 gives what
+release 2.0 changed against them.
 
-Every figure below names the run that made it. Run 15 is the release build
-of release 2.0, made from a clean checkout of commit b7ebf1d by ``make
-signoff`` with its record, and followed on the same build by the release
-runs and the release hand-off at commit 10754e7, which added only the
-recorded figures. Its layouts equal those of run 14 in every figure. The tables
+Every figure below names the run that made it. Run 17 is the build of
+a8015ed, made from a clean checkout by ``make signoff`` with its
+record, and run 15 that of release 2.0. The tables
 marked as generated are rewritten from the hand-off folder by ``make
 integration-tables`` after ``make handoff``, and the other figures are
 taken from the run records and from the hand-off's own checks.
@@ -188,15 +191,15 @@ term gate's leaf.
 ========  ======  =========  ===========  ==============  ==============  =====
 Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
 ========  ======  =========  ===========  ==============  ==============  =====
-``clk``   SS      403.2      398.7        375.0 to 421.8  399.9           394.5
-``clk``   TT      302.2      298.6        280.7 to 315.6  300.3           296.0
-``clk``   FF      245.5      242.5        227.6 to 256.9  244.4           240.6
-``aclk``  SS      388.4      389.1        386.5 to 391.9  389.1           none
-``aclk``  TT      287.3      287.4        284.5 to 289.6  287.4           none
-``aclk``  FF      228.4      228.0        224.9 to 230.0  228.0           none
+``clk``   SS      393.6      403.2        376.0 to 430.5  402.0           404.3
+``clk``   TT      290.9      298.6        277.9 to 321.3  298.2           298.9
+``clk``   FF      233.5      240.0        222.9 to 260.3  239.9           239.7
+``aclk``  SS      394.8      395.2        393.2 to 396.8  395.2           none
+``aclk``  TT      291.6      291.9        289.6 to 293.7  291.9           none
+``aclk``  FF      231.5      231.7        229.1 to 233.7  231.7           none
 ========  ======  =========  ===========  ==============  ==============  =====
 
-Source: ``make handoff`` on the build of commit 10754e7 (release 2.0), ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit a8015ed, ``fme_engine.clocks.txt``.
 
 .. end generated: engine-clocks
 
@@ -211,12 +214,12 @@ inside the top.
 ======  =========  ==============  ==============  ============================
 Corner  Reference  Port registers  Flops, range    Tile ``clk`` pins at the top
 ======  =========  ==============  ==============  ============================
-SS      164.3      162.9           160.2 to 173.5  228.3 to 243.9
-TT      119.7      119.1           116.7 to 128.9  168.8 to 185.1
-FF      94.6       94.2            92.0 to 103.9   136.0 to 152.7
+SS      164.3      162.9           160.2 to 173.5  234.3 to 252.1
+TT      119.7      119.1           116.7 to 128.9  173.3 to 187.4
+FF      94.6       94.2            92.0 to 103.9   139.6 to 151.6
 ======  =========  ==============  ==============  ============================
 
-Source: ``make handoff`` on the build of commit 10754e7 (release 2.0), ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit a8015ed, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
 
 .. end generated: tile-clocks
 
@@ -282,10 +285,9 @@ with the reference. OpenSTA takes the late arrival for setup and the
 early one for hold, with no such credit, and so reads every output budget
 more loosely, by up to the reference's spread between early and late
 arrival. A chip timed in OpenSTA against these constraints should keep
-that margin on the block's outputs. The top's worst setup end in run 15
-is not an output but the output stream's clock gate, and OpenSTA reads it
-at +2.85 ps against the flow's +3.0 ps (``make handoff-sdc-check`` on the
-hand-off of run 15).
+that margin on the block's outputs. OpenSTA reads the top's functional
+setup at +8.59 ps against the flow's +8.4 ps (``make handoff-sdc-check``
+on the hand-off of run 17).
 
 The external delays that the top assumes, on top of the reference
 arrival, keep their values of release 1.2 in ps, so the share left inside
@@ -326,12 +328,14 @@ the broadcast inputs (``bc_*``) have 445 ps, the operand inputs
 (``op_*``) 435 ps and the write-back outputs (``wb_*``) 450 ps with a load
 of 13 fF, while ``rst_n``, ``cfg_*`` and the scan ports keep 330 ps. The
 minimum delays are those of release 1.2. Flat timing across both levels
-met setup by +3.0 ps at SS and hold by +8.1 ps at FF over every register
-of the block, and by +94.1 ps and +10.1 ps at every tile port of the eight
-instances (run 15). Release 1.2 had +11.2 and +8.2 ps over the registers
+met setup by +8.4 ps at SS and hold by +8.1 ps at FF over every register
+of the block, and by +40.0 ps and +14.1 ps at every tile port of the eight
+instances (run 17). Release 1.2 had +11.2 and +8.2 ps over the registers
 and +26.9 and +13.9 ps at the tile ports (run 11). The sign-off's slack
-check read setup +6.1 ps at SS and hold +5.9 ps at FF in the top, and
-+21.6 ps and +8.1 ps in the tile (run 15).
+check read setup +3.9 ps at SS and hold +5.2 ps at FF in the top, and
++21.6 ps and +8.1 ps in the tile (run 17). The top's sign-off fails its
+clock slew limit at TT on 85 clock pins, by up to 15.5 ps, behind feeder
+gate clones (run 17), so the top of this build is not signed off.
 
 6 Power
 =======
@@ -344,13 +348,13 @@ straps under it, with no resistance of the chip's own grid or bumps.
 
 Static IR drop is at most 3% per rail across both levels, shared as listed
 below, with each SRAM counted at 5 mW and each tile at its own sign-off's
-12.00 mW (run 15).
+12.01 mW (run 17).
 
 =====  =====  ==========  ==========  ======
 Level  Limit  VDD         VSS         Run
 =====  =====  ==========  ==========  ======
-tile   0.4%   0.252%      0.244%      15
-top    2.6%   1.33%       1.46%       15
+tile   0.4%   0.252%      0.244%      17
+top    2.6%   1.60%       1.96%       17
 =====  =====  ==========  ==========  ======
 
 Release 1.2 measured 0.234% in the tile and 1.43% in the top (runs 11
@@ -363,12 +367,13 @@ covers the whole block (the top and its eight tiles) without the SRAMs.
 ============================  ==========  ==========  ==========  ======
 Standard cells                Full load   Idle        Idle share  Run
 ============================  ==========  ==========  ==========  ======
-one tile                      13.065 mW   0.074 mW    0.57%       15
-the top, power windows        138.791 mW  11.983 mW   8.63%       15
+one tile                      13.064 mW   0.074 mW    0.57%       17
+the top, power windows        143.605 mW  12.302 mW   8.57%       17
 ============================  ==========  ==========  ==========  ======
 
-The sign-off's figure averages the whole workload run. It gives 12.00 mW
-for the tile and 242.09 mW for the top (run 15), against 10.76 and
+The sign-off's figure averages the whole workload run. It gives 12.01 mW
+for the tile and 246.42 mW for the top (run 17), against 242.09 mW in
+release 2.0 (run 15) and 10.76 and
 225.65 mW in release 1.2 (runs 11 and 12). Release 1.2's idle shares were
 0.48% in the tile and 9.04% in the top (run 12).
 
@@ -400,25 +405,25 @@ top    1        ``clk`` (``u_tile0``)                 1,489
 top    2 to 13  ``clk`` (``u_tile1`` to ``u_tile6``)  1,489
 top    14       ``clk`` (``u_tile7``)                 1,489
 top    15       ``clk`` (``u_tile7``)                 1,489
-top    16       ``clk``                               1,489
-top    17       ``clk``                               1,489
-top    18       ``clk``                               1,489
-top    19       ``clk``                               1,489
-top    20       ``clk``                               1,489
-top    21       ``clk``                               1,489
-top    22       ``clk``                               1,489
-top    23       ``clk``                               1,489
-top    24       ``clk``                               1,489
-top    25       ``clk``                               1,489
-top    26       ``clk``                               1,489
-top    27       ``clk``                               1,489
-top    28       ``clk``                               1,489
-top    29       ``clk``                               1,481
-top    30       ``aclk``                              345
+top    16       ``clk``                               1,733
+top    17       ``clk``                               1,733
+top    18       ``clk``                               1,733
+top    19       ``clk``                               1,733
+top    20       ``clk``                               1,733
+top    21       ``clk``                               1,733
+top    22       ``clk``                               1,733
+top    23       ``clk``                               1,733
+top    24       ``clk``                               1,733
+top    25       ``clk``                               1,733
+top    26       ``clk``                               1,733
+top    27       ``clk``                               1,733
+top    28       ``clk``                               1,733
+top    29       ``clk``                               1,720
+top    30       ``aclk``                              346
 top    31       ``aclk``                              345
 =====  =======  ====================================  =====
 
-Source: stitch lines of ``place.log`` of both levels in the build of commit 10754e7 (release 2.0).
+Source: stitch lines of ``place.log`` of both levels in the build of commit a8015ed.
 
 .. end generated: scan-chains
 
@@ -439,28 +444,31 @@ loads (every scan flop's ``SE`` and, at the top, the tiles' ``scan_en``
 pins) and turns off the checks of the gates' test enables, as their
 constant does. The loads are found by walking the enable's tree through
 buffers and inverters, so a load behind an odd number of inverters would
-be held at 0. On release 2.0 none is, and the top's copy holds 21,536
-loads and lifts 594 gates (run 15). Shift mode must be timed in OpenSTA
-from that file. Read so, it leaves no endpoint of either level
-unconstrained, and its setup and hold equal the flow's shift figures
-within 0.3 ps, the top's setup reading +3,440.16 ps against the flow's
-+3,439.9 ps (``make handoff-sdc-check`` on the hand-off of run 15).
+be held at 0. None is, and the top's copy holds 24,948 loads and lifts
+598 gates (run 17). Shift mode must be timed in OpenSTA from that file.
+Read so, it leaves no endpoint of either level unconstrained, and its hold
+equals the flow's shift figures within 0.1 ps. The top's shift setup
+reads +3,280.49 ps against the flow's +3,235.6 ps, on the path from
+``u_tile0/scan_out[0]`` to the port, whose reference register the flow's
+session of all corners and modes clocks 59 ps earlier. The cause is not
+found, and the gap is listed as open (``make handoff-sdc-check`` on the
+hand-off of run 17).
 
 Neither mode times the switch of ``scan_en`` itself, since each holds it
 constant. ``make scan-enable-timing`` reads each level's shift SDC with
 the enable free, so that it is a timed input with its shift budget (1 ns
 at the top's port, 330 ps at the tile's), and takes setup and hold at
 every load at the end of its tree. The table gives its least slack over
-all loads of each level in ps, on the hand-off of run 15.
+all loads of each level in ps, on the hand-off of run 17.
 
 ==========  ======  ======================  ==========  ==========
 Level       Corner  Loads                   Setup       Hold
 ==========  ======  ======================  ==========  ==========
 fme_tile    SS      25 gates, 2,978 flops   +3,936.7    +6.1
 fme_tile    FF      25 gates, 2,978 flops   +4,234.5    +1.2
-fme_engine  SS      594 gates, 21,528       +1,234.3    +91.8
+fme_engine  SS      598 gates, 24,940       +1,356.0    +120.0
                     flops, 8 tiles
-fme_engine  FF      594 gates, 21,528       +2,324.4    +55.0
+fme_engine  FF      598 gates, 24,940       +2,547.4    +64.7
                     flops, 8 tiles
 ==========  ======  ======================  ==========  ==========
 
@@ -495,7 +503,8 @@ The following was not checked, or rests on a sample or an estimate.
   same sample, and seeds 1 to 3) found no judged marker in 366 windows
   that their files place (31.8% of the die) and up to 107 more over the
   tiles and SRAMs (run 15). The tile's deck drew 36 of its 42 windows (run 15).
-  The other windows were not checked.
+  The other windows were not checked. The top of run 17 passed the
+  sign-off's DRC on its one draw, and its windows were not collected.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal and
   vias to the cells' pins without extracting devices, took each SRAM as
   its LEF pins and, at the top, traced the tiles to their pins without

@@ -69,6 +69,13 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 16   fme_engine  route        +11.3      0         +4.2       1,742 **  0      14,284.0     87,924
 16   fme_engine  ECO stage    +11.3      0         +8.1       -         0      14,284.8     87,939
 16   fme_engine  slack check  +15.1      -         +5.8       -         -      -            -
+17   fme_engine  placement    +8.4       0         +12.3 *    -         -      16,893.0     106,045
+17   fme_engine  clock tree   +4.3       0         +8.0       -         -      17,616.3     110,009
+17   fme_engine  route        -32.9      -356.5    +4.9       20,231 ** 0      17,853.3     110,785
+17   fme_engine  ECO stage    +8.4       0         +8.1       -         0      17,872.5     110,962
+17   fme_engine  flat         +8.4       0         +8.1       -         -      -            -
+17   fme_tile    sign-off     +21.6      -         +8.1       0         0      2,233.6      12,479
+17   fme_engine  sign-off     +3.9       -         +5.2       20,231 ** 0      17,517.1     110,962
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. Overflow marked ** counts
@@ -108,3 +115,7 @@ The records are:
 - ``16-clock-skew.rst``: the skew bound between ``clk`` and ``aclk``, its
   form and its closure from the placed top, and the top's timing views
   with setup arcs on every input
+- ``17-traceless.rst``: the traceless generator, the output stream's four
+  places, BUSY held until a completion shows, the skew bound and full
+  views, built from a clean checkout, with the top's sign-off failing on
+  clock slew at TT
