@@ -45,7 +45,8 @@ source flow/engine/feeder_gates.tcl
 set feeder_clones {}
 foreach shadow_gate [get_cells -hierarchical g_feeder*.u_feeder.u_shadow_gate.u_icg] {
   set feeder [string range [get_full_name $shadow_gate] 0 end-[string length .u_shadow_gate.u_icg]]
-  lappend feeder_clones {*}[feeder_gates::split $feeder $cts_feeder_group]
+  lappend feeder_clones {*}[feeder_gates::split $feeder $cts_feeder_group \
+    [ord::microns_to_dbu $cts_feeder_reach] [ord::microns_to_dbu $cts_feeder_gap]]
 }
 puts "Feeder clock gate pairs: [llength $feeder_clones]"
 global_connect

@@ -4,21 +4,74 @@
 
 namespace eval feeder_gates {}
 
-# Feeder bit pairs in groups of at most $size, by halving the longer side
-proc feeder_gates::groups {pairs size} {
-  if {[llength $pairs] <= $size} {
+# Width and height of the wider of the two boxes round a list of feeder bit
+# pairs, one round their shadow registers and one round their active
+# registers, in DBU
+proc feeder_gates::spread {pairs} {
+  set best {0 0}
+  foreach first {5 7} {
+    set xs [lmap pair $pairs {lindex $pair $first}]
+    set ys [lmap pair $pairs {lindex $pair [expr {$first + 1}]}]
+    set box [list \
+      [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+      [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[tcl::mathop::+ {*}$box] > [tcl::mathop::+ {*}$best]} {
+      set best $box
+    }
+  }
+  return $best
+}
+
+# Widest gap between neighbours of a list of feeder bit pairs sorted along
+# one side (index 1 for x, 2 for y), as {gap cut sorted}: the pairs from
+# index cut on lie past the gap.
+proc feeder_gates::widest_gap {pairs key} {
+  set sorted [lsort -integer -index $key [lsort -integer -index 0 $pairs]]
+  set widest -1
+  set cut 1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $key] - [lindex $sorted [expr {$i - 1}] $key]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [list $widest $cut $sorted]
+}
+
+# Feeder bit pairs in groups of at most $size, each within a box of
+# half-perimeter $reach and with no gap wider than $gap between neighbours
+# along either side (both in DBU). A group over $size is halved across its
+# longer side; any other group that breaks a bound is cut at its widest gap,
+# so that bits placed apart from their group get clones of their own. In
+# run 17 one bit 90 um from the other 17 of its group put 25 fF of wire on
+# the clone and 76 ps of slew at TT on all 18 clock pins; bounded to 60 um
+# of reach alone, two bits 23 um past a gap from the other 16 sat behind
+# 1.7 to 2.0 kohm of clock wire and read 70 to 71 ps, while compact groups
+# of up to 58 um read at most 50 ps.
+proc feeder_gates::groups {pairs size reach gap} {
+  if {[llength $pairs] <= 1} {
     return [list $pairs]
   }
-  set xs [lmap pair $pairs {lindex $pair 1}]
-  set ys [lmap pair $pairs {lindex $pair 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set key [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $key [lsort -integer -index 0 $pairs]]
-  set half [expr {[llength $sorted] / 2}]
+  lassign [feeder_gates::spread $pairs] width height
+  lassign [feeder_gates::widest_gap $pairs 1] gap_x cut_x sorted_x
+  lassign [feeder_gates::widest_gap $pairs 2] gap_y cut_y sorted_y
+  if {[llength $pairs] <= $size && $width + $height <= $reach && max($gap_x, $gap_y) <= $gap} {
+    return [list $pairs]
+  }
+  if {[llength $pairs] > $size} {
+    set sorted [expr {$width >= $height ? $sorted_x : $sorted_y}]
+    set cut [expr {[llength $sorted] / 2}]
+  } elseif {$gap_x >= $gap_y} {
+    set sorted $sorted_x
+    set cut $cut_x
+  } else {
+    set sorted $sorted_y
+    set cut $cut_y
+  }
   return [concat \
-    [feeder_gates::groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [feeder_gates::groups [lrange $sorted $half end] $size]]
+    [feeder_gates::groups [lrange $sorted 0 [expr {$cut - 1}]] $size $reach $gap] \
+    [feeder_gates::groups [lrange $sorted $cut end] $size $reach $gap]]
 }
 
 # One clone of a gate, on the gate's inputs, driving its own clock net
@@ -48,7 +101,7 @@ proc feeder_gates::remove {gate} {
 # active gates are replaced by clone pairs, one pair for each group of nearby
 # bits, so that the two gated branches of a bit part only at its pair.
 # Returns the pairs as {shadow_clone active_clone} instance names.
-proc feeder_gates::split {feeder size} {
+proc feeder_gates::split {feeder size reach gap} {
   set block [ord::get_db_block]
   set shadow_gate [$block findInst $feeder.u_shadow_gate.u_icg]
   set active_gate [$block findInst $feeder.u_active_gate.u_icg]
@@ -69,7 +122,8 @@ proc feeder_gates::split {feeder size} {
     lassign [$shadow getLocation] shadow_x shadow_y
     lassign [$active getLocation] active_x active_y
     lappend pairs [list $bit [expr {($shadow_x + $active_x) / 2}] \
-      [expr {($shadow_y + $active_y) / 2}] $shadow $active]
+      [expr {($shadow_y + $active_y) / 2}] $shadow $active \
+      $shadow_x $shadow_y $active_x $active_y]
   }
   foreach gate [list $shadow_gate $active_gate] {
     set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
@@ -84,7 +138,7 @@ proc feeder_gates::split {feeder size} {
   # sign-off then left 788 nets of the clones without parasitics.
   set clones {}
   set group_number 0
-  foreach group [feeder_gates::groups $pairs $size] {
+  foreach group [feeder_gates::groups $pairs $size $reach $gap] {
     set x [expr {round([tcl::mathop::+ {*}[lmap pair $group {lindex $pair 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap pair $group {lindex $pair 2}]] / double([llength $group]))}]
     set shadow_name "[$shadow_gate getName]_$group_number"

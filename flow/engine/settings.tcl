@@ -152,11 +152,21 @@ set cts_tile_gate_cell ICGx4_ASAP7_75t_L
 
 # Feeder bits on one pair of clock gate clones, about one tree leaf
 set cts_feeder_group     24
+# within a box of this half-perimeter in um, round the shadow registers and
+# round the active ones, and with no gap between neighbours wider than this
+# in um along either side, so that no register hangs on a long branch of a
+# clone's net (feeder_gates.tcl gives the slews that set both)
+set cts_feeder_reach     60
+set cts_feeder_gap       10
 set cts_feeder_gate_cell ICGx5_ASAP7_75t_L
 
 # Arrival lost by a clone pair, in ps at SS, past which it gets a buffer:
 # half the delay of the delay buffer below
 set cts_feeder_least_loss 11
+
+# Sign-off's limit on the slew at every register clock pin at TT, in ps,
+# read in each stage's report
+set clock_slew_limit   60
 
 # Delay stage at the root of the aclk tree, about 24 ps at SS
 set cts_delay_buffer   BUFx4_ASAP7_75t_L

@@ -142,6 +142,40 @@ proc report_crossings {path} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew at TT
+# ----------------------------------------------------------------------------
+# The sign-off holds every register's clock pin to 60 ps of slew at TT, a
+# corner at which the flow repairs nothing. Writes the pins over the limit,
+# worst first, and returns {worst pin count}.
+proc report_clock_pin_slew {file limit} {
+  set rows {}
+  foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text {report_slews -scenes TT -digits 2 $pin}
+    if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+      error "report_clock_pin_slew: no slew read at [get_full_name $pin]"
+    }
+    lappend rows [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+  }
+  if {[llength $rows] == 0} {
+    error "report_clock_pin_slew: no register clock pins"
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  set over 0
+  foreach row $rows {
+    if {[lindex $row 0] > $limit} {
+      incr over
+    }
+  }
+  set out [open $file w]
+  puts $out "Clock-pin slew at TT, limit $limit ps: [llength $rows] pins, $over over"
+  foreach row [lrange $rows 0 [expr {max($over, 20) - 1}]] {
+    puts $out [format "  %7.2f  %s" {*}$row]
+  }
+  close $out
+  return [list {*}[lindex $rows 0] $over]
+}
+
+# ----------------------------------------------------------------------------
 # Stage summary
 # ----------------------------------------------------------------------------
 # Paths, limits, clock arrival and a one-page summary of every scene. Setup
@@ -172,6 +206,8 @@ proc report_stage_results {stage output start} {
   report_port_clock $output/$design.ports.rpt {SS TT FF}
   report_tile_balance $output/$design.tiles.rpt {SS TT FF}
   set crossings [report_crossings $output/$design.crossings.rpt]
+  global clock_slew_limit
+  set clock_slew [report_clock_pin_slew $output/$design.clock_slew.rpt $clock_slew_limit]
 
   set report [open $output/$design.$stage.rpt w]
   puts $report "Timing of $design after $stage, propagated clocks"
@@ -196,6 +232,8 @@ proc report_stage_results {stage output start} {
   }
   puts $report [format "  %-24s %.1f ps" "crossings setup SS" [lindex $crossings 0]]
   puts $report [format "  %-24s %.1f / %.1f ps" "crossings hold SS / FF" {*}[lrange $crossings 1 2]]
+  puts $report [format "  %-24s %.1f ps, %d pins over %s ps" "clock-pin slew TT" \
+    [lindex $clock_slew 0] [lindex $clock_slew 2] $clock_slew_limit]
   puts $report [format "  %-24s %.1f um2" "standard cell area" $cell_area]
   puts $report [format "  %-24s %.1f%%" "utilization" [expr {100 * $cell_area / $row_area}]]
   puts $report [format "  %-24s %d" "instances" [llength [$block getInsts]]]
