@@ -155,9 +155,13 @@ set cts_feeder_group     24
 # within a box of this half-perimeter in um, round the shadow registers and
 # round the active ones, and with no gap between neighbours wider than this
 # in um along either side, so that no register hangs on a long branch of a
-# clone's net (feeder_gates.tcl gives the slews that set both)
-set cts_feeder_reach     60
-set cts_feeder_gap       10
+# clone's net (feeder_gates.tcl gives the slews seen). Bounds of 60 and 10
+# um also cut compact groups, 325 pairs in place of 256, and the tree then
+# left the spine registers 13 to 18 ps early against the tile ports and the
+# top at 40.7% SLVT after repair; 90 and 20 um cut only the groups that hold
+# a bit apart from the rest, 285 pairs, with the worst clock pin at 51.5 ps.
+set cts_feeder_reach     90
+set cts_feeder_gap       20
 set cts_feeder_gate_cell ICGx5_ASAP7_75t_L
 
 # Arrival lost by a clone pair, in ps at SS, past which it gets a buffer:
