@@ -179,7 +179,8 @@ on the balanced tree, and no branch of ``clk`` is delayed on purpose.
 Delay buffers at the root of the ``aclk`` tree bring its registers' mean
 arrival at SS to that of the ``clk`` registers, since the paths between
 the two domains are timed as synchronous. Each feeder's
-shadow and active clock gates are split into 32 clone pairs, each pair on
+shadow and active clock gates are split into clone pairs (285 in all in
+run 18), each over a compact group of bits and each pair on
 one leaf and with one buffer above it where the tree needed it
 (specification, section 5.4), and the generator's result gate shares its
 term gate's leaf.
@@ -191,15 +192,15 @@ term gate's leaf.
 ========  ======  =========  ===========  ==============  ==============  =====
 Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
 ========  ======  =========  ===========  ==============  ==============  =====
-``clk``   SS      393.6      403.2        376.0 to 430.5  402.0           404.3
-``clk``   TT      290.9      298.6        277.9 to 321.3  298.2           298.9
-``clk``   FF      233.5      240.0        222.9 to 260.3  239.9           239.7
-``aclk``  SS      394.8      395.2        393.2 to 396.8  395.2           none
-``aclk``  TT      291.6      291.9        289.6 to 293.7  291.9           none
-``aclk``  FF      231.5      231.7        229.1 to 233.7  231.7           none
+``clk``   SS      376.6      374.8        349.9 to 410.1  371.3           380.3
+``clk``   TT      282.2      279.9        260.0 to 304.6  278.8           283.6
+``clk``   FF      228.8      226.5        209.3 to 246.4  226.9           228.9
+``aclk``  SS      361.0      360.2        358.6 to 361.7  360.2           none
+``aclk``  TT      267.0      266.5        264.8 to 268.4  266.5           none
+``aclk``  FF      212.6      212.2        210.5 to 214.0  212.2           none
 ========  ======  =========  ===========  ==============  ==============  =====
 
-Source: ``make handoff`` on the build of commit a8015ed, ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit ae75464, ``fme_engine.clocks.txt``.
 
 .. end generated: engine-clocks
 
@@ -214,12 +215,12 @@ inside the top.
 ======  =========  ==============  ==============  ============================
 Corner  Reference  Port registers  Flops, range    Tile ``clk`` pins at the top
 ======  =========  ==============  ==============  ============================
-SS      164.3      162.9           160.2 to 173.5  234.3 to 252.1
-TT      119.7      119.1           116.7 to 128.9  173.3 to 187.4
-FF      94.6       94.2            92.0 to 103.9   139.6 to 151.6
+SS      164.3      162.9           160.2 to 173.5  224.9 to 235.3
+TT      119.7      119.1           116.7 to 128.9  170.4 to 181.9
+FF      94.6       94.2            92.0 to 103.9   140.0 to 152.0
 ======  =========  ==============  ==============  ============================
 
-Source: ``make handoff`` on the build of commit a8015ed, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit ae75464, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
 
 .. end generated: tile-clocks
 
@@ -286,8 +287,8 @@ early one for hold, with no such credit, and so reads every output budget
 more loosely, by up to the reference's spread between early and late
 arrival. A chip timed in OpenSTA against these constraints should keep
 that margin on the block's outputs. OpenSTA reads the top's functional
-setup at +8.59 ps against the flow's +8.4 ps (``make handoff-sdc-check``
-on the hand-off of run 17).
+setup at +9.30 ps against the flow's +8.3 ps (``make handoff-sdc-check``
+on the hand-off of run 18).
 
 The external delays that the top assumes, on top of the reference
 arrival, keep their values of release 1.2 in ps, so the share left inside
@@ -423,7 +424,7 @@ top    30       ``aclk``                              346
 top    31       ``aclk``                              345
 =====  =======  ====================================  =====
 
-Source: stitch lines of ``place.log`` of both levels in the build of commit a8015ed.
+Source: stitch lines of ``place.log`` of both levels in the build of commit ae75464.
 
 .. end generated: scan-chains
 
@@ -445,30 +446,31 @@ pins) and turns off the checks of the gates' test enables, as their
 constant does. The loads are found by walking the enable's tree through
 buffers and inverters, so a load behind an odd number of inverters would
 be held at 0. None is, and the top's copy holds 24,948 loads and lifts
-598 gates (run 17). Shift mode must be timed in OpenSTA from that file.
+736 gates (run 18). Shift mode must be timed in OpenSTA from that file.
 Read so, it leaves no endpoint of either level unconstrained, and its hold
-equals the flow's shift figures within 0.1 ps. The top's shift setup
-reads +3,280.49 ps against the flow's +3,235.6 ps, on the path from
-``u_tile0/scan_out[0]`` to the port, whose reference register the flow's
-session of all corners and modes clocks 59 ps earlier. The cause is not
-found, and the gap is listed as open (``make handoff-sdc-check`` on the
-hand-off of run 17).
+equals the flow's shift figures within 0.3 ps, and its setup within 0.2
+ps (``make handoff-sdc-check`` on the hand-off of run 18). The two
+timers' reading of output budgets (section 5) also holds here: in
+run 17 the worst shift path, ``u_tile0/scan_out[0]`` to the port, read
+44.9 ps more loosely in OpenSTA than in the flow, its reference register
+``g_feeder[3].u_feeder.active[100]`` arriving at 364.1 ps early and 423.1
+ps late at SS with 14.6 ps of shared clock path.
 
 Neither mode times the switch of ``scan_en`` itself, since each holds it
 constant. ``make scan-enable-timing`` reads each level's shift SDC with
 the enable free, so that it is a timed input with its shift budget (1 ns
 at the top's port, 330 ps at the tile's), and takes setup and hold at
 every load at the end of its tree. The table gives its least slack over
-all loads of each level in ps, on the hand-off of run 17.
+all loads of each level in ps, on the hand-off of run 18.
 
 ==========  ======  ======================  ==========  ==========
 Level       Corner  Loads                   Setup       Hold
 ==========  ======  ======================  ==========  ==========
 fme_tile    SS      25 gates, 2,978 flops   +3,936.7    +6.1
 fme_tile    FF      25 gates, 2,978 flops   +4,234.5    +1.2
-fme_engine  SS      598 gates, 24,940       +1,356.0    +120.0
+fme_engine  SS      736 gates, 24,940       +1,535.0    +60.3
                     flops, 8 tiles
-fme_engine  FF      598 gates, 24,940       +2,547.4    +64.7
+fme_engine  FF      736 gates, 24,940       +2,548.1    +39.0
                     flops, 8 tiles
 ==========  ======  ======================  ==========  ==========
 

@@ -501,18 +501,23 @@ clock tree balances the two, taking each tile's insertion delay from its
 timing view.
 
 Each feeder copies its shadow register into its active register bit for
-bit. In the layout its shadow and active gates are each split into 32
-clones, one pair for each group of at most 24 neighbouring bits
-(``flow/engine/feeder_gates.tcl``). The two clones of a pair share their
-gate's enable and test enable, stand side by side on one leaf of the tree,
-take the same cell and drive their bits' registers with no buffer between.
+bit. In the layout its shadow and active gates are each split into
+clones, one pair for each group of at most 24 neighbouring bits whose
+registers lie within a box of 90 um half-perimeter and with no gap of
+more than 20 um between neighbours (``flow/engine/feeder_gates.tcl``), so
+that no register hangs on a long branch of its clone's clock net and
+every clock pin stays under the 60 ps slew limit at TT. The two clones
+of a pair share their gate's enable and test enable, stand side by side
+on one leaf of the tree, take the same cell and drive their bits'
+registers with no buffer between.
 A bit's copy therefore crosses no unshared clock branch but its two
 clones, and its hold needs little or no delay. Where taking out the
 builder's buffers below a pair made its registers more than 11 ps early at
 SS against the balanced tree, one buffer goes in above both clones. Each
 clone passes exactly the edges of the gate that it copies. The feeder row
-counts the gates of the RTL; the layout holds 512 clones of the feeders'
-shadow and active gates besides their 8 output gates.
+counts the gates of the RTL; the layout of run 18 holds 285 clone pairs
+(570 clones) of the feeders' shadow and active gates besides their 8
+output gates.
 
 The tile gates and the local register gates open and close at fixed
 edges. Counted as in section 4.2 from the read of a beat at edge 0, and
