@@ -192,15 +192,15 @@ term gate's leaf.
 ========  ======  =========  ===========  ==============  ==============  =====
 Clock     Corner  Reference  Flops, mean  Flops, range    Port registers  SRAMs
 ========  ======  =========  ===========  ==============  ==============  =====
-``clk``   SS      376.6      374.8        349.9 to 410.1  371.3           380.3
-``clk``   TT      282.2      279.9        260.0 to 304.6  278.8           283.6
-``clk``   FF      228.8      226.5        209.3 to 246.4  226.9           228.9
-``aclk``  SS      361.0      360.2        358.6 to 361.7  360.2           none
-``aclk``  TT      267.0      266.5        264.8 to 268.4  266.5           none
-``aclk``  FF      212.6      212.2        210.5 to 214.0  212.2           none
+``clk``   SS      370.7      373.3        345.8 to 417.7  370.3           371.7
+``clk``   TT      276.7      279.2        258.9 to 314.1  277.7           277.7
+``clk``   FF      223.8      226.3        210.1 to 255.4  225.8           224.7
+``aclk``  SS      377.2      375.5        373.5 to 377.2  375.5           none
+``aclk``  TT      277.2      276.1        274.2 to 277.3  276.1           none
+``aclk``  FF      218.9      217.9        216.1 to 219.5  217.9           none
 ========  ======  =========  ===========  ==============  ==============  =====
 
-Source: ``make handoff`` on the build of commit ae75464, ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit 1608ff4, ``fme_engine.clocks.txt``.
 
 .. end generated: engine-clocks
 
@@ -215,12 +215,12 @@ inside the top.
 ======  =========  ==============  ==============  ============================
 Corner  Reference  Port registers  Flops, range    Tile ``clk`` pins at the top
 ======  =========  ==============  ==============  ============================
-SS      164.3      162.9           160.2 to 173.5  224.9 to 235.3
-TT      119.7      119.1           116.7 to 128.9  170.4 to 181.9
-FF      94.6       94.2            92.0 to 103.9   140.0 to 152.0
+SS      164.3      162.9           160.2 to 173.5  213.2 to 221.8
+TT      119.7      119.1           116.7 to 128.9  162.4 to 167.8
+FF      94.6       94.2            92.0 to 103.9   133.3 to 139.7
 ======  =========  ==============  ==============  ============================
 
-Source: ``make handoff`` on the build of commit ae75464, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
+Source: ``make handoff`` on the build of commit 1608ff4, ``fme_tile.clocks.txt`` and ``fme_engine.clocks.txt``.
 
 .. end generated: tile-clocks
 
@@ -287,7 +287,7 @@ early one for hold, with no such credit, and so reads every output budget
 more loosely, by up to the reference's spread between early and late
 arrival. A chip timed in OpenSTA against these constraints should keep
 that margin on the block's outputs. OpenSTA reads the top's functional
-setup at +9.30 ps against the flow's +8.3 ps (``make handoff-sdc-check``
+setup at +14.56 ps against the flow's +14.4 ps (``make handoff-sdc-check``
 on the hand-off of run 18).
 
 The external delays that the top assumes, on top of the reference
@@ -424,7 +424,7 @@ top    30       ``aclk``                              346
 top    31       ``aclk``                              345
 =====  =======  ====================================  =====
 
-Source: stitch lines of ``place.log`` of both levels in the build of commit ae75464.
+Source: stitch lines of ``place.log`` of both levels in the build of commit 1608ff4.
 
 .. end generated: scan-chains
 
@@ -446,13 +446,13 @@ pins) and turns off the checks of the gates' test enables, as their
 constant does. The loads are found by walking the enable's tree through
 buffers and inverters, so a load behind an odd number of inverters would
 be held at 0. None is, and the top's copy holds 24,948 loads and lifts
-736 gates (run 18). Shift mode must be timed in OpenSTA from that file.
+656 gates (run 18). Shift mode must be timed in OpenSTA from that file.
 Read so, it leaves no endpoint of either level unconstrained, and its hold
-equals the flow's shift figures within 0.3 ps, and its setup within 0.2
-ps (``make handoff-sdc-check`` on the hand-off of run 18). The two
-timers' reading of output budgets (section 5) also holds here: in
-run 17 the worst shift path, ``u_tile0/scan_out[0]`` to the port, read
-44.9 ps more loosely in OpenSTA than in the flow, its reference register
+equals the flow's shift figures within 0.1 ps, and its setup too
+(``make handoff-sdc-check`` on the hand-off of run 18). The two timers'
+reading of output budgets (section 5) also holds here: in run 17 the
+worst shift path, ``u_tile0/scan_out[0]`` to the port, read 44.9 ps more
+loosely in OpenSTA than in the flow, its reference register
 ``g_feeder[3].u_feeder.active[100]`` arriving at 364.1 ps early and 423.1
 ps late at SS with 14.6 ps of shared clock path.
 
@@ -468,9 +468,9 @@ Level       Corner  Loads                   Setup       Hold
 ==========  ======  ======================  ==========  ==========
 fme_tile    SS      25 gates, 2,978 flops   +3,936.7    +6.1
 fme_tile    FF      25 gates, 2,978 flops   +4,234.5    +1.2
-fme_engine  SS      736 gates, 24,940       +1,535.0    +60.3
+fme_engine  SS      656 gates, 24,940       +1,792.2    +70.7
                     flops, 8 tiles
-fme_engine  FF      736 gates, 24,940       +2,548.1    +39.0
+fme_engine  FF      656 gates, 24,940       +2,746.0    +37.7
                     flops, 8 tiles
 ==========  ======  ======================  ==========  ==========
 
