@@ -329,14 +329,13 @@ the broadcast inputs (``bc_*``) have 445 ps, the operand inputs
 (``op_*``) 435 ps and the write-back outputs (``wb_*``) 450 ps with a load
 of 13 fF, while ``rst_n``, ``cfg_*`` and the scan ports keep 330 ps. The
 minimum delays are those of release 1.2. Flat timing across both levels
-met setup by +8.4 ps at SS and hold by +8.1 ps at FF over every register
-of the block, and by +40.0 ps and +14.1 ps at every tile port of the eight
-instances (run 17). Release 1.2 had +11.2 and +8.2 ps over the registers
+met setup by +14.4 ps at SS and hold by +7.8 ps at FF over every register
+of the block, and by +20.1 ps and +19.2 ps at every tile port of the eight
+instances (run 18). Release 1.2 had +11.2 and +8.2 ps over the registers
 and +26.9 and +13.9 ps at the tile ports (run 11). The sign-off's slack
-check read setup +3.9 ps at SS and hold +5.2 ps at FF in the top, and
-+21.6 ps and +8.1 ps in the tile (run 17). The top's sign-off fails its
-clock slew limit at TT on 85 clock pins, by up to 15.5 ps, behind feeder
-gate clones (run 17), so the top of this build is not signed off.
+check read setup +13.7 ps at SS and hold +5.5 ps at FF in the top, and
++21.6 ps and +8.1 ps in the tile, and both levels gave SIGNOFF PASS (run
+18).
 
 6 Power
 =======
@@ -349,13 +348,13 @@ straps under it, with no resistance of the chip's own grid or bumps.
 
 Static IR drop is at most 3% per rail across both levels, shared as listed
 below, with each SRAM counted at 5 mW and each tile at its own sign-off's
-12.01 mW (run 17).
+12.01 mW (run 18).
 
 =====  =====  ==========  ==========  ======
 Level  Limit  VDD         VSS         Run
 =====  =====  ==========  ==========  ======
-tile   0.4%   0.252%      0.244%      17
-top    2.6%   1.60%       1.96%       17
+tile   0.4%   0.252%      0.244%      18
+top    2.6%   1.52%       1.59%       18
 =====  =====  ==========  ==========  ======
 
 Release 1.2 measured 0.234% in the tile and 1.43% in the top (runs 11
@@ -368,12 +367,12 @@ covers the whole block (the top and its eight tiles) without the SRAMs.
 ============================  ==========  ==========  ==========  ======
 Standard cells                Full load   Idle        Idle share  Run
 ============================  ==========  ==========  ==========  ======
-one tile                      13.064 mW   0.074 mW    0.57%       17
-the top, power windows        143.605 mW  12.302 mW   8.57%       17
+one tile                      13.064 mW   0.074 mW    0.57%       18
+the top, power windows        143.895 mW  13.192 mW   9.17%       18
 ============================  ==========  ==========  ==========  ======
 
 The sign-off's figure averages the whole workload run. It gives 12.01 mW
-for the tile and 246.42 mW for the top (run 17), against 242.09 mW in
+for the tile and 246.65 mW for the top (run 18), against 242.09 mW in
 release 2.0 (run 15) and 10.76 and
 225.65 mW in release 1.2 (runs 11 and 12). Release 1.2's idle shares were
 0.48% in the tile and 9.04% in the top (run 12).
@@ -505,7 +504,7 @@ The following was not checked, or rests on a sample or an estimate.
   same sample, and seeds 1 to 3) found no judged marker in 366 windows
   that their files place (31.8% of the die) and up to 107 more over the
   tiles and SRAMs (run 15). The tile's deck drew 36 of its 42 windows (run 15).
-  The other windows were not checked. The top of run 17 passed the
+  The other windows were not checked. The top of run 18 passed the
   sign-off's DRC on its one draw, and its windows were not collected.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal and
   vias to the cells' pins without extracting devices, took each SRAM as

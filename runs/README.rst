@@ -76,6 +76,12 @@ Run  Level       Stage        Setup WNS  TNS       Hold       Overflow  DRC    A
 17   fme_engine  flat         +8.4       0         +8.1       -         -      -            -
 17   fme_tile    sign-off     +21.6      -         +8.1       0         0      2,233.6      12,479
 17   fme_engine  sign-off     +3.9       -         +5.2       20,231 ** 0      17,517.1     110,962
+18   fme_engine  clock tree   +15.4      0         +7.9       -         -      17,731.2     110,660
+18   fme_engine  route        -21.4      -123.0    +1.0       18,288 ** 0      17,782.8     111,378
+18   fme_engine  ECO stage    +14.4      0         +7.8       -         0      17,796.9     111,519
+18   fme_engine  flat         +14.4      0         +7.8       -         -      -            -
+18   fme_tile    sign-off     +21.6      -         +8.1       0         0      2,233.6      12,479
+18   fme_engine  sign-off     +13.7      -         +5.5       18,288 ** 0      17,441.5     111,519
 ===  ==========  ===========  =========  ========  =========  ========  =====  ===========  ======
 
 Hold marked * is at SS before the clock tree. Overflow marked ** counts
@@ -119,3 +125,6 @@ The records are:
   places, BUSY held until a completion shows, the skew bound and full
   views, built from a clean checkout, with the top's sign-off failing on
   clock slew at TT
+- ``18-clone-groups.rst``: the feeder clone groups bounded by box and
+  gap, the clock slew at TT, and both levels' whole sign-off from a clean
+  checkout

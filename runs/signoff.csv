@@ -4,18 +4,18 @@ fme_engine,bench_idle_start_ns,30267.2
 fme_engine,bench_load_end_ns,30102.2
 fme_engine,bench_load_start_ns,563.437
 fme_engine,bench_m2l_cycles_per_batch,125
-fme_engine,cell_area_um2,17517.1
+fme_engine,cell_area_um2,17441.5
 fme_engine,core_area_um2,111730
 fme_engine,die_area_um2,112446
 fme_engine,excepted_endpoints,32
 fme_engine,exceptions,4
-fme_engine,hold_slack_ns,0.005217
+fme_engine,hold_slack_ns,0.005536
 fme_engine,period_ns,0.625
-fme_engine,power_mw,246.415
-fme_engine,setup_slack_ns,0.003857
+fme_engine,power_mw,246.648
+fme_engine,setup_slack_ns,0.013733
 fme_engine,synth_cells,82110
-fme_engine,timed_endpoints,108820
-fme_engine,wire_length_um,1.49608e+06
+fme_engine,timed_endpoints,108936
+fme_engine,wire_length_um,1.49465e+06
 fme_engine_eco1,bench_idle_end_ns,34312.8
 fme_engine_eco1,bench_idle_start_ns,32311.8
 fme_engine_eco1,bench_load_end_ns,32125.1
