@@ -13,7 +13,7 @@ with the AXI4-Lite clock ``aclk`` at half that rate. The ports, registers
 and transfer rules are given in *Zlinka-FME engine interface*, and the
 design in the specification.
 
-These notes describe the views of commit a8015ed, the 1.6 GHz grade
+These notes describe the views of commit 1608ff4, the 1.6 GHz grade
 with ``clk`` at 625 ps and ``aclk`` at 1,250 ps. It has the register map,
 outline and pins of release 2.0 and takes the same place in the chip's
 floorplan, with release 2.0's faults mended: the generator's coefficients
@@ -25,8 +25,8 @@ builds from commit 10754e7, and releases 1.0, 1.1 and 1.2, for 1.5 GHz,
 from their commits 069adf5, 91e23cf and 6b31160. Section 10 gives what
 release 2.0 changed against them.
 
-Every figure below names the run that made it. Run 17 is the build of
-a8015ed, made from a clean checkout by ``make signoff`` with its
+Every figure below names the run that made it. Run 18 is the build of
+1608ff4, made from a clean checkout by ``make signoff`` with its
 record, and run 15 that of release 2.0. The tables
 marked as generated are rewritten from the hand-off folder by ``make
 integration-tables`` after ``make handoff``, and the other figures are
@@ -100,7 +100,7 @@ one of 63.504 x 53.73 um, both those of release 1.2. The top keeps the
 names, order, layers, edges and shapes of release 1.2's pins. ``make
 dropin-check`` holds the top's outline and pins and the tile's width and
 height to the committed table ``constraints/fme_engine.pins.txt``, which
-was written from release 1.2's abstract. On run 15 it found the die at
+was written from release 1.2's abstract. On run 18 it found the die at
 (0 0 474.336 237.06) um, all 688 pins (1,188 shapes) within 1 nm of the
 table and in its order, and the tile at 63.504 x 53.73 um. The top's
 ports lie on its edges as listed below, read from ``fme_engine.lef``.
@@ -151,18 +151,18 @@ skew bound is what the chip must keep for them. OpenSTA warns (1062) that
 no path inside the block joins the two pins, which is expected.
 
 The crossings end at 313 registers in ``aclk`` and 89 in ``clk``. The
-table gives their worst slack in ps with the bound, on the top built from
-the run 15 placement with the present constraints (run 16).
+table gives their worst slack in ps with the bound, at the final stage of
+the build of 1608ff4 (run 18).
 
 ============  ==========  =========  =========
 Direction     Setup, SS   Hold, SS   Hold, FF
 ============  ==========  =========  =========
-clk to aclk   +11.3       +21.5      +10.1
-aclk to clk   +86.0       +84.5      +22.3
+clk to aclk   +18.9       +31.5      +10.6
+aclk to clk   +59.4       +107.2     +28.7
 ============  ==========  =========  =========
 
 The sign-off's slack check read the worst of them, the count crossing
-into ``u_control.batches``, at +15.1 ps of setup at SS on the same layout.
+into ``u_control.batches``, at +24.9 ps of setup at SS on the same build.
 
 Release 2.0's top (run 15) was closed without the bound, and with it its
 crossings from ``clk`` to ``aclk`` read -9.9 ps of setup at SS and -8.1 ps
@@ -449,11 +449,7 @@ be held at 0. None is, and the top's copy holds 24,948 loads and lifts
 Read so, it leaves no endpoint of either level unconstrained, and its hold
 equals the flow's shift figures within 0.1 ps, and its setup too
 (``make handoff-sdc-check`` on the hand-off of run 18). The two timers'
-reading of output budgets (section 5) also holds here: in run 17 the
-worst shift path, ``u_tile0/scan_out[0]`` to the port, read 44.9 ps more
-loosely in OpenSTA than in the flow, its reference register
-``g_feeder[3].u_feeder.active[100]`` arriving at 364.1 ps early and 423.1
-ps late at SS with 14.6 ps of shared clock path.
+reading of output budgets (section 5) also holds here.
 
 Neither mode times the switch of ``scan_en`` itself, since each holds it
 constant. ``make scan-enable-timing`` reads each level's shift SDC with
@@ -509,7 +505,7 @@ The following was not checked, or rests on a sample or an estimate.
 - The kit has no LVS deck and no antenna rules. LVS traced the metal and
   vias to the cells' pins without extracting devices, took each SRAM as
   its LEF pins and, at the top, traced the tiles to their pins without
-  checking inside them (run 15).
+  checking inside them (run 18).
 - Shift mode was timed statically, and the scan and reset simulations ran
   without cell delays. The switch of ``scan_en`` was timed statically only
   (section 7). ``fme_engine.shift.sdc`` read alone in OpenSTA leaves the
@@ -518,10 +514,11 @@ The following was not checked, or rests on a sample or an estimate.
 - OpenSTA reads the output budgets more loosely than the flow's timer
   (section 5), so a chip that times the block's outputs in OpenSTA can see
   more setup slack there than the block has.
-- 56 of 68,578 compare points of the monomial generator rest on random
-  simulation in the sign-off's check. The equivalence proof of the final
+- 84 of 78,814 compare points, all in the monomial generator, rest on
+  random simulation in the sign-off's check against the RTL (64 runs of
+  20,000 cycles, no difference). The equivalence proof of the final
   netlists covers them with ``scan_en`` at 0 and glitches unjudged
-  (run 15).
+  (run 18).
 - The power figures take their activity from simulation without cell
   delays, so glitch power is left out (run 15).
 - Figures through the SRAMs are estimates (section 8).
