@@ -520,7 +520,7 @@ The following was not checked, or rests on a sample or an estimate.
   netlists covers them with ``scan_en`` at 0 and glitches unjudged
   (run 18).
 - The power figures take their activity from simulation without cell
-  delays, so glitch power is left out (run 15).
+  delays, so glitch power is left out (run 18).
 - Figures through the SRAMs are estimates (section 8).
 
 10 Releases
